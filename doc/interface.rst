@@ -55,6 +55,11 @@ Port                   Dir   Width  Meaning
 In functional operation ``scan_en`` and ``scan_mode`` are 0. Channel N and
 weight output N always serve slice N.
 
+``wgtN_data`` and ``wgtN_error`` change only with ``wgtN_valid`` and hold
+the last row between rows. They are 0 from a core reset until the first row.
+``reg_rdata`` changes only when ``reg_ack`` rises on a read, holds between
+reads, and is 0 from a register reset until the first read.
+
 Block format
 ------------
 
