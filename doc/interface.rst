@@ -206,8 +206,10 @@ Op  Name            Result
 3   reserved        no output; sets ``STATUS.error[N]``
 ==  ==============  =====================================================
 
-A free always frees the oldest block that the slice holds (the head slot),
-whatever ``reqN_slot`` says. A slot is complete from the edge at which the
+A free always frees the oldest block that the slice holds and that no
+earlier free has marked (the head slot), whatever ``reqN_slot`` says. The
+head slot moves at the free's accepting edge, so a second free accepted
+before the first retires frees the next block. A slot is complete from the edge at which the
 slice writes the block's last data word and tables, which is the same edge at
 which ``wgtN_blocks`` counts it.
 
@@ -226,7 +228,12 @@ head slot is not complete (an empty slice, or a head block still filling)
 does nothing but set ``STATUS.error[N]``.
 
 A read of a slot whose block is being filled, freed and refilled in the
-same cycles sees the slot by the rule above. A block completing in slice N
+same cycles sees the slot by the rule above. In particular, a read of an
+empty or freed slot followed, with no read of another slot in between, by a
+read of the same slot after a new block has completed there returns the new
+block's rows. The slice keeps the last slot's table outputs, and reads the
+tables again whenever a table write has hit the kept slot since they were
+read, not only when the slot number changes. A block completing in slice N
 and a read of it meet only through ``wgtN_blocks``. The MAC array may read a
 block from the cycle after the one in which ``wgtN_blocks`` counts it.
 

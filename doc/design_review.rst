@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed by reading before any RTL was written. Each finding
+below was shown with a concrete failing case, and the plan was changed
+before the units were built. The last column names the bench run or flow
+run that covers the finding. Bench runs are the ``+test=`` entries of
+``designs/wbuf.json``.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bit-plane blocks of 4 beats use all 64 slots with half the bytes
+       free, so the credit still shows 8 KB and both staging buffers bind
+       to one slice.
+     - serious
+     - Every block is charged at least 8 beats, in the credit count and in
+       the DMA's rule.
+     - bench ``slots``, Murphi message model
+   * - R2
+     - A 280 ps output delay at the slice pin leaves about 120 ps too
+       little for the M7 crossing to the top pin in the NE context.
+     - serious
+     - The slice's weight output delay is 435 ps, derived from the NE
+       context, and the output register drives the pin.
+     - flat timing across both levels (not yet run)
+   * - R3
+     - A staged block drains at one beat per cycle into a slice that can
+       take one beat every two cycles under back-to-back reads.
+     - serious
+     - A registered fill ready from each slice, obeyed by the direct path
+       and the drain, with a write queue.
+     - bench ``staging``
+   * - R4
+     - Table writes and fill beats in the read's banks cut reads to 800
+       rows in 1,000 cycles, while a read-only figure still shows 1,000.
+     - serious
+     - Kept table outputs, free carried on a read, fill words into any free
+       bank with an eight-cycle age guard, figure measured with fill and
+       frees running.
+     - bench ``workload`` (``fit_rows_per_kcycle``), bench ``bank``
+   * - R5
+     - One single-port staging buffer written and drained at once halves
+       both rates.
+     - moderate
+     - Ingress writes come first and the drain uses the other cycles.
+     - bench ``staging``
+   * - R6
+     - A ``fill_tlast`` that disagrees with the header's length overwrites
+       the head block or parses payload as a header, and a core reset in
+       mid-block does the same.
+     - serious
+     - Framing by ``fill_tlast``, at most the header's beats written, a
+       short block closed as a bad slot, every header field checked.
+     - bench ``framing``
+   * - R7
+     - A free of an empty slice moves head past tail and shows 18,400
+       bytes of credit, and a read just after a free has two outcomes.
+     - serious
+     - A free with no complete head block only sets the error bit. A free
+       marks the slot at acceptance and returns bytes at retire.
+     - bench ``frees``
+   * - R8
+     - ASAP7's scan flops have no reset pin, so state flops would lose
+       either scan or reset.
+     - serious
+     - Synchronous reset from synchronized resets on every scanned flop.
+       Only synchronizer first stages are unscanned.
+     - scan shift simulation and four-state simulation (not yet run),
+       gate-level simulation in sign-off
+   * - R9
+     - The single-port directory starves register reads, and a short
+       ``reg_rst_n`` lets an old acknowledge answer a new request.
+     - serious
+     - Valid bits in flops, one write per block, a bounded register turn,
+       and a front end that waits for the old acknowledge to fall.
+     - bench ``registers``
+   * - R10
+     - A 48-byte row at a 12-byte window ends at edge 11, and an all-zero
+       row coded as single runs ends at edge 13.
+     - serious
+     - Maximal runs, a header check that rejects rows over 48 bytes, and
+       latency recounted at the chosen window.
+     - bench ``workload`` (``latency_cycles``), bench ``formats``
+   * - R11
+     - Repeaters in the channels and port buffers at the south edge have no
+       rows or rails.
+     - serious
+     - Rows with rails in the channels and in a south strip.
+     - flow through placement of ``wbuf``, ``scripts/check_floorplan.tcl``
+   * - R12
+     - The slice's west edge has 13 um free for 283 pins that need 27 um.
+     - moderate
+     - A 25 um pin and fill-logic strip along the slice's west edge, with
+       the tables east of it.
+     - flow through placement of ``wbuf_slice``,
+       ``scripts/check_floorplan.tcl``
+
+The west column first worked out near 47% utilization, so it was widened
+to reach 52% with the same estimates.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The lookup keeps the last slot's table outputs. A slot read while
+       still filling and read again after its block completes, with no
+       other slot between, reuses the old block's start and offsets and
+       returns wrong rows without an error.
+     - serious
+     - The kept outputs are cleared at reset and whenever either table is
+       written for that slot.
+     - bench ``frees`` (reread after refill), Murphi pipeline model
+   * - S2
+     - The MAC array cannot see when a staged block has reached its slice,
+       so a read issued too early returns zeros that look like weights.
+     - serious
+     - ``wgtN_blocks`` counts completed blocks at the south edge, and
+       ``wgtN_error`` marks every error row.
+     - bench ``workload`` (reads wait for the count), bench ``frees``
+   * - S3
+     - A core reset alone clears the read data that the register crossing
+       holds, so the register side captures zeros or mixed bits.
+     - serious
+     - The crossing's address, write data and read data registers are not
+       reset. A pending access completes after the core reset.
+     - bench ``resets``
+   * - S4
+     - Reads that alternate between two slots read both tables every
+       cycle, so a header write never finds a free cycle and fill stalls
+       for every slice.
+     - serious
+     - Table writes get the eight-cycle age guard, and a waiting table
+       write holds new lookups for one cycle.
+     - bench ``bank``, Murphi pipeline model
+
+The fixes for S2 add the ports ``wgtN_blocks`` and ``wgtN_error``. They change
+the south edge by 9 outputs a channel, all registered in the slice.

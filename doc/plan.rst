@@ -1,0 +1,198 @@
+Segovia-WBUF plan
+=================
+
+Segovia-WBUF holds the compressed weights of one tensor cluster and
+decompresses them as they are read. The DMA streams blocks in from the west
+on a 256-bit AXI4-Stream, the top ``wbuf`` steers each block to one of four
+slices, and the MAC array reads rows of 32 INT8 weights out of the south
+edge, one request channel and one weight output per slice. The chip carries
+two of these subsystems, one per cluster. The design is built in ASAP7 for
+1.125 GHz (889 ps) at the slow corner, and has two levels: the top ``wbuf``
+and the slice ``wbuf_slice``, which is hardened once and placed four times
+in the same orientation.
+
+What is seen at the ports and in the registers is in ``interface.rst``. This
+page covers the structure, the floorplan, the clocks and the budgets, and
+derives the main sizes and margins.
+
+Structure
+---------
+
+=====================  =========================================================
+Unit                   Job
+=====================  =========================================================
+``fill_ingress``       stream register, header checks, framing, steering, ``fill_tready``
+``staging_buffer``     two instances, 64 beats each, bound to one slice while they hold blocks
+``credit_counter``     resident charge and credit of each slice, ``fill_creditN``
+``block_directory``    256 x 32 directory with its valid bits in flops
+``reg_port``           register crossing, control and status registers
+``wbuf_slice``         four instances, one per channel
+=====================  =========================================================
+
+Inside the slice the read pipeline counts edges from the accepting edge of
+the request.
+
+====  ==================================================  ======================
+Edge  Stage                                               Unit
+====  ==================================================  ======================
+0     request register                                    ``slice_request``
+1     block table and row-offset table read               ``slice_lookup``
+2     row offset select, row length, start plus offset    ``slice_lookup``
+3     bank addresses, two adjacent words read             ``slice_store``
+4     word register                                       ``slice_store``
+5     two-word select and byte align to the window        ``slice_align``
+6, 7  zero-run classify and count, scatter                ``slice_zrun_decode``
+6     bit-plane gather                                    ``slice_plane_decode``
+8     row assembly and output register                    ``slice_output``
+====  ==================================================  ======================
+
+``slice_fill`` writes headers, table entries and data words, and
+``slice_control`` keeps the slot pointers and valid bits, retires frees and
+reports the freed charge to the top.
+
+Memories
+--------
+
+=========  ===================  =====  ==========================================
+Level      Macro                Count  Use
+=========  ===================  =====  ==========================================
+slice      ``fakeram_256x64``   8      data store, four 128-bit banks of two macros
+slice      ``fakeram7_64x256``  1      row-offset table (the header beat of each slot)
+slice      ``fakeram7_64x28``   1      block table (start, length, flags)
+top        ``fakeram7_64x256``  2      staging buffers
+top        ``fakeram7_256x32``  1      block directory
+=========  ===================  =====  ==========================================
+
+That is 10 macros in each slice and 3 at the top, 43 in all. Word ``w`` of the
+store sits in bank ``w mod 4``, so the two adjacent words that a window
+needs always come from two different banks and are read in one cycle, also
+across the end of the circular buffer.
+
+Latency
+-------
+
+A row that fits the 16-byte window leaves the slice after edge 8, and the
+slice's request and weight pins connect to the top's pins through buffers
+only, so the latency from the south pins is 8 cycles. A row of ``n``
+windows leaves after edge ``7 + n``. The longest legal row is 48 bytes, so 3
+windows and 10 cycles at a 16-byte window, and 4 windows and 11 cycles at a
+12-byte one. The specification allows 12. Each age-guard hold adds one
+cycle to the reads behind it, at most once in nine cycles.
+
+Clocks and resets
+-----------------
+
+=============  ========  ==================================================
+Clock          Period    Reaches
+=============  ========  ==================================================
+``core_clk``   889 ps    every flop and macro of both levels but the register front end
+``reg_clk``    5 ns      the register front end only
+=============  ========  ==================================================
+
+The two clocks are asynchronous. The register port crosses them with a
+four-phase handshake whose address, write data and read data are held
+stable while the request or acknowledge is high, so only the request and
+the acknowledge pass through two-flop synchronizers. ``core_clk`` enters
+the top near the middle of the north edge and feeds the four slice clock
+pins, the top's flops and the top's macros.
+
+Each reset pin is synchronized in its own domain and then applied
+synchronously to every flop, because ASAP7's scan flop has no reset pin.
+The minimum lengths in ``interface.rst`` cover the synchronizer, the
+longest register access and the handshake in each direction. The slices
+take the top's synchronized core reset as a synchronous input.
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 25
+ps of uncertainty, and hold also at FF with 8 ps. The fakeram macros have
+one typical view only, so they carry 10% OCV.
+
+Test
+----
+
+Every flop is scanned except the first stage of each synchronizer. Chains
+stay in one clock domain and one level: four in each slice, one on
+``reg_clk`` and two on ``core_clk`` at the top. ``scan_mode`` bypasses the
+reset synchronizers and opens every clock gate. The flow swaps flops for
+``SDFH`` cells by script and stitches the chains by placement. Scan shift
+runs at 100 MHz in mode ``shift``.
+
+Floorplan
+---------
+
+Utilization is the cell and macro area of the synthesized netlist over the
+area that they may occupy. For a slice that is its core, at 54%. For the top
+it is the west column, which excludes the slices, the plain channels, the
+keep-out and the notch below it, at 52%.
+
+The top is about 2:1, wide along the south. The slices stand in a 2 x 2 grid
+with 10 um plain channels (the specification allows 12). The north row is
+shifted 32 um west of the south row, so that the 30 x 30 um keep-out and its
+2 um halo fit in the north-east corner beside the NE slice. Aligning the rows
+instead would cost a 32 um strip down the whole east side. A 6 um strip
+along the south edge holds the port buffers, and the channels and that strip
+have rows and rails for repeaters.
+
+In the west column the fill pins enter at mid-height. The two staging
+buffers stand south of them, stacked and flipped so that their pins face
+east, and the directory stands north of them. The register port sits at the
+north-west corner under its pins. Fill reaches the west slices directly and
+the east slices over the west slices on M6. The NW and NE weight outputs
+leave their slices' south edges into the horizontal channel and cross the
+south slices on M7.
+
+Each slice has its weight and request pins on its south edge (M5) and its
+fill, status, clock, reset and scan pins on its west edge (M4). Its eight
+data macros stand in a row along the north edge as four mirrored pairs, each
+pair facing its own pin channel. A 25 um strip along the west edge holds the
+fill pins at a two-track pitch and the fill logic, the row-offset table and
+block table sit east of it below the data macros, and the decode logic
+fills the space towards the south pins.
+
+========  ==============  ==========================================================
+Level     Signal layers   Power
+========  ==============  ==========================================================
+slice     M1 to M5        M1 and M2 rails, M5 straps, which are the block's pins
+top       M1 to M7        M1, M2 and M5 in the west column, channels and south strip,
+                          M8 and M9 mesh over everything, down to the slices' M5 straps
+========  ==============  ==========================================================
+
+The keep-out is a placement blockage and an M1 to M7 routing blockage, and
+only the M8 and M9 mesh crosses it.
+
+Budgets
+-------
+
+The top owns the slice's port budgets. Every top pin on the south edge has
+310 ps outside, so with 25 ps of uncertainty a request must reach its
+register within 554 ps of the clock edge, and a weight must leave the top
+pin within 554 ps of it. The NW and NE slices are the far contexts: their
+south pins face the horizontal channel, and their signals cross a south
+slice on M7 to reach the top's pins.
+
+===================  =========  =====================================================
+Slice port           Budget     Derivation
+===================  =========  =====================================================
+``req_*`` in         450 ps     310 ps outside plus about 140 ps for the port buffer
+                                and the crossing to the NE slice
+``wgt_*`` out        435 ps     310 ps outside, about 95 ps for the port buffer and
+                                the 110 um M7 crossing with OCV, and 30 ps of port skew
+``fill_*`` in        400 ps     from the top's registers in the west column, across
+                                the west slices on M6
+status outputs       444 ps     half a period each way (``fill_ready``, ``free_*``,
+                                ``error``, ``wgt_blocks``, and ``core_rst_n`` in)
+===================  =========  =====================================================
+
+Static IR drop is shared out as 2% at the top and 1% in a slice, because
+the two drops add. The specification's macro powers (3 mW for a 256x64, 4 mW
+for a 64x256, 2 mW for a 256x32 and 1 mW for a 64x28) are estimates from
+abstract SRAM models.
+
+Sizes
+-----
+
+The plan's estimates are 24,000 cells in a slice and 14,000 of the top's
+own. At about 0.14 um2 a cell with scan, a slice is about 3,400 um2 of cells
+and 7,261 um2 of macros, so 54% gives about 19,700 um2, roughly 190 x 104 um.
+The top's own cells and macros come to about 5,400 um2, so 52% gives a west
+column 66 um wide in the south half and 34 um in the north half, and a die
+of about 460 x 226 um.
