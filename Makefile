@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH := $(sort $(wildcard tb/wbuf_*.sv))
 
-.PHONY: all test ci-test sim unit model signoff views clean
+.PHONY: all test sim unit model signoff views clean
 
 all: test
 
@@ -29,3 +29,7 @@ sim: $(SIM_DIR)/Vwbuf_tb
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/signoff
+
+# Checks of every landing
+test:
+	scripts/ci_test.sh

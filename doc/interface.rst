@@ -163,7 +163,7 @@ blocks that are accepted and not yet freed, staged blocks included.
 credit is negative. After a core reset every credit is 16,384 bytes.
 
 A block's charge is taken in the cycle after its header is accepted, and is
-returned in the cycle after its free retires in the slice. The credit is
+returned two cycles after its free retires in the slice. The credit is
 advisory. A DMA that sends more than it sees is held by ``fill_tready``.
 
 Because every block costs at least 8 beats, the credit reaches zero no later

@@ -4,7 +4,7 @@ design = "designs/wbuf.json"
 patience = 6
 
 [files]
-synth = "build/wbuf/1_synth.v"
+synth = "build/wbuf/orfs/results/asap7/wbuf/base/1_2_yosys.v"
 odb = "build/wbuf/6_final.odb"
 gds = "build/wbuf/6_final.gds"
 

@@ -34,7 +34,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = ["req_*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.444]
+output_ns = [0.0, 0.490]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -42,15 +42,15 @@ load_ff = 10
 name = ["wgt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.435]
+output_ns = [0.0, 0.490]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["fill_*"]
+name = ["fill_*", "free_*", "error"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.444]
+output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

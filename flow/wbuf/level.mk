@@ -1,0 +1,47 @@
+# Top level wbuf: synthesis, floorplan and placement under build/wbuf
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_DIR)/flow/wbuf
+TOP_BUILD := $(TOP_DIR)/build/wbuf
+TOP_THREADS := 4
+TOP_SLICE_ABSTRACT ?= $(TOP_DIR)/build/wbuf_slice/abstract
+TOP_SLICE_LEF ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_slow.lib
+TOP_RTL ?= $(sort $(wildcard $(TOP_DIR)/rtl/*.sv))
+TOP_STAGE := $(TOP_DIR)/scripts/stage.sh
+TOP_COMMON := $(wildcard $(TOP_DIR)/flow/common/*.tcl)
+
+# DFFHQx4 has no scan twin, so it stays out of synthesis. The platform
+# overwrites DONT_USE_CELLS, hence the full list on the command line.
+TOP_ORFS := $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(TOP_BUILD)/orfs \
+  PROJECT_DIR=$(TOP_DIR) \
+  NUM_CORES=$(TOP_THREADS) \
+  SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_SLOW_LIB=$(TOP_SLICE_LIB) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+
+TOP_NETLIST := $(TOP_BUILD)/orfs/results/asap7/wbuf/base/1_2_yosys.v
+
+# Own stages
+TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
+  FLOW_HOME=$(FLOW_HOME) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_LIB) \
+  QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_RTL) $(TOP_FLOW)/config.mk \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) -- \
+	  sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth'
+
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_BUILD)/floorplan.stamp $(TOP_NETLIST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/floorplan.log'
+
+top-place: top-floorplan
+	$(TOP_STAGE) $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/slice_ports.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_SLICE_LIB) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log'

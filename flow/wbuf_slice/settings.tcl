@@ -1,0 +1,18 @@
+# wbuf_slice settings shared by the stages and the floorplan check
+
+set design wbuf_slice
+set build build/wbuf_slice
+set synth_db $build/orfs/results/asap7/wbuf_slice/base/1_synth.odb
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+set_thread_count 6
+suppress_message STA 1212
+
+# Floorplan
+set core_utilization 0.54
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}
