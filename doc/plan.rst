@@ -63,7 +63,14 @@ top        ``fakeram7_64x256``  2      staging buffers
 top        ``fakeram7_256x32``  1      block directory
 =========  ===================  =====  ==========================================
 
-That is 10 macros in each slice and 3 at the top, 43 in all. Word ``w`` of the
+That is 10 macros in each slice and 3 at the top, 43 in all.
+
+A read touches only the banks that its window needs, and none at all when
+the window's bytes already sit in the word register from the cycle before.
+Short rows often share a store word, so without that reuse the read would
+hold one bank for many cycles and fill words for it would trip the age
+guard. A fill write into a bank that the register holds drops the kept
+words. Word ``w`` of the
 store sits in bank ``w mod 4``, so the two adjacent words that a window
 needs always come from two different banks and are read in one cycle, also
 across the end of the circular buffer.

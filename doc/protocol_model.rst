@@ -240,4 +240,9 @@ rows, the decode stages and the bank choice of rows that need fewer banks
 are left out. The block table and the row-offset table share one port, and
 the table read returns its data at the end of the cycle in which it is
 issued. Only the start state stands for a reset. The credit is reduced to a
-count of live blocks, because the message model covers it.
+count of live blocks, because the message model covers it. The store's
+reuse of the words already in its word register, which the slice gained
+after these runs, is not in the model either. A read that reuses them
+touches no bank, so it only frees cycles for fill writes, and a fill write
+into a bank that the register holds drops the kept words. The bench's
+workload and bank runs cover it.

@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "wbuf_slice"
 lef = "build/wbuf_slice/abstract/wbuf_slice.lef"
 gds = "build/wbuf_slice/6_final.gds"
-lib = { slow = "build/wbuf_slice/abstract/wbuf_slice_slow.lib", fast = "build/wbuf_slice/abstract/wbuf_slice_fast.lib" }
+lib = { slow = "build/wbuf_slice/abstract/wbuf_slice_slow.lib", typical = "build/wbuf_slice/abstract/wbuf_slice_typical.lib", fast = "build/wbuf_slice/abstract/wbuf_slice_fast.lib" }
 
 # Scan chains are stitched by the flow after placement
 [[inserted]]

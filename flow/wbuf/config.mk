@@ -2,7 +2,7 @@
 export DESIGN_NAME = wbuf
 export PLATFORM = asap7
 
-export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/wbuf_slice/abstract
 
 # RTL
@@ -15,10 +15,14 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = wbuf_slice
 export SDC_FILE = $(PROJECT_DIR)/flow/wbuf/wbuf.sdc
 
-# Slow corner, LVT
+# Slow corner, LVT first for flops and clock buffers
 export CORNER = WC
-export ASAP7_USE_VT = LVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# The platform's adder map gives ripple chains of FAx1 and HAxp5, which made
+# the credit update 76 ps too slow at placement, so ABC maps the adders.
+export ADDER_MAP_FILE =
 
 # Macros and the slice abstract
 export SLICE_LEF ?= $(SLICE_ABSTRACT)/wbuf_slice.lef

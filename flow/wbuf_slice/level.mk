@@ -48,10 +48,11 @@ do-slice-place:
 
 slice-abstract: slice-place
 	scripts/stage.sh $(SLICE_BUILD)/abstract.stamp $(SLICE_BUILD)/3_place.odb \
-	  $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOW)/level.mk $(SLICE_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-abstract
 
 do-slice-abstract:
 	mkdir -p $(SLICE_BUILD)/abstract $(SLICE_BUILD)/logs
 	SLICE_CORNER=slow $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_slow.log; exit $${PIPESTATUS[0]}
 	SLICE_CORNER=fast $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_fast.log; exit $${PIPESTATUS[0]}
+	SLICE_CORNER=typical $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_typical.log; exit $${PIPESTATUS[0]}
