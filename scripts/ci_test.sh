@@ -24,9 +24,9 @@ step() {
 
 # Function of both levels
 step slice-function signoff run signoff/wbuf_slice.toml -j "$threads" \
-  --only lock,design,bench --out build/signoff/ci_function_wbuf_slice
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_wbuf_slice
 step top-function signoff run signoff/wbuf.toml -j "$threads" \
-  --only lock,design,bench --out build/signoff/ci_function_wbuf
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_wbuf
 
 # Slice flow through placement; slice-place also holds the placed slice to
 # the floorplan and scan targets with scripts/check_floorplan.tcl

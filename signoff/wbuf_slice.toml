@@ -76,3 +76,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches four chains after global placement"
+
+# The top's directory macro, needed only by the bench, which tests the slice where it stands
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]

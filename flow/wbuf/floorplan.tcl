@@ -8,7 +8,9 @@ read_liberty $::env(SLICE_SLOW_LIB)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
