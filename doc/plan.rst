@@ -176,18 +176,31 @@ pin within 554 ps of it. The NW and NE slices are the far contexts: their
 south pins face the horizontal channel, and their signals cross a south
 slice on M7 to reach the top's pins.
 
+The wire lengths and delays below come from the placed top (run T3 in
+``runs/``), with placement parasitics from the platform's average wire RC,
+which is pessimistic for M7.
+
 ===================  =========  =====================================================
 Slice port           Budget     Derivation
 ===================  =========  =====================================================
-``req_*`` in         450 ps     310 ps outside plus about 140 ps for the port buffer
-                                and the crossing to the NE slice
-``wgt_*`` out        435 ps     310 ps outside, about 95 ps for the port buffer and
-                                the 110 um M7 crossing with OCV, and 30 ps of port skew
-``fill_*`` in        400 ps     from the top's registers in the west column, across
-                                the west slices on M6
-status outputs       444 ps     half a period each way (``fill_ready``, ``free_*``,
-                                ``error``, ``wgt_blocks``, and ``core_rst_n`` in)
+``req_*`` in         450 ps     310 ps outside, 47 ps for the port buffer and 88 ps
+                                for a channel repeater and the 124 um to the NE
+                                slice, 446 ps in all
+``wgt_*``,           490 ps     310 ps outside, 150 ps for the channel repeater, the
+``req_ready`` out               124 um crossing and the port buffer, and 30 ps of port
+                                skew. The NW and NE contexts are equal within 1 ps
+``fill_*`` in        400 ps     from the top's registers in the west column, at most
+                                371 ps at the SE slice, 377 um away
+``core_rst_n`` in    444 ps     half a period, 428 ps at the SE slice
+status out           600 ps     ``fill_ready``, ``free_*`` and ``error`` leave slice
+                                flops and must reach the pin within 264 ps, because
+                                the wire back from the SE slice takes about 200 ps and
+                                the top needs the rest of the period
 ===================  =========  =====================================================
+
+The first estimate for the weights was 435 ps, with 95 ps for the crossing.
+The placed top measured 150 ps, so the slice takes the difference, which
+its output registers at the south edge can afford.
 
 Static IR drop is shared out as 2% at the top and 1% in a slice, because
 the two drops add. The specification's macro powers (3 mW for a 256x64, 4 mW
@@ -197,9 +210,25 @@ abstract SRAM models.
 Sizes
 -----
 
-The plan's estimates are 24,000 cells in a slice and 14,000 of the top's
-own. At about 0.14 um2 a cell with scan, a slice is about 3,400 um2 of cells
-and 7,261 um2 of macros, so 54% gives about 19,700 um2, roughly 190 x 104 um.
-The top's own cells and macros come to about 5,400 um2, so 52% gives a west
-column 66 um wide in the south half and 34 um in the north half, and a die
-of about 460 x 226 um.
+The plan started from 24,000 cells in a slice and 14,000 of the top's own,
+at about 0.14 um2 a cell with scan. The first synthesis replaced these
+estimates.
+
+=====================  ==============  ==============  ===============================
+Level                  Planned cells   Synthesized     Outline at the stated utilization
+=====================  ==============  ==============  ===============================
+``wbuf_slice``         24,000          21,449          core 181.76 x 102.60 um, 53.9%
+``wbuf`` (own cells)   14,000          22,307          die 453.49 x 228.15 um, west
+                                                       column 51.7%
+=====================  ==============  ==============  ===============================
+
+``WINDOW_BYTES`` stays at 16, because 16 gives 21,449 slice cells and 12
+gives 19,307, and 16 is the nearer to the plan. The slice's core width is
+set by the four data macro pairs with their 12 um pin channels, and its
+height by the cell and macro area at 54%. The top's west column is derived
+from its synthesized cell and macro area (2,923 and 3,463 um2) at 52%,
+which gives 75.2 um in the south half and 42.8 um in the north half. The
+die follows from the column, two slices, a 10.5 um channel, the 32.4 um
+shift of the north row and the 6.5 um south strip. The top has more cells
+than planned, mostly in the two-entry queues at the four slice fill ports
+and the registered header checks, which its timing needed.

@@ -20,14 +20,14 @@ layout and sign-off figure below is from placement with ideal clocks.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup at placement, slow corner, 5% OCV, scan flops | WNS no worse than -45 ps | slice +24.0 ps, top see T3 | S2, T3 |
+| Setup at placement, slow corner, 5% OCV, scan flops | WNS no worse than -45 ps | slice +24.0 ps, top +46.2 ps (ideal clocks) | S2, T3 |
 | Slice starting utilization | 54% | 53.9% | S2 |
-| Top west column utilization | 52% | 51.6% | T1 |
-| Plain channels between slices | at most 12 um | 10.5 um and 11.9 um | T1 |
-| Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um | T1 |
-| SLVT share | at most 35% of cells | slice 10.1% | S2 |
+| Top west column utilization | 52% | 51.7% | T3 |
+| Plain channels between slices | at most 12 um | 10.5 um and 11.9 um | T3 |
+| Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T3 |
+| SLVT share | at most 35% of cells | slice 10.1%, top 4.9% | S2, T3 |
 | Slice cells | about 24,000 | 21,249 placed (16,414 logic) | S2 |
-| Top cells of its own | about 14,000 | see T3 | T3 |
+| Top cells of its own | about 14,000 | 22,307 synthesized | T3 |
 | Bench mutants, all modules | 85% of 30 | 76.7% (23 of 30) | `signoff` mutants |
 | Bench coverage, lines and branches | 90% | passes | `signoff` coverage |
 | Static IR drop, clock tree, routing, DRC, LVS, flat timing | specification's limits | not run | |
