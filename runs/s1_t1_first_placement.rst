@@ -66,3 +66,25 @@ No clock tree, hold at the fast corner, routing or IR drop. The slice's
 Liberty view comes from the placed database with an unbuffered clock net,
 so it carries a 650 ps clock tree path, and the top's slack on every slice
 output is that much optimistic until the slice has a tree.
+
+The floorplan check on a bad input
+----------------------------------
+
+``tests/cases/misoriented_macro.tcl`` turns one data macro of the placed
+slice from MY to R0 in a scratch copy of the database, and
+``scripts/check_floorplan.tcl`` then fails with exit status 1:
+
+::
+
+    ok: utilization 53.9% (10047 um2 over 18649 um2), target 54%
+    ok: pins: every port on its edge and layer
+    FAIL: macros: u_store.g_bank\[0\].u_high.u_macro is R0, not MY; u_store.g_bank\[0\].u_low.u_macro leaves no pin channel to its pair
+    ok: scan: chains per clock {core_clk 4}
+    ok: scan: every flop but the synchronizer first stages on a chain (3485)
+    ok: layers: signals up to M5, supplies up to M5
+    check_floorplan wbuf_slice: 1 violations
+
+The flow's own stops were each seen once: ``check_setup`` on ``req_ready``
+without an output delay and macros outside the core after ``place_macro``
+in real runs, and a constraint naming a missing port and a disconnected VDD
+pin in scratch sessions.
