@@ -28,12 +28,33 @@ layout and sign-off figure below is from placement with ideal clocks.
 | SLVT share | at most 35% of cells | slice 10.1%, top 4.9% | S2, T3 |
 | Slice cells | about 24,000 | 21,249 placed (16,414 logic) | S2 |
 | Top cells of its own | about 14,000 | 22,307 synthesized | T3 |
-| Bench mutants, all modules | 85% of 30 | 76.7% (23 of 30) | `signoff` mutants |
+| Bench mutants, all modules | 85% of 30 | 93.3% (28 of 30) | `signoff` mutants |
+| Bench mutants, control logic | 70% of 20 | 85% (17 of 20) | `signoff` mutants |
 | Bench coverage, lines and branches | 90% | passes | `signoff` coverage |
 | Static IR drop, clock tree, routing, DRC, LVS, flat timing | specification's limits | not run | |
 
 Figures that rest on the fakeram macros use their typical-only timing
 views, so they are estimates. RTL freeze is not declared.
+
+Known weaknesses:
+
+- The slice's Liberty view is written from the placed slice, whose clock net
+  has no tree yet, so it carries a 650 ps clock tree path. The top's slack
+  on paths that start at slice outputs is optimistic by about that much.
+  Paths into the slices and the top's own paths do not depend on it.
+- Five drawn mutants survive the bench: a clock gate's test enable held low
+  (seen only in test mode), one directory valid bit, a staging descriptor
+  write enable, the bit-plane row end in one slice, and the store's kept
+  bank flags in one slice. Both mutant bars are met.
+- The top synthesizes to 22,307 cells of its own against the plan's 14,000,
+  mostly in the two-entry queues at the slice fill ports and the registered
+  header checks that its timing needed.
+- Synthesis merges the four per-slice copies of the core reset into one
+  flop, because the `keep` attribute does not survive the reader. Timing
+  at placement meets with the single flop.
+- No clock tree, routing, GDS, full `signoff run`, flat timing, scan shift
+  simulation or four-state simulation has been run. `make` does not build
+  the hand-off views yet.
 
 ## Layout of the repository
 
