@@ -33,6 +33,10 @@ layout and sign-off figure below is from placement with ideal clocks.
 | Bench coverage, lines and branches | 90% | passes | `signoff` coverage |
 | Static IR drop, clock tree, routing, DRC, LVS, flat timing | specification's limits | not run | |
 
+The layout figures come from runs S2 and T3 (`runs/runs.rst`) on commit
+16f5b21, and a clean CI run on commit 13ef4bb repeated S2 exactly. The bench
+and mutant figures come from the bench of commit db37760.
+
 Figures that rest on the fakeram macros use their typical-only timing
 views, so they are estimates. RTL freeze is not declared.
 
