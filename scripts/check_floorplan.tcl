@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one level, held against its placed database
+# Floorplan and scan targets of one level, on its placed, clock tree or routed database
 # LEVEL=wbuf_slice DB=build/wbuf_slice/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 source flow/common/scan.tcl
 
@@ -24,8 +24,9 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # Targets of the plan
-# Utilization is held to its target within 4 points. Pin rules are tried in
-# order, and the first whose pattern matches a port binds it.
+# Pin rules are tried in order, and the first whose pattern matches a port
+# binds it.
+set max_slvt_share 35
 switch $level {
   wbuf_slice {
     set target_utilization 54
@@ -50,6 +51,7 @@ switch $level {
     }
     # 30 x 30 um at the north-east corner with its 2 um halo
     set keepout 32.0
+    set max_channel 12.0
   }
   default {
     error "check_floorplan: unknown level '$level'"
@@ -60,6 +62,8 @@ switch $level {
 source flow/$level/settings.tcl
 if {abs(100 * $core_utilization - $target_utilization) > 0.01} {
   fail "settings: core_utilization is $core_utilization, the plan's target is $target_utilization%"
+} else {
+  pass "settings: core_utilization $core_utilization"
 }
 read_db $db_path
 set block [ord::get_db_block]
@@ -78,38 +82,45 @@ if {[lsort -stride 2 $chain_counts] ne [lsort -stride 2 $target_chains]} {
   fail "settings: scan_chains give $chain_counts, the plan has $target_chains"
 }
 
-# Utilization
-# Cell and macro area of the synthesized netlist, over the core of a slice or
-# over the west column of the top. Hardened slices do not count at the top.
-set synth [odb::dbDatabase_create]
-odb::read_db $synth $synth_db
-set synth_block [[$synth getChip] getBlock]
-set synth_dbu [$synth_block getDbUnitsPerMicron]
-set area 0.0
-foreach inst [$synth_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] eq "wbuf_slice"} continue
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $synth_dbu / $synth_dbu}]
-}
-if {$level eq "wbuf"} {
-  set region 0.0
-  foreach rect $utilization_region {
-    lassign $rect x0 y0 x1 y1
-    set region [expr {$region + ($x1 - $x0) * ($y1 - $y0)}]
+# Standard cells
+# Taps, fill and decap (LEF classes CORE WELLTAP and CORE SPACER) do not
+# count. At the top the hardened slices are blocks, and their cells are held
+# at their own level.
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {![string match {CORE*} $type] || $type in {CORE_WELLTAP CORE_SPACER}} continue
+  incr cell_count
+  if {[string match {*_SL} [[$inst getMaster] getName]]} {
+    incr slvt_count
   }
-} else {
-  set core [$block getCoreArea]
-  set region [expr {[micron [$core dx]] * [micron [$core dy]]}]
 }
-set utilization [expr {100 * $area / $region}]
-set message [format "utilization %.1f%% (%.0f um2 over %.0f um2), target %d%%" $utilization $area $region $target_utilization]
-if {abs($utilization - $target_utilization) > 4} {
-  fail $message
+if {$cell_count == 0} {
+  fail "cells: no standard cells in $db_path"
 } else {
-  pass $message
+  set share [expr {100.0 * $slvt_count / $cell_count}]
+  set message [format "cells: SLVT %.1f%% (%d of %d), at most %d%%" $share $slvt_count $cell_count $max_slvt_share]
+  if {$share > $max_slvt_share} {
+    fail $message
+  } else {
+    pass $message
+  }
 }
 
+# Routed wires
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "database: [expr {$routed ? {routed} : {no signal wires yet}}]"
+
 # Keep-out
+# No cell, pin or signal wire may lie inside the keep-out with its halo, on
+# any layer. Supply nets are left out, because the M8/M9 mesh crosses it.
 if {$keepout > 0} {
   set die [$block getDieArea]
   set x0 [expr {[$die xMax] - round($keepout * [$block getDbUnitsPerMicron])}]
@@ -129,26 +140,180 @@ if {$keepout > 0} {
         lappend intruders "pin [$bterm getName]"
       }
     }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[overlaps $box $x0 $y0 $x1 $y1]} {
+          lappend intruders "special wire of [$net getName]"
+          break
+        }
+      }
+    }
+
+    # dbWire has no usable bounding box in Tcl, so every shape is visited.
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $x0 $y0 $x1 $y1]} {
-      set paths [odb::dbWirePathItr]
-      set path [odb::dbWirePath]
-      set shape [odb::dbWirePathShape]
-      $paths begin $wire
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
-          if {[overlaps [odb::dbWirePathShape_shape_get $shape] $x0 $y0 $x1 $y1]} {
-            lappend intruders "wire of [$net getName]"
-            break
+    if {$wire eq "NULL"} continue
+    set found ""
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {$found eq "" && [$paths getNextPath $path]} {
+      while {$found eq "" && [$paths getNextShape $shape]} {
+        set item [odb::dbWirePathShape_shape_get $shape]
+        if {![overlaps $item $x0 $y0 $x1 $y1]} continue
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL"} {
+            set via [$item getVia]
           }
+          set found "via [$via getName] of [$net getName]"
+        } else {
+          set found "[[$item getTechLayer] getName] wire of [$net getName]"
+        }
+      }
+    }
+    if {$found ne ""} {
+      lappend intruders $found
+    }
+  }
+  set message "the north-east $keepout um"
+  if {!$routed} {
+    append message " (cells and pins, no routed wires to check)"
+  }
+  if {[llength $intruders]} {
+    fail "keep-out: [llength $intruders] objects inside $message, first [lindex $intruders 0]"
+  } else {
+    pass "keep-out: nothing inside $message"
+  }
+}
+
+# Slices and channels
+# Each side of a slice is measured to the nearest slice or die edge that
+# faces it. A pair of slices is counted once, from the east or north side.
+# The west sides face the west column, whose width they give, and a side
+# whose gap to the die holds the keep-out faces the notch below it. Neither
+# is a plain channel.
+proc facing_gap {side a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set beside [expr {$ay0 < $by1 && $ay1 > $by0}]
+  set above [expr {$ax0 < $bx1 && $ax1 > $bx0}]
+  switch $side {
+    east { if {$beside && $bx0 >= $ax1} { return [expr {$bx0 - $ax1}] } }
+    west { if {$beside && $bx1 <= $ax0} { return [expr {$ax0 - $bx1}] } }
+    north { if {$above && $by0 >= $ay1} { return [expr {$by0 - $ay1}] } }
+    south { if {$above && $by1 <= $ay0} { return [expr {$ay0 - $by1}] } }
+  }
+  return ""
+}
+
+if {$level eq "wbuf"} {
+  set die [$block getDieArea]
+  lassign [list [micron [$die xMin]] [micron [$die yMin]] [micron [$die xMax]] [micron [$die yMax]]] die_x0 die_y0 die_x1 die_y1
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wbuf_slice"} continue
+    set box [$inst getBBox]
+    dict set boxes [$inst getName] [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+  }
+  if {[dict size $boxes] != 4} {
+    fail "channels: [dict size $boxes] slices, not 4"
+  }
+  set edges [dict create \
+    "the west die edge" [list $die_x0 $die_y0 $die_x0 $die_y1] \
+    "the east die edge" [list $die_x1 $die_y0 $die_x1 $die_y1] \
+    "the south die edge" [list $die_x0 $die_y0 $die_x1 $die_y0] \
+    "the north die edge" [list $die_x0 $die_y1 $die_x1 $die_y1]]
+  lassign [list [micron $x0] [micron $y0] [micron $x1] [micron $y1]] kx0 ky0 kx1 ky1
+
+  set column_area 0.0
+  set widest {}
+  set too_wide {}
+  dict for {name box} $boxes {
+    lassign $box bx0 by0 bx1 by1
+    foreach side {east north west south} {
+      set nearest ""
+      set gap ""
+      dict for {other other_box} [dict merge $boxes $edges] {
+        if {$other eq $name} continue
+        set distance [facing_gap $side $box $other_box]
+        if {$distance ne "" && ($gap eq "" || $distance < $gap)} {
+          set nearest $other
+          set gap $distance
+        }
+      }
+      if {$nearest eq ""} {
+        fail "channels: nothing faces the $side side of $name"
+        continue
+      }
+      set to_edge [string match {the * die edge} $nearest]
+      if {!$to_edge && $side in {west south}} continue
+      switch $side {
+        east { set strip [list $bx1 $by0 [expr {$bx1 + $gap}] $by1] }
+        west { set strip [list [expr {$bx0 - $gap}] $by0 $bx0 $by1] }
+        north { set strip [list $bx0 $by1 $bx1 [expr {$by1 + $gap}]] }
+        south { set strip [list $bx0 [expr {$by0 - $gap}] $bx1 $by0] }
+      }
+      lassign $strip sx0 sy0 sx1 sy1
+      if {$to_edge && $side eq "west"} {
+        set column_area [expr {$column_area + $gap * ($by1 - $by0)}]
+        puts [format "channel: %s west faces the west column, %.2f um wide" $name $gap]
+      } elseif {$to_edge && $sx0 < $kx1 && $sx1 > $kx0 && $sy0 < $ky1 && $sy1 > $ky0} {
+        puts [format "channel: %s %s faces the keep-out and its notch, %.2f um wide" $name $side $gap]
+      } else {
+        set channel [format "%s %s to %s, %.2f um" $name $side $nearest $gap]
+        puts "channel: $channel"
+        if {$widest eq "" || $gap > [lindex $widest 0]} {
+          set widest [list $gap $channel]
+        }
+        if {$gap > $max_channel + 1e-6} {
+          lappend too_wide $channel
         }
       }
     }
   }
-  if {[llength $intruders]} {
-    fail "keep-out: [llength $intruders] objects inside the north-east $keepout um, first [lindex $intruders 0]"
+  if {[llength $too_wide]} {
+    fail "channels: [llength $too_wide] wider than $max_channel um, first [lindex $too_wide 0]"
+  } elseif {$widest ne ""} {
+    pass "channels: at most $max_channel um, the widest is [lindex $widest 1]"
+  }
+}
+
+# Utilization
+# Cell and macro area of the synthesized netlist, over the core of a slice or
+# over the west column of the top. Hardened slices do not count at the top.
+# The outline is rounded to whole rows and sites, so the starting
+# utilization must come within one point of the target.
+if {$level eq "wbuf"} {
+  set region $column_area
+  set region_name "the west column"
+} else {
+  set core [$block getCoreArea]
+  set region [expr {[micron [$core dx]] * [micron [$core dy]]}]
+  set region_name "the core"
+}
+if {![file exists $synth_db]} {
+  fail "utilization: no synthesized database at $synth_db"
+} elseif {$region <= 0} {
+  fail "utilization: $region_name has no area"
+} else {
+  set synth [odb::dbDatabase_create]
+  odb::read_db $synth $synth_db
+  set synth_block [[$synth getChip] getBlock]
+  set synth_dbu [$synth_block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$synth_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] eq "wbuf_slice"} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $synth_dbu / $synth_dbu}]
+  }
+  set utilization [expr {100 * $area / $region}]
+  set message [format "utilization: %.1f%% of %s (%.0f um2 over %.0f um2), target %d%%" \
+    $utilization $region_name $area $region $target_utilization]
+  if {abs($utilization - $target_utilization) > 1.0} {
+    fail $message
   } else {
-    pass "keep-out: nothing inside the north-east $keepout um"
+    pass $message
   }
 }
 
@@ -379,38 +544,32 @@ if {[llength $missing]} {
 }
 
 # Routing and supply layers
-set high {}
-foreach net [$block getNets] {
-  set supply [expr {[$net getSigType] in {POWER GROUND}}]
-  set limit [expr {$supply ? [[$tech findLayer $max_supply_layer] getRoutingLevel] : $top_level}]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-        lappend high "[$net getName] on [$layer getName]"
-        break
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      set layer [odb::dbWirePath_layer_get $path]
-      if {[$layer getRoutingLevel] > $limit} {
-        lappend high "[$net getName] on [$layer getName]"
-        break
-      }
-    }
-  }
-}
-if {[llength $high]} {
-  fail "layers: [llength $high] nets above their layers, first [lindex $high 0]"
+# Once the signal nets are routed, signoff's routing check holds every wire
+# to top_layer and top_supply_layer of the level's limits, so this check
+# covers the unrouted stages only. The settings and pins above hold on every
+# database.
+if {$routed} {
+  puts "note: layers: the routed wires are judged by signoff's routing check, not here"
 } else {
-  pass "layers: signals up to $max_layer, supplies up to $max_supply_layer"
+  set high {}
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set limit [expr {$supply ? [[$tech findLayer $max_supply_layer] getRoutingLevel] : $top_level}]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+          lappend high "[$net getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+  if {[llength $high]} {
+    fail "layers: [llength $high] nets above their layers, first [lindex $high 0]"
+  } else {
+    pass "layers: special wires up to $max_layer for signals and $max_supply_layer for supplies"
+  }
 }
 
 if {[llength $faults]} {
