@@ -33,3 +33,21 @@ clean:
 # Checks of every landing
 test:
 	scripts/ci_test.sh
+
+# Own checks of the layout: scan shift through every chain, and a four-state
+# power-up on the RTL and on the top's gate netlist. Each is also run on its
+# bad input from tests/cases, where it must fail.
+.PHONY: scan-sim four-state
+scan-sim:
+	scripts/scan_shift.sh LEVEL=wbuf_slice DB=build/wbuf_slice/6_final.odb
+	scripts/scan_shift.sh LEVEL=wbuf DB=build/wbuf/6_final.odb SLICE_DB=build/wbuf_slice/6_final.odb
+	openroad -no_init -exit tests/cases/scan_chain_skip.tcl
+	! scripts/scan_shift.sh LEVEL=wbuf_slice DB=build/scan_sim/cases/scan_chain_skip.odb \
+	  CHAINS=build/wbuf_slice/scan_chains.txt
+
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh DB=build/wbuf/6_final.odb SLICE_DB=build/wbuf_slice/6_final.odb
+	rm -rf build/four_state/bad && mkdir -p build/four_state/bad && cp -r rtl build/four_state/bad/
+	patch -p1 -d build/four_state/bad < tests/cases/four_state_blocks_without_reset.patch
+	! scripts/four_state.sh RTL=build/four_state/bad/rtl
