@@ -51,3 +51,44 @@ four-state:
 	rm -rf build/four_state/bad && mkdir -p build/four_state/bad && cp -r rtl build/four_state/bad/
 	patch -p1 -d build/four_state/bad < tests/cases/four_state_blocks_without_reset.patch
 	! scripts/four_state.sh RTL=build/four_state/bad/rtl
+
+# Flat timing across both levels, one corner per run
+.PHONY: flat-timing
+flat-timing:
+	CORNER=slow sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+	CORNER=fast sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+# Floorplan and target checks on the routed levels
+.PHONY: check-targets
+check-targets:
+	LEVEL=wbuf_slice DB=build/wbuf_slice/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=wbuf DB=build/wbuf/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Sign-off of every level from a clean checkout: both levels to GDS, the
+# command on each, then the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS := slice-final slice-abstract top-final signoff-slice signoff-top \
+  scan-sim four-state flat-timing check-targets
+.PHONY: signoff signoff-slice signoff-top views
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "failed steps:$${failed:- none}"; [ -z "$$failed" ]
+
+signoff-slice:
+	signoff run signoff/wbuf_slice.toml -j $(THREADS) --out build/signoff/wbuf_slice
+
+signoff-top:
+	signoff run signoff/wbuf.toml -j $(THREADS) --out build/signoff/wbuf
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+views: slice-abstract top-final
+	mkdir -p build/views
+	cp build/wbuf_slice/6_final.gds build/wbuf_slice/6_final.v build/wbuf_slice/6_final.spef \
+	  build/wbuf_slice/abstract/wbuf_slice.lef build/wbuf_slice/abstract/wbuf_slice_*.lib build/views/
+	cp build/wbuf/6_final.gds build/views/wbuf.gds
+	cp build/wbuf/6_final.v build/views/wbuf.v
+	cp build/wbuf/6_final.spef build/views/wbuf.spef
+	cp flow/wbuf_slice/wbuf_slice.sdc flow/wbuf_slice/wbuf_slice_shift.sdc flow/wbuf/wbuf.sdc flow/wbuf/wbuf_shift.sdc build/views/
+	cd build/views && for name in 6_final.gds 6_final.v 6_final.spef; do mv $$name wbuf_slice.$${name#6_final.}; done

@@ -150,10 +150,13 @@ south slices on M7.
 Each slice has its weight and request pins on its south edge (M5) and its
 fill, status, clock, reset and scan pins on its west edge (M4). Its eight
 data macros stand in a row along the north edge as four mirrored pairs, each
-pair facing its own pin channel. A 25 um strip along the west edge holds the
-fill pins at a two-track pitch and the fill logic, the row-offset table and
-block table sit east of it below the data macros, and the decode logic
-fills the space towards the south pins.
+pair facing its own pin channel. A 28 um strip along the west edge holds the
+fill pins at a two-track pitch and the fill logic. The row-offset table
+stands in the south-east corner with the block table above it, both facing
+west towards the lookup logic, and the decode logic fills the space towards
+the south pins. The tables first stood east of the fill strip, where the
+row-offset table walled the strip and the west macro pair off from the rest
+of the slice and global routing overflowed on M2 and M4 (``runs/``, run S3).
 
 ========  ==============  ==========================================================
 Level     Signal layers   Power

@@ -393,7 +393,7 @@ if {$level eq "wbuf_slice"} {
     }
   }
 
-  # Tables: below the data macros, east of the fill strip, facing west
+  # Tables: below the data macros, at the east edge, facing west
   foreach master {fakeram7_64x256 fakeram7_64x28} {
     foreach inst [dict get $macros $master] {
       set box [$inst getBBox]

@@ -34,8 +34,8 @@ step slice-place make slice-place
 step slice-early signoff run signoff/wbuf_slice.toml -j "$threads" \
   --early build/wbuf_slice/3_place.odb --out build/signoff/ci_early_wbuf_slice
 
-# Top synthesis against the slice's abstract, and its constraints
-step slice-abstract make slice-abstract
+# Top synthesis against an abstract of the placed slice, and its constraints
+step slice-abstract make slice-abstract SLICE_ABSTRACT_FROM=3_place
 step top-synth make top-synth
 step top-early signoff run signoff/wbuf.toml -j "$threads" \
   --early build/wbuf/orfs/results/asap7/wbuf/base/1_2_yosys.v --out build/signoff/ci_early_wbuf

@@ -193,3 +193,127 @@ proc remove_dangling_driver {inst} {
     }
   }
 }
+
+# Chains in clock order
+# After the tree, flops next to each other on a chain can sit on branches
+# 130 ps apart, and each such shift path needs hold buffers. Each chain keeps
+# its flops but takes them leaf by leaf, the leaves in falling order of their
+# slow-corner arrival in 20 ps steps and by their old place in the chain
+# within a step. Shift paths then run from a later clock to an earlier one,
+# or within one leaf.
+proc reorder_scan_chains {report_file} {
+  set block [ord::get_db_block]
+  set arrivals_by_pin {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set arrivals_by_pin [sta::get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+
+  # Chains as stitched, traced from each own chain's scan_in port through
+  # port buffers and SI pins
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> number]} continue
+    set tail [$block findInst "scan_out${number}_buffer"]
+    if {$tail eq "NULL"} continue
+    set net [$bterm getNet]
+    set flops {}
+    while {1} {
+      set flop ""
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$name eq "SI" && [string match SDFH* $master]} {
+          set flop [$iterm getInst]
+        } elseif {$name eq "A" && [regexp {^BUF} $master] && [$iterm getInst] ne $tail} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$flop ne ""} {
+        lappend flops [$flop getName]
+        set net [[$flop findITerm QN] getNet]
+      } elseif {$buffer ne "" && [llength $flops] == 0} {
+        set net [[$buffer findITerm Y] getNet]
+      } else {
+        break
+      }
+      if {[llength $flops] > 100000} {
+        error "Scan: chain $number loops"
+      }
+    }
+    if {[[$tail findITerm A] getNet] ne $net} {
+      error "Scan: chain $number does not end on scan_out${number}_buffer"
+    }
+    set clock [clock_source [$block findInst [lindex $flops 0]]]
+    dict set chains $number [dict create clock $clock scan_in [$bterm getName] \
+      scan_out "scan_out\[$number\]" flops $flops]
+  }
+  if {[dict size $chains] == 0} {
+    error "Scan: no chain in $report_file"
+  }
+  set report [open $report_file.new w]
+  puts $report "# chain clock length inversions scan_in scan_out, then the flops from scan_in"
+  dict for {number chain} $chains {
+    set clock [dict get $chain clock]
+    set flops [dict get $chain flops]
+
+    # Leaves with their arrival and their mean place in the old chain
+    set leaves {}
+    set position 0
+    foreach name $flops {
+      set inst [$block findInst $name]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      set pin_name "[string map {\\ {}} $name]/CLK"
+      if {![dict exists $arrivals_by_pin $pin_name]} {
+        error "Scan: no clock arrival at $pin_name"
+      }
+      set arrival [dict get $arrivals_by_pin $pin_name]
+      dict lappend leaves $leaf [list $position $arrival $inst]
+      incr position
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+      set positions 0.0
+      set arrivals 0.0
+      foreach member $members {
+        lassign $member place arrival
+        set positions [expr {$positions + $place}]
+        set arrivals [expr {$arrivals + $arrival}]
+      }
+      set step [expr {round($arrivals / [llength $members] / 20.0)}]
+      lappend keyed [list $step [expr {$positions / [llength $members]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] {
+      foreach member [lsort -integer -index 0 [lindex $entry 2]] {
+        lappend order [lindex $member 2]
+      }
+    }
+
+    # Rewire the chain from its scan_in net
+    set head [[[$block findInst [lindex $flops 0]] findITerm SI] getNet]
+    set net $head
+    foreach flop $order {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    set buffer [$block findInst "scan_out${number}_buffer"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+
+    set length [llength $order]
+    puts $report "chain $number $clock $length [expr {$length % 2}] [dict get $chain scan_in] [dict get $chain scan_out]"
+    foreach flop $order {
+      puts $report "  [$flop getName]"
+    }
+    puts "Scan: chain $number reordered by clock arrival, [dict size $leaves] leaves"
+  }
+  close $report
+  file rename -force $report_file.new $report_file
+}

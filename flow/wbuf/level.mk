@@ -6,9 +6,16 @@ TOP_THREADS := 4
 TOP_SLICE_ABSTRACT ?= $(TOP_DIR)/build/wbuf_slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_DIR)/build/wbuf_slice/6_final.gds
 TOP_RTL ?= $(sort $(wildcard $(TOP_DIR)/rtl/*.sv))
 TOP_STAGE := $(TOP_DIR)/scripts/stage.sh
-TOP_COMMON := $(wildcard $(TOP_DIR)/flow/common/*.tcl)
+# Common scripts by the stages that source them
+TOP_COMMON := $(addprefix $(TOP_DIR)/flow/common/,libraries.tcl checks.tcl)
+TOP_FLOORPLAN_COMMON := $(TOP_COMMON) $(addprefix $(TOP_DIR)/flow/common/,scan.tcl floorplan.tcl)
+TOP_PLACE_COMMON := $(TOP_COMMON) $(addprefix $(TOP_DIR)/flow/common/,scan.tcl image.tcl layout_image.py)
+TOP_CTS_COMMON := $(TOP_COMMON) $(addprefix $(TOP_DIR)/flow/common/,clock.tcl block_clock.tcl reports.tcl scan.tcl)
+TOP_FINAL_COMMON := $(TOP_CTS_COMMON) $(addprefix $(TOP_DIR)/flow/common/,image.tcl layout_image.py gds.sh)
 
 # DFFHQx4 has no scan twin, so it stays out of synthesis. The platform
 # overwrites DONT_USE_CELLS, hence the full list on the command line.
@@ -29,19 +36,42 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
+# Synthesis keeps the slice as a black box and reads only its ports from the
+# abstract, so a new abstract of the same RTL needs no new synthesis.
 top-synth:
+	test -f $(TOP_SLICE_LEF) -a -f $(TOP_SLICE_LIB)
 	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_RTL) $(TOP_FLOW)/config.mk \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) -- \
+	  $(TOP_FLOW)/wbuf.sdc -- \
 	  sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth'
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_BUILD)/floorplan.stamp $(TOP_NETLIST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) -- \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_FLOORPLAN_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/floorplan.log'
 
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_BUILD)/place.stamp $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/slice_ports.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_SLICE_LIB) -- \
+	  $(TOP_FLOW)/slice_ports.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_PLACE_COMMON) $(TOP_SLICE_LIB) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log'
+
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/placed.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log'
+
+top-route: top-cts
+	$(TOP_STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log'
+
+# The GDS takes the slice's own layout, so the slice is routed first.
+top-final: top-route
+	test -f $(TOP_SLICE_GDS)
+	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
+	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \
+	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram7_256x32.lef) \
+	    $(TOP_SLICE_LEF) $(TOP_SLICE_GDS)'

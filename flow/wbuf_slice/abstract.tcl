@@ -4,13 +4,15 @@ source flow/common/libraries.tcl
 
 # With several corners loaded, every view would get the slow clock-to-output
 set corner $::env(SLICE_CORNER)
+set stage $::env(SLICE_ABSTRACT_FROM)
+set out $::env(SLICE_ABSTRACT_DIR)
 read_asap7_liberty $corner $macro_masters
-read_db $build/3_place.odb
+read_db $build/$stage.odb
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are timed from the SDC without set_driving_cell.
 set source [open flow/wbuf_slice/wbuf_slice.sdc]
-set view_sdc [open $build/abstract/wbuf_slice_view.sdc w]
+set view_sdc [open $out/wbuf_slice_view.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match {set_driving_cell *} $line]} {
     puts $view_sdc $line
@@ -18,11 +20,23 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
-read_sdc $build/abstract/wbuf_slice_view.sdc
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+read_sdc $out/wbuf_slice_view.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-write_timing_model -library_name wbuf_slice_$corner $build/abstract/wbuf_slice_$corner.lib
+# Parasitics
+# The routed slice has its extracted SPEF. Earlier stages are estimated,
+# with the tree on M5 as in the flow.
+if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} elseif {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name wbuf_slice_$corner $out/wbuf_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/wbuf_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/wbuf_slice.lef
 }

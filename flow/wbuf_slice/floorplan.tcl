@@ -79,24 +79,29 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Tables
-# Below the data macros, east of the fill strip, which ends where the first
-# channel does, so that the channel stays open to the south. Both face west.
-set table_gap 6.0
-set fill_strip [expr {$data_width + $channel_width}]
+# In the south-east corner, facing west towards the lookup logic, with the
+# block table above the row-offset table. In the middle of the south half
+# the row-offset table was a 47 um wall between the fill strip and the
+# rest: the fill data and the west pair's read data had to pass it in the
+# 6 um gaps above and below, and global routing overflowed by 53,000 on
+# M2 and M4.
+set table_gap 2.0
 set row_table [lindex [instances_of fakeram7_64x256] 0]
 set block_table [lindex [instances_of fakeram7_64x28] 0]
 set row_width [expr {double([[$row_table getMaster] getWidth]) / $dbu}]
 set row_height [expr {double([[$row_table getMaster] getHeight]) / $dbu}]
+set block_width [expr {double([[$block_table getMaster] getWidth]) / $dbu}]
 set block_height [expr {double([[$block_table getMaster] getHeight]) / $dbu}]
-set table_top [expr {$data_bottom - $table_gap}]
-if {$table_top - $row_height < $margin} {
+set core_right [expr {$margin + $core_width}]
+set row_x [expr {(floor(($core_right - $row_width) / $track_pitch) - 1) * $track_pitch}]
+set block_x [expr {(floor(($core_right - $block_width) / $track_pitch) - 1) * $track_pitch}]
+set row_y [expr {ceil($margin / $track_pitch) * $track_pitch}]
+set block_y [expr {ceil(($row_y + $row_height + $table_gap) / $track_pitch) * $track_pitch}]
+if {$block_y + $block_height > $data_bottom - $table_gap} {
   error "Floorplan: a core of [format %.2f $core_height] um is too short for the tables below the data macros"
 }
-place_macro -macro_name [$row_table getName] \
-  -location [list [expr {$core_left + $fill_strip}] [expr {$table_top - $row_height}]] -orientation R0
-place_macro -macro_name [$block_table getName] \
-  -location [list [expr {$core_left + $fill_strip + $row_width + $table_gap}] [expr {$table_top - $block_height}]] \
-  -orientation R0
+place_macro -macro_name [$row_table getName] -location [list $row_x $row_y] -orientation R0
+place_macro -macro_name [$block_table getName] -location [list $block_x $block_y] -orientation R0
 check_macros
 
 # Pins

@@ -13,7 +13,12 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=6 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-SLICE_COMMON := $(wildcard flow/common/*.tcl flow/common/*.py)
+# Common scripts by the stages that source them
+SLICE_COMMON := $(addprefix flow/common/,libraries.tcl checks.tcl)
+SLICE_FLOORPLAN_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,scan.tcl floorplan.tcl)
+SLICE_PLACE_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,scan.tcl reports.tcl image.tcl layout_image.py)
+SLICE_CTS_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,clock.tcl reports.tcl scan.tcl)
+SLICE_FINAL_COMMON := $(SLICE_CTS_COMMON) $(addprefix flow/common/,image.tcl layout_image.py gds.sh)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
 .PHONY: do-slice-synth do-slice-floorplan do-slice-place do-slice-abstract
@@ -28,7 +33,7 @@ do-slice-synth:
 
 slice-floorplan: slice-synth
 	scripts/stage.sh $(SLICE_BUILD)/floorplan.stamp $(SLICE_RESULTS)/1_synth.odb \
-	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOORPLAN_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-floorplan
 
 do-slice-floorplan:
@@ -37,7 +42,7 @@ do-slice-floorplan:
 
 slice-place: slice-floorplan
 	scripts/stage.sh $(SLICE_BUILD)/place.stamp $(SLICE_BUILD)/2_floorplan.odb \
-	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_PLACE_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-place
 
 do-slice-place:
@@ -46,13 +51,52 @@ do-slice-place:
 	LEVEL=wbuf_slice DB=$(SLICE_BUILD)/3_place.odb $(SLICE_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(SLICE_BUILD)/logs/check_floorplan.log; exit $${PIPESTATUS[0]}
 
-slice-abstract: slice-place
-	scripts/stage.sh $(SLICE_BUILD)/abstract.stamp $(SLICE_BUILD)/3_place.odb \
+# The hand-off abstract comes from the routed slice. CI takes one from the
+# placed slice, which is enough for the top's synthesis.
+SLICE_ABSTRACT_FROM ?= 6_final
+SLICE_ABSTRACT_DIR ?= $(SLICE_BUILD)/abstract
+SLICE_ABSTRACT_INPUTS := $(SLICE_BUILD)/$(SLICE_ABSTRACT_FROM).odb $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),$(SLICE_BUILD)/6_final.spef)
+
+slice-abstract: $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),slice-final,slice-place)
+	scripts/stage.sh $(SLICE_ABSTRACT_DIR)/abstract.stamp $(SLICE_ABSTRACT_INPUTS) \
 	  $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOW)/level.mk $(SLICE_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-abstract
 
 do-slice-abstract:
-	mkdir -p $(SLICE_BUILD)/abstract $(SLICE_BUILD)/logs
-	SLICE_CORNER=slow $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_slow.log; exit $${PIPESTATUS[0]}
-	SLICE_CORNER=fast $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_fast.log; exit $${PIPESTATUS[0]}
-	SLICE_CORNER=typical $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_typical.log; exit $${PIPESTATUS[0]}
+	mkdir -p $(SLICE_ABSTRACT_DIR) $(SLICE_BUILD)/logs
+	for corner in slow fast typical; do \
+	  SLICE_CORNER=$$corner SLICE_ABSTRACT_FROM=$(SLICE_ABSTRACT_FROM) SLICE_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	    $(SLICE_OPENROAD) $(SLICE_FLOW)/abstract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/abstract_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+
+.PHONY: slice-cts slice-route slice-final do-slice-cts do-slice-route do-slice-final
+
+slice-cts: slice-place
+	scripts/stage.sh $(SLICE_BUILD)/cts.stamp $(SLICE_BUILD)/3_place.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) \
+	  -- $(MAKE) --no-print-directory do-slice-cts
+
+do-slice-cts:
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/cts.tcl 2>&1 | tee $(SLICE_BUILD)/logs/cts.log; exit $${PIPESTATUS[0]}
+
+slice-route: slice-cts
+	scripts/stage.sh $(SLICE_BUILD)/route.stamp $(SLICE_BUILD)/4_cts.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) \
+	  -- $(MAKE) --no-print-directory do-slice-route
+
+do-slice-route:
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/route.tcl 2>&1 | tee $(SLICE_BUILD)/logs/route.log; exit $${PIPESTATUS[0]}
+
+slice-final: slice-route
+	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_route.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
+	  -- $(MAKE) --no-print-directory do-slice-final
+
+do-slice-final:
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final.log; exit $${PIPESTATUS[0]}
+	flow/common/gds.sh wbuf_slice $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef fakeram7_64x28.lef)

@@ -15,9 +15,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 check_macros
 
 # Global placement
-# Cells take about a third of the free area. A target density of 0.6 keeps
-# them near their macros and pins instead of spreading them thin.
-global_placement -timing_driven -density 0.60
+# Cells take about a third of the free area. At a target density of 0.6 they
+# formed one dense block below the data macros, and global routing overflowed
+# on M2 and M4, the only horizontal layers (run S3). At 0.45, and routability
+# driven, they spread over the south half.
+global_placement -timing_driven -routability_driven -density 0.45
 
 # Scan chains
 stitch_scan_chains $scan_chains $build/scan_chains.txt

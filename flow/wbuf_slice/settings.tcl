@@ -16,3 +16,15 @@ set max_routing_layer M5
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}
+
+# Cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Repair margins
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+set setup_margin 10
+set hold_margin 8

@@ -1,0 +1,232 @@
+# Clock tree helpers
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks them
+# well ahead of the flops. We take their clock pins off the net before the
+# tree is built and hang each on the nearest leaf net afterwards.
+proc detach_macro_clocks {masters pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "Clock: [$inst getName] has no connected $pin pin"
+    }
+    lappend detached $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  puts "Clock: [expr {[llength $detached] / 2}] macro clock pins detached"
+  return $detached
+}
+
+# True when the clock reaches the instance through a clock gate
+proc behind_clock_gate {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set inst $driver
+  }
+  error "Clock: no root found above [$inst getName]"
+}
+
+# Output nets of ungated tree buffers that clock flops directly
+proc leaf_clock_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [behind_clock_gate $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
+          lappend leaves $net $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Slow-corner clock arrival in ps at one pin
+proc clock_arrival_at {pin_name clock} {
+  set pin [get_pins $pin_name]
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    error "Clock: no $clock arrival at $pin_name"
+  }
+  return [expr {1e12 * [dict get $times $clock slow]}]
+}
+
+# Nets from a tree buffer's input up to the clock port
+proc ancestor_nets {inst} {
+  set nets {}
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    set inst $driver
+  }
+  return $nets
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin. On a leaf net,
+# four macros on one buffer gave 700 ps of slew, and fed from the level
+# above the leaf their long wires made them 100 ps late. So each buffer is
+# tried on every net from the nearest leaf's input up to the root, and
+# stays where the macro's arrival comes closest to the flops' mean.
+proc attach_macro_clocks {detached clock} {
+  set block [ord::get_db_block]
+  set leaves [leaf_clock_nets]
+  if {[llength $leaves] == 0} {
+    error "Clock: no leaf buffer of the tree found"
+  }
+  set target [mean_clock_arrival $clock slow]
+  set index 0
+  foreach {iterm root} $detached {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e30
+    foreach {net buffer} $leaves {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+
+    set name clkbuf_macro_${index}
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+    set chosen ""
+    set chosen_error 1e30
+    foreach feed [ancestor_nets $best] {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set arrival [clock_arrival_at $pin_name $clock]
+      if {abs($arrival - $target) < $chosen_error} {
+        set chosen $feed
+        set chosen_error [expr {abs($arrival - $target)}]
+        set chosen_arrival $arrival
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    incr index
+    puts [format "Clock: %s on %s from %s, %.1f ps against the flops' %.1f ps" $pin_name $name \
+      [$chosen getName] $chosen_arrival $target]
+  }
+}
+
+# Insertion delay and skew at every corner
+proc report_clock_tree {path corners} {
+  set report [open $path w]
+  close $report
+  foreach corner $corners {
+    report_clock_skew -corner $corner -digits 1 >> $path
+  }
+  report_clock_properties >> $path
+}
+
+# Mean arrival in ps at the slow corner of the flops on the ungated branch of
+# a clock (the tree builder's CLOCK_regs nets) and of those behind gates
+proc branch_arrivals {clock} {
+  set sums {ungated 0.0 gated 0.0}
+  set counts {ungated 0 gated 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {![dict exists $corners slow]} continue
+    set branch [expr {[string match "*${clock}_regs*" [sta::get_full_name [$pin net]]] ? "ungated" : "gated"}]
+    dict set sums $branch [expr {[dict get $sums $branch] + 1e12 * [dict get $corners slow]}]
+    dict incr counts $branch
+  }
+  if {[dict get $counts ungated] == 0 || [dict get $counts gated] == 0} {
+    error "Clock: $clock has no flops on one of its branches ($counts)"
+  }
+  return [list [expr {[dict get $sums ungated] / [dict get $counts ungated]}] \
+    [expr {[dict get $sums gated] / [dict get $counts gated]}]]
+}
+
+# The tree builder balances the ungated branch against the gated ones with
+# a chain of delay buffers, and overshoots by about 130 ps at both corners.
+# We take buffers out of that chain while the ungated flops stay later than
+# the gated ones by more than half a buffer.
+proc trim_delay_chain {clock} {
+  set block [ord::get_db_block]
+  set head [$block findInst clkbuf_regs_0_${clock}]
+  if {$head eq "NULL"} {
+    puts "Clock: $clock has no separate register branch"
+    return
+  }
+  set chain {}
+  set inst $head
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+    lappend chain $driver
+    set inst $driver
+  }
+
+  while {1} {
+    estimate_parasitics -placement
+    lassign [branch_arrivals $clock] ungated gated
+    puts [format "Clock: %s ungated flops at %.1f ps, gated at %.1f ps, %d delay buffers" \
+      $clock $ungated $gated [llength $chain]]
+    if {[llength $chain] == 0 || $ungated - $gated < 14.0} break
+
+    set buffer [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}

@@ -1,0 +1,60 @@
+# Top routing
+source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/common/libraries.tcl
+source $::env(TOP_DIR)/flow/common/checks.tcl
+source $::env(TOP_DIR)/flow/common/reports.tcl
+
+read_asap7_corners $macro_masters
+read_liberty -corner slow $::env(SLICE_SLOW_LIB)
+read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
+read_db $::env(TOP_BUILD)/cts.odb
+set ::clock_tree_built 1
+read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/global_congestion.rpt -verbose
+
+# Repair on global route parasitics
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/global_congestion_repair.rpt
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing $::env(TOP_BUILD)/global_timing.rpt
+write_db $::env(TOP_BUILD)/global.odb
+
+# Detailed route
+detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+}
+check_antennas -report_file $::env(TOP_BUILD)/route_antennas.rpt
+
+# Fill
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+write_db $::env(TOP_BUILD)/route.odb
