@@ -210,6 +210,15 @@ the two drops add. The specification's macro powers (3 mW for a 256x64, 4 mW
 for a 64x256, 2 mW for a 256x32 and 1 mW for a 64x28) are estimates from
 abstract SRAM models.
 
+The drop is judged with the supply fed where the cluster's bumps are. The
+bumps of each rail stand on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um
+from the origin of the level and VSS 25 um further east, each with a 16 um
+pad. A strap of the rail's top supply layer (M9 at the top, M5 in the
+slice) under a pad is a feed point. The slice takes the grid from its own
+origin. In the top the grid falls differently on each slice, so the
+slice's figure holds for one alignment of the grid only. The points in
+``signoff/*.toml`` are written by ``scripts/bump_sources.tcl``.
+
 Sizes
 -----
 

@@ -42,5 +42,5 @@ foreach {net_name x_start} {VDD 25.0 VSS 50.0} {
     error "bump_sources: no $layer_name strap of $net_name under any bump"
   }
   puts "$net_name = \[[join [lsort -unique $points] {, }]\]"
-  puts stderr "bump_sources: $net_name fed at [llength [lsort -unique $points]] points"
+  puts "# $net_name fed at [llength [lsort -unique $points]] points"
 }

@@ -4,7 +4,7 @@
 # pin. The tree builder balanced the top's flops against that by a chain of
 # 29 delay buffers and clocked the slices 400 to 480 ps late, which put the
 # top's flops at 940 ps. Instead each block pin gets its own repeaters from
-# the root net, and one delay chain in front of the top's own tree brings
+# the clock port, and one delay chain in front of the top's own tree brings
 # its flops to the blocks' registers.
 
 # Mean of the max_clock_tree_path values in a block's Liberty view, in ps
@@ -18,6 +18,47 @@ proc block_insertion {lib_file} {
   return [expr {($rise + $fall) / 2}]
 }
 
+# A point inside a hardened block moves out over the nearest of its edges
+# that leads into the core, since the block has no rows
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return {}
+}
+
+proc outside_blocks {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set cx0 [ord::dbu_to_microns [$core xMin]]
+  set cy0 [ord::dbu_to_microns [$core yMin]]
+  set cx1 [ord::dbu_to_microns [$core xMax]]
+  set cy1 [ord::dbu_to_microns [$core yMax]]
+  set x [expr {min(max($x, $cx0 + 1.0), $cx1 - 1.0)}]
+  set y [expr {min(max($y, $cy0 + 1.0), $cy1 - 1.0)}]
+  set box [inside_block $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1.5}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1.5}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - 1.5}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1.5}]]]
+  foreach move [lsort -real -index 0 $moves] {
+    lassign $move distance mx my
+    if {$mx > $cx0 && $mx < $cx1 && $my > $cy0 && $my < $cy1 && [inside_block $mx $my] eq ""} {
+      return [list $mx $my]
+    }
+  }
+  error "Clock: no place outside the blocks near ($x, $y)"
+}
+
 proc make_buffer {name master x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -29,17 +70,14 @@ proc make_buffer {name master x y} {
   return $buffer
 }
 
-# Repeaters every step um along an L from the root buffer to each pin
+# Repeaters every step um along an L from the clock port to each pin
 proc feed_block_clocks {detached clock step} {
   set block [ord::get_db_block]
-  set root [$block findInst clkbuf_0_${clock}]
-  if {$root eq "NULL"} {
-    error "Clock: no root buffer clkbuf_0_${clock}"
-  }
-  set feed [[$root findITerm A] getNet]
-  lassign [$root getLocation] root_x root_y
-  set root_x [ord::dbu_to_microns $root_x]
-  set root_y [ord::dbu_to_microns $root_y]
+  set port [$block findBTerm $clock]
+  set feed [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set root_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set root_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set index 0
   foreach {iterm old} $detached {
     set box [$iterm getBBox]
@@ -58,6 +96,7 @@ proc feed_block_clocks {detached clock step} {
         set bx $x
         set by [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $dx)}]
       }
+      lassign [outside_blocks $bx $by] bx by
       set buffer [make_buffer clkbuf_block_${index}_${stage} BUFx12_ASAP7_75t_L $bx $by]
       [$buffer findITerm A] connect $net
       set net [[$buffer findITerm Y] getNet]
@@ -69,51 +108,51 @@ proc feed_block_clocks {detached clock step} {
   }
 }
 
-# Delay buffers of the tree builder, taken out
-proc remove_delay_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  puts "Clock: $removed delay buffers removed"
-}
-
-# A chain of BUFx12 between the root net and the top's root buffer, long
-# enough that the top's flops meet the mean of the blocks' registers
+# A chain of BUFx12 right after the clock port, in front of everything but
+# the block feeds, long enough that the top's flops meet the mean of the
+# blocks' registers. Each stage is measured, since a buffer's delay depends
+# on its neighbours.
 proc delay_to_blocks {detached clock insertion} {
   set block [ord::get_db_block]
-  set root [$block findInst clkbuf_0_${clock}]
-  estimate_parasitics -placement
-  set top [mean_clock_arrival $clock slow]
-  set sum 0.0
-  foreach {iterm old} $detached {
-    set sum [expr {$sum + [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock]}]
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  # The loads of the port net other than the block feeds move to the end
+  # of the chain, which starts with one buffer.
+  set tail [make_buffer clkbuf_delay_0 BUFx12_ASAP7_75t_L $x $y]
+  set tail_net [[$tail findITerm Y] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[string match clkbuf_block_* [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $tail_net
   }
-  set blocks [expr {$sum / ([llength $detached] / 2) + $insertion}]
-  set count [expr {int(round(($blocks - $top) / 24.0))}]
-  puts [format "Clock: top flops at %.1f ps, block registers at %.1f ps, %d delay buffers" $top $blocks $count]
-  if {$count <= 0} return
-  lassign [$root getLocation] x y
-  set net [[$root findITerm A] getNet]
-  [$root findITerm A] disconnect
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [make_buffer clkbuf_delay_$stage BUFx12_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    [$buffer findITerm A] connect $net
-    set net [[$buffer findITerm Y] getNet]
+  [$tail findITerm A] connect $port_net
+
+  set stage 1
+  while {1} {
+    estimate_parasitics -placement
+    set top [mean_clock_arrival $clock slow]
+    set sum 0.0
+    foreach {iterm old} $detached {
+      set sum [expr {$sum + [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock]}]
+    }
+    set blocks [expr {$sum / ([llength $detached] / 2) + $insertion}]
+    puts [format "Clock: top flops at %.1f ps, block registers at %.1f ps, %d delay buffers" $top $blocks $stage]
+    if {$blocks - $top < 10.0 || $stage >= 40} break
+
+    # One more stage at the head of the chain
+    set buffer [make_buffer clkbuf_delay_$stage BUFx12_ASAP7_75t_L $x $y]
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_delay_* [$inst getName]] && $inst ne $buffer} {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+    }
+    [$buffer findITerm A] connect $port_net
+    incr stage
   }
-  [$root findITerm A] connect $net
-  estimate_parasitics -placement
-  puts [format "Clock: top flops now at %.1f ps" [mean_clock_arrival $clock slow]]
 }

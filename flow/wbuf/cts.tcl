@@ -27,7 +27,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -balance_levels -repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-remove_delay_buffers
+trim_delay_chain core_clk
 feed_block_clocks $slice_clocks core_clk 60.0
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
 set_placement_padding -global -left 1 -right 1

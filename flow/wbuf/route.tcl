@@ -18,36 +18,29 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # Global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# The tree's root nets carry a double-spacing rule, which global routing
+# drops one net at a time, each after a full round of congestion passes.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_BUILD)/global_congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $::env(TOP_BUILD)/global_congestion.rpt -verbose
 
-# Repair on global route parasitics
-set setup_margin 10
-set hold_margin 10
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/global_congestion_repair.rpt
-
-# Antennas
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
+# Timing is repaired on the extracted routing in the ECO stage, as in the
+# slice.
 estimate_parasitics -global_routing
 report_stage_timing $::env(TOP_BUILD)/global_timing.rpt
 write_db $::env(TOP_BUILD)/global.odb
 
 # Detailed route
 detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+  -top_routing_layer $max_routing_layer -droute_end_iter 30 -save_guide_updates -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+    -top_routing_layer $max_routing_layer -droute_end_iter 10 -verbose 1
 }
 check_antennas -report_file $::env(TOP_BUILD)/route_antennas.rpt
 

@@ -1,0 +1,77 @@
+# Top ECO on the routed database: timing repair on extracted parasitics
+source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/common/libraries.tcl
+source $::env(TOP_DIR)/flow/common/checks.tcl
+source $::env(TOP_DIR)/flow/common/reports.tcl
+set build $::env(TOP_BUILD)
+
+read_asap7_corners $macro_masters
+read_liberty -corner slow $::env(SLICE_SLOW_LIB)
+read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
+report_stage_timing $build/eco_before_timing.rpt
+
+# Repair
+# Cells that the repair leaves alone stay where they are, so that only new
+# and resized cells move in the legalization.
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 2 -setup_margin 0
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute the nets of every changed cell
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter 20 -verbose 1
+
+# Fill
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+write_db $build/eco.odb
