@@ -14,6 +14,7 @@ read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -65,12 +66,17 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/eco_drc.rpt \
+  -droute_end_iter 20 -verbose 1
 
 # Fill
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -36,7 +36,7 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-final
 
 # Synthesis keeps the slice as a black box and reads only its ports from the
 # abstract, so a new abstract of the same RTL needs no new synthesis.
@@ -66,15 +66,21 @@ top-route: top-cts
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log'
 
-top-eco: top-route
+top-droute: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/droute.stamp $(TOP_BUILD)/global.odb $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_COMMON) -- \
+	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl 2>&1 | tee $(TOP_BUILD)/droute.log'
+
+top-eco: top-droute
 	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
 # The GDS takes the slice's own layout, so the slice is routed first.
-top-final: top-eco
+# The ECO stage, as in the slice, is not yet in the chain to the GDS.
+top-final: top-droute
 	test -f $(TOP_SLICE_GDS)
-	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \

@@ -33,21 +33,3 @@ global_route -congestion_iterations 20 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing $::env(TOP_BUILD)/global_timing.rpt
 write_db $::env(TOP_BUILD)/global.odb
-
-# Detailed route
-detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 30 -save_guide_updates -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 10 -verbose 1
-}
-check_antennas -report_file $::env(TOP_BUILD)/route_antennas.rpt
-
-# Fill
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-check_supplies {VDD VSS}
-write_db $::env(TOP_BUILD)/route.odb

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc_checked flow/wbuf_slice/wbuf_slice.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -61,12 +62,17 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/5_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/5_eco_drc.rpt \
+  -droute_end_iter 20 -verbose 1
 
 # Fill
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

@@ -70,7 +70,7 @@ do-slice-abstract:
 	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	done
 
-.PHONY: slice-cts slice-route slice-eco slice-final do-slice-cts do-slice-route do-slice-eco do-slice-final
+.PHONY: slice-cts slice-route slice-droute do-slice-droute slice-eco slice-final do-slice-cts do-slice-route do-slice-eco do-slice-final
 
 slice-cts: slice-place
 	scripts/stage.sh $(SLICE_BUILD)/cts.stamp $(SLICE_BUILD)/3_place.odb \
@@ -90,7 +90,16 @@ do-slice-route:
 	mkdir -p $(SLICE_BUILD)/logs
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/route.tcl 2>&1 | tee $(SLICE_BUILD)/logs/route.log; exit $${PIPESTATUS[0]}
 
-slice-eco: slice-route
+slice-droute: slice-route
+	scripts/stage.sh $(SLICE_BUILD)/droute.stamp $(SLICE_BUILD)/5_global.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/droute.tcl $(SLICE_COMMON) \
+	  -- $(MAKE) --no-print-directory do-slice-droute
+
+do-slice-droute:
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/droute.tcl 2>&1 | tee $(SLICE_BUILD)/logs/droute.log; exit $${PIPESTATUS[0]}
+
+slice-eco: slice-droute
 	scripts/stage.sh $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/5_route.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-eco
@@ -99,8 +108,10 @@ do-slice-eco:
 	mkdir -p $(SLICE_BUILD)/logs
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-slice-final: slice-eco
-	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_eco.odb \
+# The ECO stage repairs timing on the extracted routing, and is meant for a
+# routed slice with few violations. It is not yet in the chain to the GDS.
+slice-final: slice-droute
+	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_route.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-final
 
