@@ -112,3 +112,52 @@ meet the mean of the slices' registers::
 
     Clock: top flops at 534.8 ps, block registers at 638.8 ps, 1 delay buffers
     Clock: top flops at 623.9 ps, block registers at 638.8 ps, 5 delay buffers
+
+The clock tree stage then gave::
+
+    Timing: setup WNS -175.1 ps, TNS -1103.0 ps, hold WNS 6.5 ps, TNS 0.0 ps
+    Cells: 29472, SLVT 5.0%
+
+The worst setup paths are the bound on ``core_rst_n`` (-144.8 ps, with the
+reference register at 669.5 ps) and the slice reset copies into
+``u_slice3``. The slices' own feeds are unequal: ``u_slice3``, 66 um from
+the port, sees its clock at 86 ps, the others at about 240 to 330 ps, so
+its registers are about 150 ps earlier than the top's. The next pass
+should add delay stages to the short feeds until the four slices agree.
+A first version of the feeds placed repeaters on top of the slices, where
+there are no rows, and legalization failed (``DPL-0036``); repeaters now
+step out over the nearest slice edge that leads into the core.
+
+Detailed routing
+----------------
+
+Global routing of the top found no overflow. The slice's detailed router,
+from global routing with 2,798 of overflow, reported after each pass::
+
+    [INFO DRT-0199]   Number of violations = 30208.
+    [INFO DRT-0199]   Number of violations = 11307.
+    [INFO DRT-0199]   Number of violations = 8985.
+    [INFO DRT-0199]   Number of violations = 3609.
+
+After the fourth pass, fill stopped the run, and the routed slice was lost,
+because the fill list had LVT fillers only and RVT cells sit on their own
+implant::
+
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The database is now written before fill, and fill takes the fillers of all
+three flavours. With the session's time running out, the slice's router
+was stopped after two passes and the top's after one in the runs that made
+the GDS, so both carry violations. Both were started again at once, and
+their counts are in ``runs.rst``.
+
+What was not run
+----------------
+
+- The ECO stages (``flow/*/eco.tcl``) were written and are in the
+  Makefile, but not yet run, since the routed databases have too many
+  violations for a repair of the last few.
+- ``signoff run`` on the routed levels, flat timing on extracted
+  parasitics, and the scan shift and four-state simulations on the routed
+  netlists were not run in this pass. The scan shift and four-state
+  simulations passed on the placed and clock tree databases.

@@ -8,11 +8,13 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Placed top, run T3](runs/img/wbuf_place.png)
+![Top after the clock tree, run T4](runs/img/wbuf_cts.png)
 
-**Status: not signed off.** Both levels are placed at full size. Routing,
-clock trees, GDS and the full `signoff run` have not been done yet, so every
-layout and sign-off figure below is from placement with ideal clocks.
+**Status: not signed off.** Both levels have clock trees, are routed and
+have a GDS in a first, dirty pass (runs S3 and T4 in `runs/`), and every
+miss of that pass stands in `signoff/pending` with its figure. The slice
+still has detailed-routing violations from the congestion under its macro
+row, and neither level meets timing after routing.
 
 ## Targets and results
 
@@ -20,45 +22,59 @@ layout and sign-off figure below is from placement with ideal clocks.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup at placement, slow corner, 5% OCV, scan flops | WNS no worse than -45 ps | slice +24.0 ps, top +46.2 ps (ideal clocks) | S2, T3 |
-| Slice starting utilization | 54% | 53.9% | S2 |
-| Top west column utilization | 52% | 51.7% | T3 |
-| Plain channels between slices | at most 12 um | 10.5 um and 11.9 um | T3 |
-| Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T3 |
-| SLVT share | at most 35% of cells | slice 10.1%, top 4.9% | S2, T3 |
-| Slice cells | about 24,000 | 21,249 placed (16,414 logic) | S2 |
-| Top cells of its own | about 14,000 | 22,307 synthesized | T3 |
-| Bench mutants, all modules | 85% of 30 | 93.3% (28 of 30) | `signoff` mutants |
-| Bench mutants, control logic | 70% of 20 | 85% (17 of 20) | `signoff` mutants |
-| Bench coverage, lines and branches | 90% | passes | `signoff` coverage |
-| Static IR drop, clock tree, routing, DRC, LVS, flat timing | specification's limits | not run | |
+| Setup, slow corner, 5% OCV, after the clock tree | met | slice +13.8 ps, top -175.1 ps | S3e, T4 |
+| Hold, both corners, after the clock tree | met | slice -59.8 ps (scan_in ports), top +6.5 ps | S3e, T4 |
+| Setup and hold after routing, extracted | met | see `signoff/pending` | S3e, T4 |
+| Global routing overflow | none | slice 2,798, top 0 | S3e, T4 |
+| Detailed routing violations | none | slice 3,609 after four passes of a run lost at fill; the runs that make the GDS stop after two passes in the slice and one at the top | S3e, T4 |
+| Slice starting utilization | 54% | 53.9% | S3e |
+| Top west column utilization | 52% | 51.7% | T4 |
+| Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T4 |
+| Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T4 |
+| SLVT share | at most 35% of cells | slice 9.5%, top 5.0% | S3e, T4 |
+| Slice cells | about 24,000 | 23,250 after the clock tree | S3e |
+| Top cells of its own | about 14,000 | 29,472 after the clock tree (22,307 synthesized) | T4 |
+| Clock insertion, slow corner | | slice registers 304 to 415 ps after its pin; top flops and slice registers 622 to 646 ps | S3e, T4 |
+| Bench mutants, all modules | 85% of 30 | top 96.7%, slice 93.3% | `signoff` mutants |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | `signoff` mutants |
+| Bench coverage, lines and branches | 90% | top 100% and 99.1%, slice 100% and 100% | `signoff` coverage |
+| Static IR drop | slice 1%, top 2% | not yet run; feed points at the bump grid are configured | |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | not yet run; the misses known so far are in `signoff/pending` | |
 
-The layout figures come from runs S2 and T3 (`runs/runs.rst`) on commit
-16f5b21, and a clean CI run on commit 13ef4bb repeated S2 exactly. The bench
-and mutant figures come from the bench of commit db37760.
-
-Figures that rest on the fakeram macros use their typical-only timing
-views, so they are estimates. RTL freeze is not declared.
+The layout figures come from runs S3e and T4 (`runs/runs.rst`). The bench,
+coverage and mutant figures come from a CI run of a clean clone of commit
+373d2ed (`.ci/run` with an empty HOME, 7 of 7 steps passed in about 35 minutes). Figures that rest on the fakeram macros use their typical-only
+timing views, and the macro powers are the specification's estimates, so
+those figures are estimates. RTL freeze is not declared: routing and timing
+at both levels still call for changes.
 
 Known weaknesses:
 
-- The slice's Liberty view is written from the placed slice, whose clock net
-  has no tree yet, so it carries a 650 ps clock tree path. The top's slack
-  on paths that start at slice outputs is optimistic by about that much.
-  Paths into the slices and the top's own paths do not depend on it.
-- Five drawn mutants survive the bench: a clock gate's test enable held low
-  (seen only in test mode), one directory valid bit, a staging descriptor
-  write enable, the bit-plane row end in one slice, and the store's kept
-  bank flags in one slice. Both mutant bars are met.
-- The top synthesizes to 22,307 cells of its own against the plan's 14,000,
-  mostly in the two-entry queues at the slice fill ports and the registered
-  header checks that its timing needed.
+- The slice's macro row leaves M2 and M4, the only horizontal layers below
+  M5, short at the channel mouths. Global routing ends with 2,798 of
+  overflow and three detailed-routing passes leave violations. The next
+  floorplan should move the data macros or widen the region below them.
+- Detailed routing stops after three passes at both levels for time, so
+  the routed databases carry violations, and the ECO stages
+  (`flow/*/eco.tcl`) were written but not yet run.
+- The slice's registers sit 386 ps after its clock pin at the slow corner,
+  partly from the tree builder's delay buffers, and the top's tree is
+  balanced to that, so the top's flops are at about 630 ps. The bound on
+  `core_rst_n` into its synchronizer counts from a register's arrival and
+  misses by 145 ps. The slice's pins are fed from the port by repeaters of
+  unequal length, so the four slices' clocks differ by up to 250 ps, which
+  the next pass should even out with delay stages on the short feeds.
+- The slice's SRAM inputs miss hold after routing, because their clocks
+  come from the tree builder's macro tree with long wires.
+- The slice abstract used by the top's routing was written from the
+  slice's clock tree stage, and the top's GDS takes the routed slice.
+- Four drawn mutants survive: a clock gate's test enable (top 12) and an
+  align register in idle cycles (slice 29) show only in test mode, top 98
+  has no effect at the ports, and slice 16 stays within the interface's
+  bank-hold bound.
 - Synthesis merges the four per-slice copies of the core reset into one
-  flop, because the `keep` attribute does not survive the reader. Timing
-  at placement meets with the single flop.
-- No clock tree, routing, GDS, full `signoff run`, flat timing, scan shift
-  simulation or four-state simulation has been run. `make` does not build
-  the hand-off views yet.
+  flop, because the `keep` attribute does not survive the reader.
+- The top has 22,307 synthesized cells of its own against the plan's 14,000.
 
 ## Layout of the repository
 
@@ -100,8 +116,20 @@ Other targets:
 |---|---|
 | `make sim TEST=workload` | the bench on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
-| `make slice-synth slice-floorplan slice-place slice-abstract` | slice stages under `build/wbuf_slice/` |
-| `make top-synth top-floorplan top-place` | top stages under `build/wbuf/` |
+| `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
+| `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
+| `make slice-eco`, `make top-eco` | timing repair on the extracted routing (written, not yet run) |
+| `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
+| `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
+| `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
+| `make check-targets` | floorplan, utilization, SLVT, channel and keep-out checks on the routed levels |
+| `make signoff` | every level to GDS, `signoff run` on both, and the checks above |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
+
+`signoff run` is the sign-off. The project's own scripts cover what it does
+not: the scan shift and four-state simulations, flat timing, and the
+floorplan targets. Each of them was seen to fail on its case in
+`tests/cases/`.
 
 A stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
