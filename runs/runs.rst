@@ -10,24 +10,24 @@ route parasitics at the routing stage. Hold is the worse of the slow and
 fast corners. Overflow is global routing's, DRC the detailed router's count
 after its last pass. Cell area excludes macros.
 
-=====  ==========  ========================  ========  ========  ==========  ========  =======  ========  ============
-Run    Level       Stage reached             WNS (ps)  TNS (ns)  Hold        Overflow  DRC      Cells     Cell area
-=====  ==========  ========================  ========  ========  ==========  ========  =======  ========  ============
-S1     wbuf_slice  detailed placement        +27.2     0         +13.0       not run   not run  21,014    3,141 um2
-T1     wbuf        detailed placement        -333      -24.9     +20         not run   not run  26,223    not recorded
-S2     wbuf_slice  detailed placement        +24.0     0         +11.0       not run   not run  21,249    3,145 um2
-T2     wbuf        detailed placement        -75.9     -2.97     +20.1       not run   not run  not kept  not recorded
-T3     wbuf        detailed placement        +46.2     0         +20.0       not run   not run  30,130    3,558 um2
-S3a-c  wbuf_slice  clock tree, failed        not kept  not kept  -44 to -68  not run   not run  not kept  not recorded
-S3d    wbuf_slice  clock tree                +14.0     0         +5.4        53,345    not run  24,207    3,436 um2
-S3e    wbuf_slice  clock tree                +13.8     0         -59.8       not run   not run  23,250    not recorded
-S3e    wbuf_slice  global route              -281.9    -22.9     -264.9      2,798     not run  23,250    not recorded
-S3e    wbuf_slice  detailed route, 2 passes  not run   not run   not run     2,798     running  23,250    not recorded
-T4a    wbuf        clock tree, failed        -499      -97.9     -122        not run   not run  not kept  not recorded
-T4     wbuf        clock tree                -175.1    -1.10     +6.5        not run   not run  29,472    4,184 um2
-T4     wbuf        global route              -176.0    -1.63     -29.1       0         not run  29,472    4,184 um2
-T4     wbuf        detailed route, 1 pass    not run   not run   not run     0         running  29,472    4,184 um2
-=====  ==========  ========================  ========  ========  ==========  ========  =======  ========  ============
+=====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
+Run    Level       Stage reached             WNS (ps)  TNS (ns)  Hold        Overflow  DRC                  Cells     Cell area
+=====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
+S1     wbuf_slice  detailed placement        +27.2     0         +13.0       not run   not run              21,014    3,141 um2
+T1     wbuf        detailed placement        -333      -24.9     +20         not run   not run              26,223    not recorded
+S2     wbuf_slice  detailed placement        +24.0     0         +11.0       not run   not run              21,249    3,145 um2
+T2     wbuf        detailed placement        -75.9     -2.97     +20.1       not run   not run              not kept  not recorded
+T3     wbuf        detailed placement        +46.2     0         +20.0       not run   not run              30,130    3,558 um2
+S3a-c  wbuf_slice  clock tree, failed        not kept  not kept  -44 to -68  not run   not run              not kept  not recorded
+S3d    wbuf_slice  clock tree                +14.0     0         +5.4        53,345    not run              24,207    3,436 um2
+S3e    wbuf_slice  clock tree                +13.8     0         -59.8       not run   not run              23,250    not recorded
+S3e    wbuf_slice  global route              -281.9    -22.9     -264.9      2,798     not run              23,250    not recorded
+S3e    wbuf_slice  detailed route, 3 passes  not run   not run   not run     2,798     not finished         23,250    not recorded
+T4a    wbuf        clock tree, failed        -499      -97.9     -122        not run   not run              not kept  not recorded
+T4     wbuf        clock tree                -175.1    -1.10     +6.5        not run   not run              29,472    4,184 um2
+T4     wbuf        global route              -176.0    -1.63     -29.1       0         not run              29,472    4,184 um2
+T4     wbuf        detailed route, 2 passes  not run   not run   not run     0         13,366 after pass 1  29,472    4,184 um2
+=====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 (S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4).

@@ -146,10 +146,12 @@ implant::
     [ERROR DPL-0050] No fillers found for RVTN.
 
 The database is now written before fill, and fill takes the fillers of all
-three flavours. With the session's time running out, the slice's router
-was stopped after two passes and the top's after one in the runs that made
-the GDS, so both carry violations. Both were started again at once, and
-their counts are in ``runs.rst``.
+three flavours. With the session's time running out, the runs that make the
+GDS stop the slice's router after three passes and the top's after two
+(``-droute_end_iter`` counts from zero), so both will carry violations.
+The top's first pass left 13,366. Both runs were still going when these
+records were written, so their final counts, the GDS and the sign-off of
+the routed levels are not in this record.
 
 What was not run
 ----------------

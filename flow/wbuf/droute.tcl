@@ -11,8 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_
 
 # Detailed route
 # The first pass took 35 minutes on four threads and left about 7,000
-# violations, so the router stops after it for now and the rest are
-# reported (run T4).
+# violations, so the router stops after the second for now and the rest
+# are reported (run T4).
 detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt \
   -droute_end_iter 1 -save_guide_updates -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

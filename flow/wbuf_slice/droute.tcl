@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_
 # Detailed route
 # The first pass left 30,208 violations, from the overflow that global
 # routing hands on, and the third 3,609. Each later pass took 10 to 20
-# minutes, so the router stops after two for now and the rest are reported
+# minutes, so the router stops after three for now and the rest are reported
 # (run S3).
 detailed_route -output_drc $build/5_route_drc.rpt \
   -droute_end_iter 2 -save_guide_updates -verbose 1

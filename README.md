@@ -10,11 +10,13 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after the clock tree, run T4](runs/img/wbuf_cts.png)
 
-**Status: not signed off.** Both levels have clock trees, are routed and
-have a GDS in a first, dirty pass (runs S3 and T4 in `runs/`), and every
-miss of that pass stands in `signoff/pending` with its figure. The slice
-still has detailed-routing violations from the congestion under its macro
-row, and neither level meets timing after routing.
+**Status: not signed off.** Both levels have clock trees and are globally
+routed in a first, dirty pass (runs S3 and T4 in `runs/`). Detailed
+routing, the GDS and the full `signoff run` of the routed levels were still
+running when this state was recorded, and every miss known so far stands
+in `signoff/pending` with its figure. The slice's routing is congested
+under its macro row, and neither level meets timing after the clock tree
+at both corners.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ row, and neither level meets timing after routing.
 | Hold, both corners, after the clock tree | met | slice -59.8 ps (scan_in ports), top +6.5 ps | S3e, T4 |
 | Setup and hold after routing, extracted | met | see `signoff/pending` | S3e, T4 |
 | Global routing overflow | none | slice 2,798, top 0 | S3e, T4 |
-| Detailed routing violations | none | slice 3,609 after four passes of a run lost at fill; the runs that make the GDS stop after two passes in the slice and one at the top | S3e, T4 |
+| Detailed routing violations | none | slice 3,609 after four passes of a run lost at fill, top 13,366 after its first pass; the runs that make the GDS had not ended | S3e, T4 |
 | Slice starting utilization | 54% | 53.9% | S3e |
 | Top west column utilization | 52% | 51.7% | T4 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T4 |
@@ -54,8 +56,8 @@ Known weaknesses:
   M5, short at the channel mouths. Global routing ends with 2,798 of
   overflow and three detailed-routing passes leave violations. The next
   floorplan should move the data macros or widen the region below them.
-- Detailed routing stops after three passes at both levels for time, so
-  the routed databases carry violations, and the ECO stages
+- Detailed routing stops after three passes in the slice and two at the
+  top for time, so the routed databases carry violations, and the ECO stages
   (`flow/*/eco.tcl`) were written but not yet run.
 - The slice's registers sit 386 ps after its clock pin at the slow corner,
   partly from the tree builder's delay buffers, and the top's tree is
