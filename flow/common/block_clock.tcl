@@ -1,11 +1,12 @@
-# Clock feeds of hardened blocks at the top
+# Clock feeds of hardened blocks and SRAMs
 
 # A block's registers see the clock its abstract's clock tree path after its
 # pin. The tree builder balanced the top's flops against that by a chain of
 # 29 delay buffers and clocked the slices 400 to 480 ps late, which put the
 # top's flops at 940 ps. Instead each block pin gets its own repeaters from
 # the clock port, and one delay chain in front of the top's own tree brings
-# its flops to the blocks' registers.
+# its flops to the blocks' registers. The slice's SRAMs get feeds of the
+# same kind, since the tree builder's macro tree ran over the macro row.
 
 # Mean of the max_clock_tree_path values in a block's Liberty view, in ps
 proc block_insertion {lib_file} {
@@ -70,21 +71,38 @@ proc make_buffer {name master x y} {
   return $buffer
 }
 
-# Repeaters every step um along an L from the clock port to each pin
-proc feed_block_clocks {detached clock step} {
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Repeaters along an L from the root to each pin, every step um on the
+# longest feed. Every feed gets as many, so that the feeds stay alike at
+# both corners. The root is the clock port, or a buffer of the tree.
+proc feed_block_clocks {detached clock step {root ""}} {
   set block [ord::get_db_block]
-  set port [$block findBTerm $clock]
-  set feed [$port getNet]
-  set box [[lindex [$port getBPins] 0] getBBox]
+  if {$root eq ""} {
+    set port [$block findBTerm $clock]
+    set feed [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+  } else {
+    set feed [[$root findITerm Y] getNet]
+    set box [$root getBBox]
+  }
   set root_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set root_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set prefix [expr {$root eq "" ? "clkbuf_block" : "[$root getName]"}]
+  set longest 0.0
+  foreach {iterm old} $detached {
+    lassign [pin_center $iterm] x y
+    set longest [expr {max($longest, abs($x - $root_x) + abs($y - $root_y))}]
+  }
+  set count [expr {max(1, int(ceil($longest / $step)))}]
   set index 0
   foreach {iterm old} $detached {
-    set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [pin_center $iterm] x y
     set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    set count [expr {max(1, int(ceil($length / $step)))}]
     set net $feed
     for {set stage 1} {$stage <= $count} {incr stage} {
       set along [expr {$length * $stage / $count}]
@@ -97,7 +115,7 @@ proc feed_block_clocks {detached clock step} {
         set by [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $dx)}]
       }
       lassign [outside_blocks $bx $by] bx by
-      set buffer [make_buffer clkbuf_block_${index}_${stage} BUFx12_ASAP7_75t_L $bx $by]
+      set buffer [make_buffer ${prefix}_${index}_${stage} BUFx12_ASAP7_75t_L $bx $by]
       [$buffer findITerm A] connect $net
       set net [[$buffer findITerm Y] getNet]
     }
@@ -105,6 +123,68 @@ proc feed_block_clocks {detached clock step} {
     puts [format "Clock: %s/%s fed through %d repeaters over %.0f um" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $count $length]
     incr index
+  }
+}
+
+# Shorter feeds still arrive earlier. Each feed that is more than half a
+# buffer early gets one more buffer in front of its pin, until all meet the
+# target, or the first latest feed where there is none.
+proc balance_block_feeds {detached clock {target ""}} {
+  set added 0
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach {iterm old} $detached {
+      lappend arrivals [list [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock] $iterm]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set early [lindex $arrivals 0 0]
+    set late [lindex $arrivals end 0]
+    if {$round == 0} {
+      set goal [expr {$target eq "" ? $late : $target}]
+    }
+    puts [format "Clock: feeds from %.1f to %.1f ps, target %.1f ps, %d buffers added" $early $late $goal $added]
+    if {$goal - $early < 10.0} break
+
+    foreach arrival $arrivals {
+      lassign $arrival time iterm
+      if {$goal - $time < 10.0} continue
+      set net [$iterm getNet]
+      lassign [pin_center $iterm] x y
+      lassign [outside_blocks $x $y] x y
+      set buffer [make_buffer clkbuf_feed_trim_$added BUFx12_ASAP7_75t_L $x $y]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      $iterm connect [[$buffer findITerm Y] getNet]
+      incr added
+    }
+  }
+}
+
+# Delay at the root of a set of feeds, one buffer at a time, until the
+# latest feed is within half a buffer of the target
+proc delay_feed_root {root detached clock target} {
+  set box [$root getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  for {set stage 1} {$stage <= 20} {incr stage} {
+    estimate_parasitics -placement
+    set late 0.0
+    foreach {iterm old} $detached {
+      set late [expr {max($late, [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock])}]
+    }
+    puts [format "Clock: latest feed at %.1f ps, target %.1f ps, %d root delay buffers" $late $target [expr {$stage - 1}]]
+    if {$target - $late < 10.0} break
+
+    set buffer [make_buffer [$root getName]_delay_$stage BUFx12_ASAP7_75t_L $x $y]
+    set output [[$root findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $root} {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+    }
+    [$buffer findITerm A] connect $output
   }
 }
 

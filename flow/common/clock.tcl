@@ -1,8 +1,7 @@
 # Clock tree helpers
 
-# The tree builder puts SRAMs on a macro tree of their own, which clocks them
-# well ahead of the flops. We take their clock pins off the net before the
-# tree is built and hang each on the nearest leaf net afterwards.
+# Macro clock pins come off the net before the tree is built, and get feeds
+# of their own afterwards.
 proc detach_macro_clocks {masters pin} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {

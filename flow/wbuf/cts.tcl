@@ -28,7 +28,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 trim_delay_chain core_clk
-feed_block_clocks $slice_clocks core_clk 60.0
+feed_block_clocks $slice_clocks core_clk 90.0
+balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -3,6 +3,7 @@ source flow/wbuf_slice/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
+source flow/common/block_clock.tcl
 source flow/common/reports.tcl
 source flow/common/scan.tcl
 
@@ -17,6 +18,7 @@ set_dont_use $dont_use
 # The platform's clock wire RC is M2's, 51 ohm/um. The tree is routed on M5
 # (19 ohm/um), so we estimate it there.
 set_wire_rc -clock -layer M5
+set sram_clocks [detach_macro_clocks $macro_masters clk]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
@@ -24,6 +26,24 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 trim_delay_chain core_clk
+
+# SRAM clocks
+# The SRAMs' clock pins sit at the north end of their channels. On the tree
+# builder's macro tree, the nets between channels ran down one channel and
+# up the next, and on global route parasitics the SRAMs were clocked 210 ps
+# after their data at the fast corner (run S4). Each SRAM now gets its own
+# repeaters from a buffer at the clock port, along the row below the macros
+# and up its channel, with delay at the root and in front of the
+# early pins to meet the registers' mean arrival.
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+set port_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox]
+set sram_root [make_buffer clkbuf_sram BUFx12_ASAP7_75t_L \
+  [expr {[ord::dbu_to_microns [$port_box xMax]] + 2.0}] [ord::dbu_to_microns [$port_box yMin]]]
+[$sram_root findITerm A] connect [[[ord::get_db_block] findBTerm core_clk] getNet]
+feed_block_clocks $sram_clocks core_clk 60.0 $sram_root
+delay_feed_root $sram_root $sram_clocks core_clk $register_mean
+balance_block_feeds $sram_clocks core_clk $register_mean
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

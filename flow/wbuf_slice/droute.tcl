@@ -9,12 +9,11 @@ read_db $build/5_global.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Detailed route
-# The first pass left 30,208 violations, from the overflow that global
-# routing hands on, and the third 3,609. Each later pass took 10 to 20
-# minutes, so the router stops after three for now and the rest are reported
-# (run S3).
+# Global routing leaves about 2,800 of overflow on M2 and M4, the only
+# horizontal layers, and the first passes start from 30,000 violations
+# (run S3), so the router gets fifteen passes.
 detailed_route -output_drc $build/5_route_drc.rpt \
-  -droute_end_iter 2 -save_guide_updates -verbose 1
+  -droute_end_iter 14 -save_guide_updates -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $build/5_route_drc.rpt \

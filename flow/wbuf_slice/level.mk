@@ -17,7 +17,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SLICE_COMMON := $(addprefix flow/common/,libraries.tcl checks.tcl)
 SLICE_FLOORPLAN_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,scan.tcl floorplan.tcl)
 SLICE_PLACE_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,scan.tcl reports.tcl image.tcl layout_image.py)
-SLICE_CTS_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,clock.tcl reports.tcl scan.tcl)
+SLICE_CTS_COMMON := $(SLICE_COMMON) $(addprefix flow/common/,clock.tcl block_clock.tcl reports.tcl scan.tcl)
 SLICE_FINAL_COMMON := $(SLICE_CTS_COMMON) $(addprefix flow/common/,image.tcl layout_image.py gds.sh)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
