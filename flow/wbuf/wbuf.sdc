@@ -78,9 +78,15 @@ set_input_delay {*}$reg -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$reg -max 310 [get_ports {scan_out[0]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[0]}]
 
-# The reset pins are asynchronous and reach only the first stage of their
-# synchronizer. We bound that path to one core period and drop its hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# The reset pins are asynchronous and, in functional mode, reach only the
+# first stage of their synchronizer. We bound that path to one period and
+# drop its hold check. The bound keeps the clock latency at both ends, since
+# the input delay already counts from the registers' mean arrival. With the
+# latency ignored at the capture end only, the bound came out 575 ps shorter
+# than the period (run T5). It names the first stages, because the test-mode
+# bypass ends at a gate that case analysis holds, with no clock to capture.
+set_max_delay 889 -from [get_ports core_rst_n] -to [get_pins u_core_reset.u_sync.first_stage*/D]
+set_max_delay 889 -from [get_ports reg_rst_n] -to [get_pins u_reg_reset.u_sync.first_stage*/D]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # The register port crosses between reg_clk and core_clk with a four-phase
