@@ -103,6 +103,18 @@ the acknowledge pass through two-flop synchronizers. ``core_clk`` enters
 the top near the middle of the north edge and feeds the four slice clock
 pins, the top's flops and the top's macros.
 
+The tree builder serves registers well, but it handles macros and hardened
+blocks poorly, so both come off the clock net while it builds the tree and
+get feeds of their own afterwards. In the slice, each SRAM gets four
+repeaters from a buffer at the clock pin, along the row below the macros and
+up its channel, and delay at that buffer and in front of early pins brings
+every SRAM within half a buffer of the registers' mean arrival. At the top,
+each slice pin gets as many repeaters as the longest feed needs, from one
+buffer at the clock port, early feeds get more buffers in front of their
+pins, and a chain of buffers in front of the top's own tree brings the top's
+flops to the slices' registers. Runs S3 and S4 in ``runs/`` show what the
+tree builder's own macro tree did.
+
 Each reset pin is synchronized in its own domain and then applied
 synchronously to every flop, because ASAP7's scan flop has no reset pin.
 The minimum lengths in ``interface.rst`` cover the synchronizer, the
@@ -147,8 +159,12 @@ the east slices over the west slices on M6. The NW and NE weight outputs
 leave their slices' south edges into the horizontal channel and cross the
 south slices on M7.
 
-Each slice has its weight and request pins on its south edge (M5) and its
-fill, status, clock, reset and scan pins on its west edge (M4). Its eight
+Each slice has its weight and request pins on its south edge (M5), at an
+eight-track pitch over about 110 um, and its fill, status, clock, reset and
+scan pins on its west edge (M4). Packed at a two-track pitch into 29 um in
+the middle, the south pins drew the output logic into the middle of the
+slice, where every net from the west half to the east half already
+crosses, and global routing overflowed there (run S4). Its eight
 data macros stand in a row along the north edge as four mirrored pairs, each
 pair facing its own pin channel. A 28 um strip along the west edge holds the
 fill pins at a two-track pitch and the fill logic. The row-offset table

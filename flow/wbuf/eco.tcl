@@ -16,10 +16,7 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# Extracted parasitics, from a session of their own
 read_spef -corner slow $build/eco_before.spef
 read_spef -corner fast $build/eco_before.spef
 report_stage_timing $build/eco_before_timing.rpt
@@ -34,9 +31,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
+repair_design
 repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin 8 -setup_margin 0
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}

@@ -73,14 +73,15 @@ top-droute: top-route
 
 top-eco: top-droute
 	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
-	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_before.spef \
+	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_extract.log && \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
 # The GDS takes the slice's own layout, so the slice is routed first.
-# The ECO stage, as in the slice, is not yet in the chain to the GDS.
-top-final: top-droute
+top-final: top-eco
 	test -f $(TOP_SLICE_GDS)
-	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \

@@ -12,10 +12,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/5_eco_before.spef
+# Extracted parasitics, from a session of their own
 read_spef -corner slow $build/5_eco_before.spef
 read_spef -corner fast $build/5_eco_before.spef
 report_stage_timing $build/5_eco_before_timing.rpt
@@ -30,9 +27,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
+repair_design
 repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}

@@ -105,8 +105,11 @@ place_macro -macro_name [$block_table getName] -location [list $block_x $block_y
 check_macros
 
 # Pins
-# West edge on M4 below the first data macro, south edge on M5, each group in
-# port order at a two-track pitch.
+# West edge on M4 below the first data macro at a two-track pitch, south
+# edge on M5 at an eight-track pitch, each group in port order. With the
+# south pins packed into 29 um in the middle, the output logic gathered
+# there, and global routing at placement overflowed by 1,130 on M2 and M4;
+# spread over 110 um it overflowed by 309 (run S4).
 set west_ports [ports_matching {fill_valid fill_ready fill_first fill_last fill_bad fill_data[*]
   free_valid free_beats[*] error core_clk core_rst_n scan_en scan_mode scan_in[*] scan_out[*]}]
 set south_ports [ports_matching {req_valid req_ready req_op[*] req_slot[*] req_row[*]
@@ -114,8 +117,8 @@ set south_ports [ports_matching {req_valid req_ready req_op[*] req_slot[*] req_r
 set west_span [expr {2 * 0.048 * [llength $west_ports]}]
 set west_start [expr {$margin + ($data_bottom - $margin - $west_span) / 2}]
 place_edge_pins $west_ports west M4 $west_start 2
-set south_span [expr {2 * 0.048 * [llength $south_ports]}]
-place_edge_pins $south_ports south M5 [expr {($die_width - $south_span) / 2}] 2
+set south_span [expr {8 * 0.048 * [llength $south_ports]}]
+place_edge_pins $south_ports south M5 [expr {($die_width - $south_span) / 2}] 8
 
 # Scan flops
 # The slice has no synchronizer, so every flop is swapped.

@@ -101,17 +101,17 @@ do-slice-droute:
 
 slice-eco: slice-droute
 	scripts/stage.sh $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/5_route.odb \
-	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) flow/common/extract.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco
 
 do-slice-eco:
 	mkdir -p $(SLICE_BUILD)/logs
+	EXTRACT_DB=$(SLICE_BUILD)/5_route.odb EXTRACT_SPEF=$(SLICE_BUILD)/5_eco_before.spef \
+	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-# The ECO stage repairs timing on the extracted routing, and is meant for a
-# routed slice with few violations. It is not yet in the chain to the GDS.
-slice-final: slice-droute
-	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_route.odb \
+slice-final: slice-eco
+	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_eco.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-final
 
