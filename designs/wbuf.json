@@ -17,6 +17,7 @@
     "rtl/wbuf_slice.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/sram_256x32.sv",
     "rtl/fill_ingress.sv",
     "rtl/staging_buffer.sv",

@@ -15,6 +15,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = wbuf_slice
 export SDC_FILE = $(PROJECT_DIR)/flow/wbuf/wbuf.sdc
 
+# Each slice's reset copy stays a flop of its own, so that placement can put
+# it beside its slice. The reader names each instance's module apart.
+export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,reset_copy$$wbuf.g_reset_copy[$(slice)].u_copy)
+
 # Slow corner, LVT first for flops and clock buffers
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT

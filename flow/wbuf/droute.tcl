@@ -10,11 +10,10 @@ read_db $::env(TOP_BUILD)/global.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Detailed route
-# The first pass took 35 minutes on four threads and left about 7,000
-# violations, so the router stops after the second for now and the rest
-# are reported (run T4).
+# The first pass left 13,366 violations in the dense west column, after 22
+# minutes on seven threads (run T4). The router gets ten passes.
 detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt \
-  -droute_end_iter 1 -save_guide_updates -verbose 1
+  -droute_end_iter 9 -save_guide_updates -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(TOP_BUILD)/route_drc.rpt \
