@@ -246,16 +246,16 @@ estimates.
 Level                  Planned cells   Synthesized     Outline at the stated utilization
 =====================  ==============  ==============  ===============================
 ``wbuf_slice``         24,000          21,449          core 181.76 x 102.60 um, 53.9%
-``wbuf`` (own cells)   14,000          22,307          die 453.49 x 228.15 um, west
-                                                       column 51.7%
+``wbuf`` (own cells)   14,000          22,094          die 453.06 x 228.15 um, west
+                                                       column 51.9%
 =====================  ==============  ==============  ===============================
 
 ``WINDOW_BYTES`` stays at 16, because 16 gives 21,449 slice cells and 12
 gives 19,307, and 16 is the nearer to the plan. The slice's core width is
 set by the four data macro pairs with their 12 um pin channels, and its
 height by the cell and macro area at 54%. The top's west column is derived
-from its synthesized cell and macro area (2,923 and 3,463 um2) at 52%,
-which gives 75.2 um in the south half and 42.8 um in the north half. The
+from its synthesized cell and macro area (2,901 and 3,463 um2) at 52%,
+which gives 74.7 um in the south half and 42.3 um in the north half. The
 die follows from the column, two slices, a 10.5 um channel, the 32.4 um
 shift of the north row and the 6.5 um south strip. The top has more cells
 than planned, mostly in the two-entry queues at the four slice fill ports

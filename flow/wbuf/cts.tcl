@@ -28,14 +28,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 trim_delay_chain core_clk
-# The feeds start from one buffer at the port. On the port's own driver the
-# four first segments and the tree's root took about 80 ps, and with 90 um
-# between repeaters the longest feed took 308 ps (run T5).
+# The feeds start from one buffer at the port, which takes the four first
+# segments off the port's own driver. A repeater costs more than 90 um of
+# wire: with one every 60 um the longest feed took 356 ps, with one every
+# 90 um 308 ps (run T5).
 set port_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox]
 set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
   [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMin]] - 2.0}]]
 [$feed_root findITerm A] connect [[[ord::get_db_block] findBTerm core_clk] getNet]
-feed_block_clocks $slice_clocks core_clk 60.0 $feed_root
+feed_block_clocks $slice_clocks core_clk 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
 set_placement_padding -global -left 1 -right 1

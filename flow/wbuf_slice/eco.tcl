@@ -60,9 +60,9 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -allow_congestion
-# Five passes, as a routed database takes 5 to 15 minutes a pass here
+# Three passes, as a routed database takes 5 to 15 minutes a pass here
 detailed_route -output_drc $build/5_eco_drc.rpt \
-  -droute_end_iter 4 -verbose 1
+  -droute_end_iter 2 -verbose 1
 
 # Fill
 set fillers {}
