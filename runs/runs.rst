@@ -27,7 +27,17 @@ T4a    wbuf        clock tree, failed        -499      -97.9     -122        not
 T4     wbuf        clock tree                -175.1    -1.10     +6.5        not run   not run              29,472    4,184 um2
 T4     wbuf        global route              -176.0    -1.63     -29.1       0         not run              29,472    4,184 um2
 T4     wbuf        detailed route, 2 passes  not run   not run   not run     0         13,366 after pass 1  29,472    4,184 um2
+S4a    wbuf_slice  global route              -251.1    -19.8     -137.2      2,853     not run              24,977    not recorded
+S4b    wbuf_slice  global route              -449.0    -19.9     -89.1       3,206     not run              23,086    not recorded
+S4     wbuf_slice  clock tree                -4.3      -0.004    +5.5        not run   not run              23,334    not recorded
+S4     wbuf_slice  global route              -148.3    -5.95     -40.5       1,888     not run              23,334    not recorded
+S4     wbuf_slice  detailed route 15 passes  not run   not run   not run     1,888     503 after pass 14    23,334    not recorded
+T5     wbuf        clock tree                -10.6     -0.011    -30.1       not run   not run              29,339    not recorded
+T5     wbuf        global route              -59.2     -0.347    -42.6       0         not run              29,339    not recorded
+T5     wbuf        detailed route 10 passes  -51.1     -0.517    -53.5       0         174                  29,339    not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
-(S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4).
+(S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4),
+``s4_t5_clocks_and_congestion.rst`` (S4 and T5). T5's figures after detailed
+routing are on extracted parasitics before its ECO.

@@ -87,3 +87,39 @@ the test-mode reset bypass ends at a gate that case analysis holds. An
 early sign-off run on this database passes sdc, constrained and exceptions
 with it. The feeds now start from one buffer at the port, with repeaters
 every 60 um.
+
+T5 also took the four slice reset copies apart. Synthesis had merged them
+into one flop in the west column, because the ``keep`` attribute did not
+survive the reader, and its paths to ``u_slice1`` and ``u_slice3`` missed
+setup by 82.6 and 75.2 ps after the tree. Each copy is now an instance of
+``reset_copy``, a module that synthesis keeps (``SYNTH_KEEP_MODULES``).
+After the tree the top then gave::
+
+    Clock: feeds from 329.2 to 334.9 ps, target 329.2 ps, 15 buffers added
+    Clock: top flops at 604.0 ps, block registers at 609.8 ps, 7 delay buffers
+    Timing: setup WNS -10.6 ps, TNS -10.6 ps, hold WNS -30.1 ps, TNS -83.1 ps
+
+The feeds with a buffer at the port took 329 ps at 90 um between repeaters
+and 356 ps at 60 um, so a repeater costs more than the wire it saves. The
+hold miss is a scan shift path into ``u_ingress``, since the top's chains
+are not reordered by clock arrival as the slice's are.
+
+Detailed routing
+----------------
+
+The slice (S4) was routed from 1,888 of global overflow in fifteen passes,
+and the top (T5) from none in ten, with eight and seven threads. The
+violations after each pass were:
+
+=====  ======================================================================
+Level  Violations after each pass
+=====  ======================================================================
+slice  28,120, 9,892, 9,157, 3,567, 2,193, 1,622, 1,362, 1,219, 1,088, 912,
+       784, 704, 554, and the last two below
+top    12,587, 3,120, 2,975, 738, 631, 559, 519, 408, 241, 174
+=====  ======================================================================
+
+The top's ten passes took 88 minutes. In the slice, the later passes took
+10 to 20 minutes each, and the violations left are shorts and end-of-line
+spacing on M2 to M4 in the middle of the slice, where global routing
+overflowed.

@@ -10,13 +10,15 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after the clock tree, run T4](runs/img/wbuf_cts.png)
 
-**Status: not signed off.** Both levels have clock trees and are globally
-routed in a first, dirty pass (runs S3 and T4 in `runs/`). Detailed
-routing, the GDS and the full `signoff run` of the routed levels were still
-running when this state was recorded, and every miss known so far stands
-in `signoff/pending` with its figure. The slice's routing is congested
-under its macro row, and neither level meets timing after the clock tree
-at both corners.
+**Status: not signed off.** Both levels have been taken through the clock
+tree, global and detailed routing (runs S4 and T5 in `runs/`). The slice's
+SRAMs now have clock feeds of their own, its south pins are spread, and the
+top's reset bound and reset copies are mended, so both levels meet timing
+after the clock tree within a few ps. The slice still routes with
+violations from the congestion in its middle, and the ECO stage, the GDS
+and the full `signoff run` of each level follow in the order that the
+Makefile gives. Every miss known so far stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -24,59 +26,60 @@ at both corners.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, after the clock tree | met | slice +13.8 ps, top -175.1 ps | S3e, T4 |
-| Hold, both corners, after the clock tree | met | slice -59.8 ps (scan_in ports), top +6.5 ps | S3e, T4 |
-| Setup and hold after routing, extracted | met | see `signoff/pending` | S3e, T4 |
-| Global routing overflow | none | slice 2,798, top 0 | S3e, T4 |
-| Detailed routing violations | none | slice 3,609 after four passes of a run lost at fill, top 13,366 after its first pass; the runs that make the GDS had not ended | S3e, T4 |
-| Slice starting utilization | 54% | 53.9% | S3e |
-| Top west column utilization | 52% | 51.7% | T4 |
+| Setup, slow corner, 5% OCV, after the clock tree | met | slice -4.3 ps (one path), top -10.6 ps (one path) | S4, T5 |
+| Hold, both corners, after the clock tree | met | slice +5.5 ps, top -30.1 ps (a scan shift path) | S4, T5 |
+| Setup and hold on the top's extracted routing, before the ECO | met | setup -51.1 ps, hold -53.5 ps | T5 |
+| Global routing overflow | none | slice 1,888, top 0 | S4, T5 |
+| Detailed routing violations | none | slice 503 after 14 of 15 passes, top 174 after 10 passes | S4, T5 |
+| Slice starting utilization | 54% | 53.9% | S4 |
+| Top west column utilization | 52% | 51.9% | T5 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T4 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T4 |
-| SLVT share | at most 35% of cells | slice 9.5%, top 5.0% | S3e, T4 |
-| Slice cells | about 24,000 | 23,250 after the clock tree | S3e |
-| Top cells of its own | about 14,000 | 29,472 after the clock tree (22,307 synthesized) | T4 |
-| Clock insertion, slow corner | | slice registers 304 to 415 ps after its pin; top flops and slice registers 622 to 646 ps | S3e, T4 |
-| Bench mutants, all modules | 85% of 30 | top 96.7%, slice 93.3% | `signoff` mutants |
+| SLVT share | at most 35% of cells | slice 9.6%, top 6.7% | S4, T5 |
+| Slice cells | about 24,000 | 23,334 after the clock tree (21,449 synthesized) | S4 |
+| Top cells of its own | about 14,000 | 29,339 after the clock tree (22,094 synthesized) | T5 |
+| Clock insertion, slow corner | | slice registers at 282 ps after its pin (abstract 293 ps); top flops and slice registers at about 610 ps | S4, T5 |
+| Bench mutants, all modules | 85% of 30 | top 93.3%, slice 93.3% | `signoff` mutants |
 | Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | `signoff` mutants |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1%, slice 100% and 100% | `signoff` coverage |
 | Static IR drop | slice 1%, top 2% | not yet run; feed points at the bump grid are configured | |
 | Full `signoff run` on the routed levels | SIGNOFF PASS | not yet run; the misses known so far are in `signoff/pending` | |
 
-The layout figures come from runs S3e and T4 (`runs/runs.rst`). The bench,
-coverage and mutant figures come from a CI run of a clean clone of commit
-373d2ed (`.ci/run` with an empty HOME, 7 of 7 steps passed in about 35 minutes). Figures that rest on the fakeram macros use their typical-only
-timing views, and the macro powers are the specification's estimates, so
-those figures are estimates. RTL freeze is not declared: routing and timing
-at both levels still call for changes.
+The layout figures come from runs S4 and T5 (`runs/runs.rst`), except the
+channel and keep-out figures, which come from T4 and whose floorplan T5
+keeps. The top's bench, coverage and mutant figures come from a
+`signoff run --only lock,design,bench,coverage,mutants` on commit 236f72a,
+the slice's from CI of commit 373d2ed. Figures that rest on the fakeram
+macros use their typical-only timing views, and the macro powers are the
+specification's estimates, so those figures are estimates.
+
+RTL freeze is declared at commit 236f72a, whose only RTL change split the
+top's slice reset copies. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Known weaknesses:
 
-- The slice's macro row leaves M2 and M4, the only horizontal layers below
-  M5, short at the channel mouths. Global routing ends with 2,798 of
-  overflow and three detailed-routing passes leave violations. The next
-  floorplan should move the data macros or widen the region below them.
-- Detailed routing stops after three passes in the slice and two at the
-  top for time, so the routed databases carry violations, and the ECO stages
-  (`flow/*/eco.tcl`) were written but not yet run.
-- The slice's registers sit 386 ps after its clock pin at the slow corner,
-  partly from the tree builder's delay buffers, and the top's tree is
-  balanced to that, so the top's flops are at about 630 ps. The bound on
-  `core_rst_n` into its synchronizer counts from a register's arrival and
-  misses by 145 ps. The slice's pins are fed from the port by repeaters of
-  unequal length, so the four slices' clocks differ by up to 250 ps, which
-  the next pass should even out with delay stages on the short feeds.
-- The slice's SRAM inputs miss hold after routing, because their clocks
-  come from the tree builder's macro tree with long wires.
-- The slice abstract used by the top's routing was written from the
-  slice's clock tree stage, and the top's GDS takes the routed slice.
-- Four drawn mutants survive: a clock gate's test enable (top 12) and an
-  align register in idle cycles (slice 29) show only in test mode, top 98
-  has no effect at the ports, and slice 16 stays within the interface's
-  bank-hold bound.
-- Synthesis merges the four per-slice copies of the core reset into one
-  flop, because the `keep` attribute does not survive the reader.
-- The top has 22,307 synthesized cells of its own against the plan's 14,000.
+- The slice's middle, between the second and third macro pairs, carries
+  every net from its west half to its east half below the macro row, where
+  only M2 and M4 run horizontally. Global routing ends with 1,888 of
+  overflow, and fifteen detailed-routing passes leave about 500
+  violations, which the ECO's three passes do not clear.
+- The top's port registers are not held to the mean clock arrival: the fill
+  input registers are clocked about 76 ps before it at the slow corner, so
+  the fill inputs take hold buffers and then miss setup on global route
+  parasitics (-59.2 ps). The top's scan chains are not reordered by clock
+  arrival, unlike the slice's.
+- The top's flops and the slices' registers are clocked about 610 ps after
+  the port at the slow corner, with 330 ps in the slice feeds, so OCV costs
+  every path between the top and a slice about 30 ps.
+- In this pass the top was built against the slice's clock tree abstract,
+  and its ECO and final stages read that abstract too; `make` builds the top
+  against the routed slice's abstract.
+- Three drawn mutants survive at the top: a clock gate's test enable (12)
+  and the register reset's test bypass (23) show only in test mode, and 98
+  has no effect at the ports. In the slice, 29 shows only in test mode and
+  16 stays within the bank-hold bound. Each needs a test in test mode or a
+  stronger check, which the bench does not have yet.
 
 ## Layout of the repository
 
@@ -120,7 +123,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make top-eco` | timing repair on the extracted routing (written, not yet run) |
+| `make slice-eco`, `make top-eco` | timing repair on the extracted routing, between detailed routing and the final views |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
