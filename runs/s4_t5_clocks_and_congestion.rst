@@ -1,5 +1,5 @@
 S4 and T5: SRAM clocks, slice congestion and the reset bound
-===========================================================
+============================================================
 
 These runs started from the clock tree and global routing of S3e and T4.
 Timing is at the slow corner unless a line says otherwise, with placement
@@ -59,7 +59,7 @@ Placement                                   Overflow    M2      M4
 ==========================================  ==========  ======  ======
 S3e floorplan, density 0.45                 1,130       771     212
 Density 0.38                                1,459       824     263
-South pins at an eight-track pitch (110 um)  309         91      121
+South pins at an eight-track pitch, 110 um  309          91      121
 ==========================================  ==========  ======  ======
 
 Lower density only lengthened the wires. The south pins now stand at an
