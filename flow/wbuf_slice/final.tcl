@@ -7,7 +7,7 @@ source flow/common/reports.tcl
 source flow/common/image.tcl
 
 read_asap7_corners $macro_masters
-read_db $build/5_eco.odb
+read_db $build/$::env(SLICE_FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc_checked flow/wbuf_slice/wbuf_slice.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -110,13 +110,18 @@ do-slice-eco:
 	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-slice-final: slice-eco
-	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/5_eco.odb \
+# The final views come from the ECO's database. SLICE_FINAL_FROM=5_route
+# takes them from detailed routing instead, which saves the ECO's routing
+# passes on a database that still has many violations.
+SLICE_FINAL_FROM ?= 5_eco
+
+slice-final: $(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute)
+	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-final
 
 do-slice-final:
 	mkdir -p $(SLICE_BUILD)/logs
-	$(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final.log; exit $${PIPESTATUS[0]}
+	SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final.log; exit $${PIPESTATUS[0]}
 	flow/common/gds.sh wbuf_slice $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef fakeram7_64x28.lef)
