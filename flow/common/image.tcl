@@ -9,7 +9,7 @@ proc write_layout_image {path macros} {
   foreach macro $macros {
     lappend lefs [expr {[file exists $macro] ? $macro : "$lef_dir/$macro.lef"}]
   }
-  set def [file rootname $path].def
+  set def [file rootname $path]_image.def
   write_def $def
   set die [[ord::get_db_block] getDieArea]
   set height [expr {int(1600.0 * [$die dy] / [$die dx])}]
