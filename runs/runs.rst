@@ -35,6 +35,8 @@ S4     wbuf_slice  detailed route 15 passes  not run   not run   not run     1,8
 T5     wbuf        clock tree                -10.6     -0.011    -30.1       not run   not run              29,339    not recorded
 T5     wbuf        global route              -59.2     -0.347    -42.6       0         not run              29,339    not recorded
 T5     wbuf        detailed route 10 passes  -51.1     -0.517    -53.5       0         174                  29,339    not recorded
+S4     wbuf_slice  sign-off, extracted       -168.4    -18.4     -17.2       1,888     489                  23,334    3,295 um2
+T5     wbuf        sign-off, extracted       -64.1     -0.259    -95.7       0         311                  29,339    4,064 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

@@ -123,3 +123,47 @@ The top's ten passes took 88 minutes. In the slice, the later passes took
 10 to 20 minutes each, and the violations left are shorts and end-of-line
 spacing on M2 to M4 in the middle of the slice, where global routing
 overflowed.
+
+The slice's fifteenth pass left 489. The top's ECO found setup -51.1 ps and
+hold -53.5 ps on the extracted routing, changed 624 cells, but inserted only
+5 hold buffers before it stopped (``RSZ-0064``), and its three routing
+passes left 3,395, 380 and 311 violations. For time, the slice's final
+views were taken from detailed routing without its ECO
+(``SLICE_FINAL_FROM=5_route``), and the top's ECO and final stages timed the
+slices with the clock tree abstract.
+
+Sign-off of the routed levels
+-----------------------------
+
+``signoff run`` judged both levels in full, on commit db408e2. The first
+final stage lost its DEF, because the layout picture wrote and deleted a
+DEF of the same name, and was run again after the fix.
+
+==========================  =====================  =====================
+Check                       wbuf_slice             wbuf
+==========================  =====================  =====================
+Verdict                     FAIL, 20 checks pass   FAIL, 20 checks pass
+Setup, SS                   -168.4 ps              -64.1 ps
+Hold                        -17.2 ps               -95.7 ps (shift)
+Slew, SS                    698 pins over          8 pins over
+Port skew                   62.0 ps                58.4 ps
+Routing, DRC, LVS shorts    open, open, 16         open, open, 85
+IR drop, VDD                18.7%                  10.0%
+Power                       66.0 mW                27.6 mW
+==========================  =====================  =====================
+
+The slice's worst setup path runs from the fill header registers to the
+SRAMs' write data, which the ECO's repair would have buffered. Its drop is
+at the data macros, which reach the M5 straps only through their M4 pins.
+The top's ``macros`` check fails because its slice LEF, from the clock
+tree abstract, differs from the routed slice's in its implant
+obstructions, and ``record`` fails on both until ``runs/signoff.csv`` is
+written with ``--record``.
+
+Not run
+-------
+
+Flat timing stopped at the link, because the final netlists hold tap and
+filler cells with no Liberty view. The scan shift simulation on the routed
+netlists had not ended when this record was written, and the four-state
+simulation and the target check were not run on them.

@@ -8,17 +8,15 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top after the clock tree, run T4](runs/img/wbuf_cts.png)
+![Top after routing, run T5](runs/img/wbuf_final.png)
 
-**Status: not signed off.** Both levels have been taken through the clock
-tree, global and detailed routing (runs S4 and T5 in `runs/`). The slice's
-SRAMs now have clock feeds of their own, its south pins are spread, and the
-top's reset bound and reset copies are mended, so both levels meet timing
-after the clock tree within a few ps. The slice still routes with
-violations from the congestion in its middle, and the ECO stage, the GDS
-and the full `signoff run` of each level follow in the order that the
-Makefile gives. Every miss known so far stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** Both levels are routed and have a GDS, and
+`signoff run` has judged each in full (runs S4 and T5 in `runs/`). The slice
+passes 20 checks and the top 20, and every miss stands in `signoff/pending`
+with its figure. The largest are the slice's static IR drop (18.7% against
+1%), routing violations left in the slice's congested middle and in the top
+after its ECO, and setup into the slice's SRAMs (-168.4 ps), since the
+slice's final views were taken from detailed routing without its ECO.
 
 ## Targets and results
 
@@ -26,11 +24,12 @@ its figure.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, after the clock tree | met | slice -4.3 ps (one path), top -10.6 ps (one path) | S4, T5 |
-| Hold, both corners, after the clock tree | met | slice +5.5 ps, top -30.1 ps (a scan shift path) | S4, T5 |
-| Setup and hold on the top's extracted routing, before the ECO | met | setup -51.1 ps, hold -53.5 ps | T5 |
+| Setup, slow corner, 5% OCV, extracted | met | slice -168.4 ps, top -64.1 ps | S4, T5 sign-off |
+| Hold, every corner and mode, extracted | met | slice -17.2 ps, top -95.7 ps (shift mode, core_rst_n) | S4, T5 sign-off |
 | Global routing overflow | none | slice 1,888, top 0 | S4, T5 |
-| Detailed routing violations | none | slice 503 after 14 of 15 passes, top 174 after 10 passes | S4, T5 |
+| Detailed routing violations | none | slice 489 after 15 passes, top 311 after 10 passes and the ECO | S4, T5 |
+| Static IR drop at the bump grid | slice 1%, top 2% | slice 18.7% (VDD), top 10.0% (VDD) and 2.9% (VSS) | S4, T5 sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 62.0 ps, top 58.4 ps | S4, T5 sign-off |
 | Slice starting utilization | 54% | 53.9% | S4 |
 | Top west column utilization | 52% | 51.9% | T5 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T4 |
@@ -42,10 +41,10 @@ its figure.
 | Bench mutants, all modules | 85% of 30 | top 93.3%, slice 93.3% | `signoff` mutants |
 | Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | `signoff` mutants |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1%, slice 100% and 100% | `signoff` coverage |
-| Static IR drop | slice 1%, top 2% | not yet run; feed points at the bump grid are configured | |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | not yet run; the misses known so far are in `signoff/pending` | |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | SIGNOFF FAIL on both; slice 20 checks pass, top 20 | S4, T5 sign-off |
 
-The layout figures come from runs S4 and T5 (`runs/runs.rst`), except the
+The sign-off figures come from `signoff run` on both routed levels of commit
+db408e2, the other layout figures from runs S4 and T5 (`runs/runs.rst`), except the
 channel and keep-out figures, which come from T4 and whose floorplan T5
 keeps. The top's bench, coverage and mutant figures come from a
 `signoff run --only lock,design,bench,coverage,mutants` on commit 236f72a,
@@ -59,6 +58,13 @@ review or a failing test.
 
 Known weaknesses:
 
+- The slice's final views in this pass came from detailed routing
+  (`SLICE_FINAL_FROM=5_route`), without its ECO, for time; `make` runs the
+  ECO. The top's ECO ran, with three routing passes.
+- The slice's VDD drop is 18.7%: its SRAMs reach the M5 straps only through
+  their M4 pins. The top's drop is 10.0%.
+- Flat timing did not run: the final netlists hold tap and filler cells,
+  which have no Liberty view, so the netlists do not link.
 - The slice's middle, between the second and third macro pairs, carries
   every net from its west half to its east half below the macro row, where
   only M2 and M4 run horizontally. Global routing ends with 1,888 of
