@@ -165,5 +165,5 @@ Not run
 
 Flat timing stopped at the link, because the final netlists hold tap and
 filler cells with no Liberty view. The scan shift simulation on the routed
-netlists had not ended when this record was written, and the four-state
+netlists passed in the slice (4 chains, 3,501 flops) and had not ended at the top when this record was written, and the four-state
 simulation and the target check were not run on them.
