@@ -229,3 +229,68 @@ proc trim_delay_chain {clock} {
     odb::dbNet_destroy $output
   }
 }
+
+# Registers of a clock on paths from or to the level's ports. Clock, scan
+# and constant inputs are left out.
+proc port_registers {clock} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || [string match {*clk} $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    lappend outputs $port
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set clock_pins {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $name] && [dict exists $corners slow]} {
+      dict set clock_pins [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  return $clock_pins
+}
+
+# Port registers are held to the mean arrival of their clock's registers.
+# Each round puts a buffer on the clock pins of the registers that are more
+# than the window ahead of it, one buffer for each leaf net. Registers behind
+# the mean are only reported.
+proc balance_port_registers {clock window {rounds 4}} {
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure $clock] 2] slow]}]
+    set arrivals [port_registers $clock]
+    set early {}
+    set latest 0.0
+    dict for {pin arrival} $arrivals {
+      set latest [expr {max($latest, $arrival - $mean)}]
+      if {$arrival < $mean - $window} {
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+      }
+    }
+    set earliest [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] - $mean}]
+    puts [format "Clock: %s port registers %d, mean %.1f ps, from %+.1f to %+.1f ps, %d leaf nets early" \
+      $clock [dict size $arrivals] $mean $earliest $latest [dict size $early]]
+    if {[dict size $early] == 0} break
+    dict for {net pins} $early {
+      incr count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $pins] \
+        -buffer_name clkbuf_port_$count -net_name clknet_port_$count
+    }
+  }
+  puts "Clock: $count port delay buffers on $clock"
+}

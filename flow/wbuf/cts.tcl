@@ -39,6 +39,7 @@ set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
 feed_block_clocks $slice_clocks core_clk 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
+balance_port_registers core_clk 25.0
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

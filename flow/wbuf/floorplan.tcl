@@ -119,14 +119,16 @@ foreach cell [get_cells -filter "ref_name == fakeram7_64x256" *] {
 
 # Pins
 # Pins sit two tracks apart, and each zone along an edge is sized from its
-# own port count.
-proc zone_length {ports} {
-  return [expr {1.1 * [llength $ports] * 0.096}]
+# own port count. The fill zone has three tracks for each pin: at two, the
+# router left 200 violations at its north end, where the fill inputs turn
+# south to their registers (run T5).
+proc zone_length {ports {tracks 2}} {
+  return [expr {1.1 * [llength $ports] * $tracks * 0.048}]
 }
 
 set fill_ports [get_ports {fill_*}]
 set fill_low [expr {$staging_y + 1}]
-set fill_high [expr {$fill_low + [zone_length $fill_ports]}]
+set fill_high [expr {$fill_low + [zone_length $fill_ports 3]}]
 set_io_pin_constraint -region left:$fill_low-$fill_high -pin_names $fill_ports
 
 # Directory
@@ -184,9 +186,12 @@ tapcell -distance 25 \
   -halo_width_y 1.08
 
 # Power grid
-# M1/M2 rails and M5 straps wherever the top has rows, and an M8/M9 mesh
-# over the whole die that reaches down to the top's M5 straps and to the
-# slices' M5 power pins.
+# M1/M2 rails and M5 straps wherever the top has rows, and a mesh of M6 to
+# M9 straps over the whole die that reaches down to the top's M5 straps and
+# to the slices' M5 power pins. Each layer crosses the one below it, so that
+# every via stack has pads of the straps' own widths. M6 is dense enough to
+# put straps of both nets in every channel. A 1.6 um M8 strap stacked
+# straight onto M5 left a 1.6 um tall M6 pad, over M6's width limit.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -196,15 +201,20 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 arrays stand 34 nm apart, and the rules want 45.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name slices -macro -cells wbuf_slice -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M6}
 
 define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram7_256x32} -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Both resets are held released while the chains shift. Their first
+# synchronizer stages stay out of the chains, and without this the reset
+# input would be timed into them as a data path.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
