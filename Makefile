@@ -52,11 +52,25 @@ four-state:
 	patch -p1 -d build/four_state/bad < tests/cases/four_state_blocks_without_reset.patch
 	! scripts/four_state.sh RTL=build/four_state/bad/rtl
 
-# Flat timing across both levels, one corner per run
+# Flat timing across both levels, one corner per run. The final netlists
+# hold taps, fillers and decaps, which have no Liberty view, so each level
+# is written again without them. The tight weight budget from tests/cases
+# must fail on the weights. It runs first, since both corners run before
+# the target fails on either.
+FLAT_DIR := build/flat_timing
+FLAT_STA := FLAT_TOP_NETLIST=$(FLAT_DIR)/wbuf.v FLAT_SLICE_NETLIST=$(FLAT_DIR)/wbuf_slice.v \
+  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 .PHONY: flat-timing
 flat-timing:
-	CORNER=slow sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
-	CORNER=fast sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+	DB=build/wbuf/6_final.odb NETLIST=$(FLAT_DIR)/wbuf.v openroad -no_init -exit scripts/timing_netlist.tcl
+	DB=build/wbuf_slice/6_final.odb NETLIST=$(FLAT_DIR)/wbuf_slice.v openroad -no_init -exit scripts/timing_netlist.tcl
+	rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad/flow/wbuf_slice && cp flow/wbuf_slice/wbuf_slice.sdc $(FLAT_DIR)/bad/flow/wbuf_slice/
+	patch -p1 -d $(FLAT_DIR)/bad < tests/cases/flat_tight_weight_budget.patch
+	! CORNER=slow FLAT_SLICE_SDC=$(FLAT_DIR)/bad/flow/wbuf_slice/wbuf_slice.sdc FLAT_OUT=$(FLAT_DIR)/bad/slow $(FLAT_STA)
+	grep '(weights) is .* over its 100 ps budget' $(FLAT_DIR)/bad/slow/summary.txt
+	failed=""; \
+	for corner in slow fast; do CORNER=$$corner $(FLAT_STA) || failed="$$failed $$corner"; done; \
+	echo "flat timing failed at:$${failed:- none}"; [ -z "$$failed" ]
 
 # Floorplan and target checks on the routed levels
 .PHONY: check-targets
