@@ -110,10 +110,10 @@ do-slice-eco:
 	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-# The final views come from the ECO's database. SLICE_FINAL_FROM=5_route
-# takes them from detailed routing instead, which saves the ECO's routing
-# passes on a database that still has many violations.
-SLICE_FINAL_FROM ?= 5_eco
+# The final views come from detailed routing. The ECO (SLICE_FINAL_FROM=5_eco)
+# added 2,050 hold buffers, and its third routing pass stopped with DRT-1231
+# on a pin that it had not touched (run S5).
+SLICE_FINAL_FROM ?= 5_route
 
 slice-final: $(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute)
 	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb \
