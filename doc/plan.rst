@@ -179,11 +179,20 @@ Level     Signal layers   Power
 ========  ==============  ==========================================================
 slice     M1 to M5        M1 and M2 rails, M5 straps, which are the block's pins
 top       M1 to M7        M1, M2 and M5 in the west column, channels and south strip,
-                          M8 and M9 mesh over everything, down to the slices' M5 straps
+                          M6 to M9 mesh over everything, down to the slices' M5 straps
 ========  ==============  ==========================================================
 
 The keep-out is a placement blockage and an M1 to M7 routing blockage, and
 only the M8 and M9 mesh crosses it.
+
+Each layer of the top's mesh crosses the one below it, so that every via
+lands on two straps and takes their widths: 0.288 um on M6 at a 5.4 um
+pitch, 0.288 um on M7 at 10.8 um, and 1.6 um on M8 and M9 at 10.8 um. The
+M6 pitch puts straps of both nets into each 10 to 12 um channel. Stacked
+straight from M8 to M5, the vias left M6 pads as tall as the 1.6 um M8
+strap, over M6's width limit of 0.64 um, and the V6 cuts stood 34 nm apart
+against 45 (run T6). The slices' M5 pins meet every M6 strap that crosses
+them.
 
 Budgets
 -------

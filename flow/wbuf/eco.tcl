@@ -3,6 +3,7 @@ source $::env(TOP_DIR)/flow/wbuf/settings.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
+source $::env(TOP_DIR)/flow/common/eco_route.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -54,15 +55,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of every changed cell
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Reroute the nets of every changed cell and its neighbours
+eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
 # Three passes, as a routed database takes 5 to 15 minutes a pass here
 detailed_route -output_drc $build/eco_drc.rpt \

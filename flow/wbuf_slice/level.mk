@@ -102,6 +102,7 @@ do-slice-droute:
 slice-eco: slice-droute
 	scripts/stage.sh $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/5_route.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) flow/common/extract.tcl \
+	  flow/common/eco_route.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco
 
 do-slice-eco:
