@@ -9,7 +9,7 @@ source $::env(TOP_DIR)/flow/common/image.tcl
 read_asap7_corners $macro_masters
 read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
-read_db $::env(TOP_BUILD)/eco.odb
+read_db $::env(TOP_BUILD)/$::env(TOP_FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -79,12 +79,17 @@ top-eco: top-droute
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_extract.log && \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
-# The GDS takes the slice's own layout, so the slice is routed first.
-top-final: top-eco
+# The GDS takes the slice's own layout, so the slice is routed first. The
+# final views come from detailed routing: T6's ECO rerouted 6,671 nets
+# around 676 new hold buffers, and its first pass had not ended after 25
+# minutes. TOP_FINAL_FROM=eco takes them from the ECO's database.
+TOP_FINAL_FROM ?= route
+
+top-final: $(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)
 	test -f $(TOP_SLICE_GDS)
-	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
-	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
+	  bash -o pipefail -c 'TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \
 	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram7_256x32.lef) \
 	    $(TOP_SLICE_LEF) $(TOP_SLICE_GDS)'
