@@ -37,9 +37,19 @@ T5     wbuf        global route              -59.2     -0.347    -42.6       0  
 T5     wbuf        detailed route 10 passes  -51.1     -0.517    -53.5       0         174                  29,339    not recorded
 S4     wbuf_slice  sign-off, extracted       -168.4    -18.4     -17.2       1,888     489                  23,334    3,295 um2
 T5     wbuf        sign-off, extracted       -64.1     -0.259    -95.7       0         311                  29,339    4,064 um2
+S5a    wbuf_slice  ECO, failed (DRT-1231)    +0.004    not kept  not kept    1,888     4,964 after pass 1   not kept  not recorded
+S5b    wbuf_slice  ECO, stopped              not kept  not kept  not kept    1,888     5,532 after pass 2   not kept  not recorded
+T6     wbuf        clock tree                -58.2     -0.387    +8.9        not run   not run              29,509    not recorded
+T6     wbuf        global route              -73.5     -0.888    -24.8       0         not run              29,509    not recorded
+T6     wbuf        detailed route 10 passes  -80.5     -2.22     -38.2       0         687                  29,509    not recorded
+T6     wbuf        ECO, stopped              not run   not run   not run     0         not finished         not kept  not recorded
+S4     wbuf_slice  sign-off, VSS at bumps    -168.4    -18.4     -30.3       1,888     489                  23,334    3,295 um2
+T6     wbuf        sign-off, extracted       -72.1     -1.69     -38.2       0         688                  29,509    4,031 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 (S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4),
-``s4_t5_clocks_and_congestion.rst`` (S4 and T5). T5's figures after detailed
-routing are on extracted parasitics before its ECO.
+``s4_t5_clocks_and_congestion.rst`` (S4 and T5), ``s5_t6_mesh_and_eco.rst``
+(S5 and T6). T5's and T6's figures after detailed routing are on extracted
+parasitics before their ECOs, and S5a's setup is the ECO's own figure after
+its repair, before routing.
