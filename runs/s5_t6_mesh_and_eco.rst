@@ -155,7 +155,7 @@ bumps) and the top (T6) in full, and wrote ``runs/signoff.csv``.
 ==========================  =====================  =====================
 Check                       wbuf_slice (S4)        wbuf (T6)
 ==========================  =====================  =====================
-Verdict                     FAIL, 20 checks pass   OPEN, 21 checks pass
+Verdict                     OPEN, 20 checks pass   OPEN, 21 checks pass
 Setup, SS                   -168.4 ps              -72.1 ps
 Hold                        -30.3 ps (FF)          -38.2 ps (FF)
 Slew, SS                    698 pins over          199 pins over
@@ -167,8 +167,10 @@ IR drop, VDD and VSS        18.7% and 27.8%        8.5% and 5.0%
 Power                       66.0 mW                291.5 mW
 ==========================  =====================  =====================
 
-The slice's ``record`` check failed only because the open list still held
-a row for the record itself, which is now gone. The top's 233 DRC markers
+The slice's first run failed only its ``record`` check, because the open
+list still held a row for the record itself. Run again at commit 9bc7149
+with the new bench, it reads SIGNOFF OPEN with the same figures, and its
+mutants catch 29 of 30 (96.7%). The top's 233 DRC markers
 lie in nine spacing and bend rules on M4 to M7 and V4 to V6, at its routing
 violations, and its power includes each slice at its own run's 66.0 mW.
 
@@ -215,7 +217,7 @@ Not run
 -------
 
 Neither ECO routed, so neither level's final views have had an ECO. The
-two larger DRC windows of the grid probe did not finish, and the slice's
-sign-off ran with the bench before its new bank-hold phase, whose mutant
-figure comes from a separate ``--only bench,mutants`` run. The slice was not
+two larger DRC windows of the grid probe did not finish. The top's
+``levels`` check read the slice's first run, which had failed, and the top
+was not judged again after the slice's second run. The slice was not
 rebuilt, so its grid, congestion and clock tree are S4's.

@@ -40,18 +40,16 @@ from detailed routing.
 | Slice cells | about 24,000 | 23,334 after the clock tree (21,449 synthesized) | S4 |
 | Top cells of its own | about 14,000 | 29,509 after the clock tree (22,094 synthesized), 1,783 of them hold buffers | T6 |
 | Clock insertion, slow corner | | slice registers at 282 ps after its pin (abstract 293 ps); top flops and slice registers at about 670 ps | S4, T6 |
-| Bench mutants, all modules | 85% of 30 | top 93.3%, slice 96.7% | T6 sign-off, slice bench run |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | T6 sign-off, slice bench run |
+| Bench mutants, all modules | 85% of 30 | top 93.3%, slice 96.7% | S4, T6 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S4, T6 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1%, slice 100% and 100% | T6 and S4 sign-off |
 | Flat timing across both levels | budgets met | fails: worst u_slice1 `fill_data[196]`, 261.3 ps over its 400 ps | `make flat-timing` on S4 and T6 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF FAIL, 20 checks pass; top SIGNOFF OPEN, 21 pass and every miss is on the open list | S4, T6 sign-off |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | SIGNOFF OPEN on both, every miss on the open list; slice 20 checks pass, top 21 | S4, T6 sign-off |
 
 The sign-off figures come from `signoff run --record` on the routed slice
-(S4) at commit b2d717a and on the routed top (T6) at commit f63e0f7, the
+(S4) at commit 9bc7149 and on the routed top (T6) at commit f63e0f7, the
 other layout figures from runs S4 and T6 (`runs/runs.rst`) and from `make
-check-targets` on their final databases. The slice's mutant figures come
-from `signoff run --only bench,mutants` on commit a252f8a, whose bench
-catches survivor 16. Figures that rest on the fakeram macros use their
+check-targets` on their final databases. Figures that rest on the fakeram macros use their
 typical-only timing views, and the macro powers are the specification's
 estimates, so those figures are estimates.
 
