@@ -294,3 +294,76 @@ proc balance_port_registers {clock window {rounds 4}} {
   }
   puts "Clock: $count port delay buffers on $clock"
 }
+
+# The tree builder's sink clusters can leave a flop tens of um from its
+# leaf buffer, where its long wire makes it late and breaks the clock slew
+# limit (an output register 80 um from its leaf in S4). Such a flop moves
+# to the nearest leaf of the same gated or ungated clock.
+proc clock_group {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return root
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+  error "Clock: no root found above [$inst getName]"
+}
+
+proc reattach_far_sinks {distance {max_sinks 28}} {
+  set limit [ord::microns_to_dbu $distance]
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks {}
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        lappend sinks $load
+      }
+    }
+    if {[llength $sinks] == 0} continue
+    lassign [$inst getLocation] x y
+    dict set leaves [$inst getName] [list [$output getNet] $x $y [clock_group $inst] [llength $sinks] $sinks]
+  }
+
+  set moved 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net x y group count sinks
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set own [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$own <= $limit} continue
+      set best ""
+      set best_distance $own
+      dict for {other candidate} $leaves {
+        lassign $candidate other_net other_x other_y other_group other_count
+        if {$other_group ne $group || $other_count >= $max_sinks} continue
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "" || $own - $best_distance < $limit / 2} continue
+      $sink disconnect
+      $sink connect [lindex [dict get $leaves $best] 0]
+      dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+      incr moved
+    }
+  }
+  puts "Clock: $moved flops moved to a nearer leaf, farther than $distance um from their own"
+}

@@ -26,6 +26,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 trim_delay_chain core_clk
+reattach_far_sinks 35.0
+balance_port_registers core_clk 25.0
 
 # SRAM clocks
 # The SRAMs' clock pins sit at the north end of their channels. On the tree

@@ -65,8 +65,9 @@ set core_top [expr {$margin + $core_height}]
 # row is rounded down to whole pitches to stay inside the core.
 set track_pitch 0.048
 set data_bottom [expr {floor(($core_top - $data_height) / $track_pitch) * $track_pitch}]
+set bank_order {0 2 1 3}
 for {set index 0} {$index < 8} {incr index} {
-  set pair [expr {$index / 2}]
+  set pair [lsearch $bank_order [expr {$index / 2}]]
   set x [expr {$core_left + $pair * (2 * $data_width + $channel_width)}]
   if {$index % 2 == 0} {
     set orientation MY
@@ -76,6 +77,19 @@ for {set index 0} {$index < 8} {incr index} {
   }
   place_macro -macro_name [[lindex $data_macros $index] getName] \
     -location [list $x $data_bottom] -orientation $orientation
+}
+
+# Pin channels
+# The placer filled the two inner channels with read and fill logic, and
+# global routing of S4 then sent bank read data sideways over the macros
+# (1,080 of its 1,888 overflow had no capacity at all). Soft blockages keep
+# the global placer out and still let the hold buffers of the macro pins in.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x0 [expr {$core_left + $pair * (2 * $data_width + $channel_width) + $data_width}]
+  set x1 [expr {$x0 + $channel_width}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($data_bottom * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_top * $dbu)}]]
+  $blockage setSoft
 }
 
 # Tables

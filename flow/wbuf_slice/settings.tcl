@@ -3,8 +3,11 @@
 set design wbuf_slice
 set build build/wbuf_slice
 set synth_db $build/orfs/results/asap7/wbuf_slice/base/1_synth.odb
+if {[info exists ::env(SLICE_STAGE_DIR)]} {
+  set build $::env(SLICE_STAGE_DIR)
+}
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
-set_thread_count 6
+set_thread_count [expr {[info exists ::env(SLICE_THREADS)] ? $::env(SLICE_THREADS) : 6}]
 suppress_message STA 1212
 
 # Floorplan
