@@ -64,7 +64,6 @@
     "plusargs": [
       "+test=workload",
       "+test=formats +seed=1",
-      "+test=formats +seed=2",
       "+test=slots",
       "+test=staging",
       "+test=bank",
@@ -73,7 +72,8 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",
