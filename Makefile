@@ -81,9 +81,9 @@ check-targets:
 # Sign-off of every level from a clean checkout: both levels to GDS, the
 # command on each, then the project's own checks. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := slice-final slice-abstract top-final signoff-slice signoff-top \
-  scan-sim four-state flat-timing check-targets
-.PHONY: signoff signoff-slice signoff-top views
+SIGNOFF_STEPS := slice-final slice-abstract top-final views signoff-slice signoff-top \
+  scan-sim four-state flat-timing check-abstract check-targets
+.PHONY: signoff signoff-slice signoff-top
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -96,13 +96,62 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/wbuf.toml -j $(THREADS) --out build/signoff/wbuf
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-views: slice-abstract top-final
-	mkdir -p build/views
-	cp build/wbuf_slice/6_final.gds build/wbuf_slice/6_final.v build/wbuf_slice/6_final.spef \
-	  build/wbuf_slice/abstract/wbuf_slice.lef build/wbuf_slice/abstract/wbuf_slice_*.lib build/views/
-	cp build/wbuf/6_final.gds build/views/wbuf.gds
-	cp build/wbuf/6_final.v build/views/wbuf.v
-	cp build/wbuf/6_final.spef build/views/wbuf.spef
-	cp flow/wbuf_slice/wbuf_slice.sdc flow/wbuf_slice/wbuf_slice_shift.sdc flow/wbuf/wbuf.sdc flow/wbuf/wbuf_shift.sdc build/views/
-	cd build/views && for name in 6_final.gds 6_final.v 6_final.spef; do mv $$name wbuf_slice.$${name#6_final.}; done
+# Hand-off views of both levels for chip integration. The top's GDS holds
+# the slice's layout already. Each level's netlist comes with its
+# physical-only cells (taps, fillers, decaps) and without them, for timing.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_SLICE ?= $(BUILD)/wbuf_slice
+VIEWS_TOP ?= $(BUILD)/wbuf
+VIEWS_SLICE_ABSTRACT ?= $(VIEWS_SLICE)/abstract
+VIEWS_TOP_ABSTRACT ?= $(VIEWS_TOP)/abstract
+
+views: slice-abstract top-abstract
+	$(MAKE) --no-print-directory do-views
+
+.PHONY: do-views
+do-views:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for level in wbuf_slice wbuf; do \
+	  source=$$([ $$level = wbuf ] && echo $(VIEWS_TOP) || echo $(VIEWS_SLICE)); \
+	  cp $$source/6_final.gds $(VIEWS_DIR)/$$level.gds && \
+	  cp $$source/6_final.v $(VIEWS_DIR)/$$level.v && \
+	  cp $$source/6_final.spef $(VIEWS_DIR)/$$level.spef && \
+	  DB=$$source/6_final.odb NETLIST=$(VIEWS_DIR)/$${level}_timing.v \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/timing_netlist.tcl || exit 1; \
+	done
+	cp $(VIEWS_SLICE_ABSTRACT)/wbuf_slice.lef $(addprefix $(VIEWS_SLICE_ABSTRACT)/wbuf_slice_,slow.lib typical.lib fast.lib) $(VIEWS_DIR)/
+	cp $(VIEWS_TOP_ABSTRACT)/wbuf.lef $(addprefix $(VIEWS_TOP_ABSTRACT)/wbuf_,slow.lib typical.lib fast.lib) $(VIEWS_DIR)/
+	cp $(VIEWS_SLICE_ABSTRACT)/wbuf_slice_view.sdc $(VIEWS_TOP_ABSTRACT)/wbuf_view.sdc $(VIEWS_DIR)/
+	cp flow/wbuf_slice/wbuf_slice.sdc flow/wbuf_slice/wbuf_slice_shift.sdc flow/wbuf/wbuf.sdc flow/wbuf/wbuf_shift.sdc $(VIEWS_DIR)/
+	python3 scripts/slice_budgets.py --lef $(VIEWS_DIR)/wbuf_slice.lef --mode func --output $(VIEWS_DIR)/wbuf_slice_budgets.sdc
+	python3 scripts/slice_budgets.py --lef $(VIEWS_DIR)/wbuf_slice.lef --mode shift --output $(VIEWS_DIR)/wbuf_slice_shift_budgets.sdc
+	ls -l $(VIEWS_DIR)
+
+# The top's abstract against the full top, one corner per session: worst
+# setup and hold slack at every port, within 5 ps. The bad case, a
+# fast view written from slow cells (tests/cases), must then fail on its
+# outputs. It reuses the full top's fast slacks, and runs even when a
+# corner has failed.
+ABSTRACT_CHECK_DIR := $(VIEWS_DIR)/abstract_check
+ABSTRACT_CHECK := TOP_DB=$(VIEWS_TOP)/6_final.odb TOP_SPEF=$(VIEWS_TOP)/6_final.spef VIEWS=$(VIEWS_DIR)
+.PHONY: check-abstract
+check-abstract: views
+	failed=""; \
+	for corner in slow typical fast; do \
+	  export $(ABSTRACT_CHECK) CORNER=$$corner SLICE_LIB=$(VIEWS_SLICE_ABSTRACT)/wbuf_slice_$$corner.lib \
+	    CHECK_OUT=$(ABSTRACT_CHECK_DIR)/$$corner; \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/check_abstract.tcl \
+	    && sta -no_init -no_splash -exit scripts/check_abstract.tcl || failed="$$failed $$corner"; \
+	done; \
+	rm -rf $(ABSTRACT_CHECK_DIR)/bad && mkdir -p $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf $(ABSTRACT_CHECK_DIR)/bad/fast && \
+	cp flow/wbuf/abstract.tcl $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf/ && \
+	patch -p1 -d $(ABSTRACT_CHECK_DIR)/bad < tests/cases/abstract_wrong_corner.patch && \
+	TOP_DIR=$(CURDIR) TOP_BUILD=$(VIEWS_TOP) TOP_SLICE_ABSTRACT=$(VIEWS_SLICE_ABSTRACT) TOP_CORNER=fast \
+	  TOP_ABSTRACT_DIR=$(ABSTRACT_CHECK_DIR)/bad/views \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf/abstract.tcl && \
+	cp $(ABSTRACT_CHECK_DIR)/fast/full.txt $(ABSTRACT_CHECK_DIR)/bad/fast/ && \
+	! $(ABSTRACT_CHECK) CORNER=fast VIEW_LIB=$(ABSTRACT_CHECK_DIR)/bad/views/wbuf_fast.lib \
+	  CHECK_OUT=$(ABSTRACT_CHECK_DIR)/bad/fast sta -no_init -no_splash -exit scripts/check_abstract.tcl && \
+	grep -E '^setup output .* from -[0-9]{3}' $(ABSTRACT_CHECK_DIR)/bad/fast/summary.txt \
+	  || failed="$$failed bad-case"; \
+	echo "abstract check failed at:$${failed:- none}"; [ -z "$$failed" ]

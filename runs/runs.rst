@@ -50,6 +50,7 @@ T6     wbuf        sign-off, extracted       -72.1     -1.69     -38.2       0  
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 (S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4),
 ``s4_t5_clocks_and_congestion.rst`` (S4 and T5), ``s5_t6_mesh_and_eco.rst``
-(S5 and T6). T5's and T6's figures after detailed routing are on extracted
-parasitics before their ECOs, and S5a's setup is the ECO's own figure after
-its repair, before routing.
+(S5 and T6), ``views_top_abstract.rst`` (the top's abstract written from T6
+and checked against it). T5's and T6's figures after detailed routing are
+on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
+figure after its repair, before routing.

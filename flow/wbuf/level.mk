@@ -93,3 +93,22 @@ top-final: $(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)
 	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \
 	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_64x256.lef fakeram7_256x32.lef) \
 	    $(TOP_SLICE_LEF) $(TOP_SLICE_GDS)'
+
+# The top's own abstract, which the chip needs to place two instances. It
+# comes from the routed top with the slices by their abstracts.
+TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
+
+.PHONY: top-abstract do-top-abstract
+top-abstract: slice-abstract top-final
+	$(TOP_STAGE) $(TOP_ABSTRACT_DIR)/abstract.stamp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+	  $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) \
+	  $(addprefix $(TOP_SLICE_ABSTRACT)/,wbuf_slice_slow.lib wbuf_slice_typical.lib wbuf_slice_fast.lib) -- \
+	  $(MAKE) --no-print-directory -C $(TOP_DIR) do-top-abstract
+
+do-top-abstract:
+	mkdir -p $(TOP_ABSTRACT_DIR)
+	for corner in slow fast typical; do \
+	  TOP_CORNER=$$corner TOP_ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) TOP_SLICE_ABSTRACT=$(TOP_SLICE_ABSTRACT) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT_DIR)/abstract_$$corner.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done

@@ -97,6 +97,13 @@ Known weaknesses:
   short test-mode bench would catch 23 and others like it.
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
+- The Liberty views of both levels come from `write_timing_model`, which
+  leaves the derates out and keeps one clock-to-output arc per port. On T6
+  the top's views read up to 52.2 ps more slack at the inputs and 22.1 ps
+  more output hold than the full top at the slow corner
+  (`runs/views_top_abstract.rst`). The top's sign-off times the slices by
+  such views, so it is optimistic in the same way at the slice inputs, by
+  an amount not measured. Flat timing is not affected.
 
 ## Layout of the repository
 
@@ -104,7 +111,7 @@ Known weaknesses:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | top-level testbench, reference model, decoder unit bench, simulation models of the kit macros |
-| `doc/` | `plan.rst`, `interface.rst`, `design_review.rst`, `protocol_model.rst` |
+| `doc/` | `plan.rst`, `interface.rst`, `integration.rst`, `design_review.rst`, `protocol_model.rst` |
 | `model/` | Murphi models of the fill protocol and the slice pipeline |
 | `flow/` | ORFS synthesis settings, SDC by mode, and the Tcl stages of each level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
@@ -146,12 +153,14 @@ Other targets:
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
 | `make check-targets` | floorplan, utilization, SLVT, channel and keep-out checks on the routed levels |
 | `make signoff` | every level to GDS, `signoff run` on both, and the checks above |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
+| `make top-abstract` | the top's own LEF and Liberty views at three corners, for the chip |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, the slice's budgets) in `build/views/`, described in `doc/integration.rst` |
+| `make check-abstract` | the top's Liberty views against the full top at every port and corner, and its failing case |
 
 `signoff run` is the sign-off. The project's own scripts cover what it does
-not: the scan shift and four-state simulations, flat timing, and the
-floorplan targets. Each of them was seen to fail on its case in
-`tests/cases/`.
+not: the scan shift and four-state simulations, flat timing, the top's
+abstract against the full top, and the floorplan targets. Each of them was
+seen to fail on its case in `tests/cases/`.
 
 A stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
