@@ -52,11 +52,12 @@ four-state:
 	patch -p1 -d build/four_state/bad < tests/cases/four_state_blocks_without_reset.patch
 	! scripts/four_state.sh RTL=build/four_state/bad/rtl
 
-# Flat timing across both levels, one corner per run. The final netlists
-# hold taps, fillers and decaps, which have no Liberty view, so each level
-# is written again without them. The tight weight budget from tests/cases
-# must fail on the weights. It runs first, since both corners run before
-# the target fails on either.
+# Flat timing across both levels, one mode and corner per run, each beside
+# the top timed on the slice's abstract. The final netlists hold taps,
+# fillers and decaps, which have no Liberty view, so each level is written
+# again without them. The tight weight budget from tests/cases must fail on
+# the weights. It runs first, since every mode and corner runs before the
+# target fails on any.
 FLAT_DIR := build/flat_timing
 FLAT_STA := FLAT_TOP_NETLIST=$(FLAT_DIR)/wbuf.v FLAT_SLICE_NETLIST=$(FLAT_DIR)/wbuf_slice.v \
   sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
@@ -69,8 +70,10 @@ flat-timing:
 	! CORNER=slow FLAT_SLICE_SDC=$(FLAT_DIR)/bad/flow/wbuf_slice/wbuf_slice.sdc FLAT_OUT=$(FLAT_DIR)/bad/slow $(FLAT_STA)
 	grep '(weights) is .* over its 100 ps budget' $(FLAT_DIR)/bad/slow/summary.txt
 	failed=""; \
-	for corner in slow fast; do CORNER=$$corner $(FLAT_STA) || failed="$$failed $$corner"; done; \
-	echo "flat timing failed at:$${failed:- none}"; [ -z "$$failed" ]
+	for mode in func shift; do \
+	  for corner in slow fast; do MODE=$$mode CORNER=$$corner $(FLAT_STA) || failed="$$failed $$mode/$$corner"; done; \
+	done; \
+	echo "flat timing failed in:$${failed:- none}"; [ -z "$$failed" ]
 
 # Floorplan and target checks on the routed levels
 .PHONY: check-targets
