@@ -155,3 +155,73 @@ Second review of the plan
 
 The fixes for S2 add the ports ``wgtN_blocks`` and ``wgtN_error``. They change
 the south edge by 9 outputs a channel, all registered in the slice.
+
+Review of the slice floorplan and feed points
+---------------------------------------------
+
+The slice floorplan of run S6 (bank order 0, 2, 1, 3 and free pin channels)
+and the feed points at the top's M6 crossings were reviewed by reading,
+with only the specification and the change in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The whole fill beat enters at the west pins, so the high half still
+       crosses the middle of the slice on its way to banks 1 and 3, and the
+       order saves nothing if the fill storage stays in the west strip.
+     - minor
+     - None in the RTL. The placer puts the fill entries of each half on
+       its own side (S6 placement: low half mean x 40 um, all 384 west of
+       the middle, high half mean x 133 um, all 384 east), so each half
+       crosses at most once. Nets across the middle fell from 1,693 (S4)
+       to 1,319, and SRAM write data across it from 149 to almost none.
+     - run S6 placement, and global route of the channels alone (70
+       congestion entries) against both changes (none)
+   * - F2
+     - In the new order every read takes one word from each half of the
+       slice, where reads of banks 0 and 1 or 2 and 3 stayed in one half
+       before.
+     - minor
+     - None. The align logic sits in the middle, so 512 read bits meet
+       there in either order.
+     - run S6 global route
+   * - F3
+     - The plan's feed rows were checked against a strap order with VSS
+       above VDD, which gives the two offsets swapped.
+     - minor
+     - None. The floorplan database has the VDD straps' centres at 3.327 um
+       and the VSS straps' at 2.943 um above the slice origin, as the plan
+       states, and the table is generated from it.
+     - ``scripts/strap_sources.tcl``
+   * - F4
+     - The slice height and the row channel are not each on the 2.16 um
+       grid, only their sum is.
+     - minor
+     - Plan text corrected.
+     - doc
+   * - F5
+     - M8 at 10.8 um does not divide the 116.64 um between slice rows, so
+       not every strap layer keeps its offset.
+     - minor
+     - Plan text limited to M6, M7 and M9. M8 meets no slice pin.
+     - doc
+   * - F6
+     - The slice's 0.66% was measured on the S4 database, before the new
+       floorplan, and not per rail.
+     - minor
+     - The slice's sign-off on S6 gives the drop of each rail.
+     - run S6 sign-off
+   * - F7
+     - M6 power takes a quarter more of the layer at 4.32 um, three strap
+       pairs in the 11.88 um row channel where there were two, with no top
+       routing run to show that the top's M6 signals still fit.
+     - minor
+     - Top global route on the new grid.
+     - run T7 global route

@@ -166,7 +166,15 @@ the middle, the south pins drew the output logic into the middle of the
 slice, where every net from the west half to the east half already
 crosses, and global routing overflowed there (run S4). Its eight
 data macros stand in a row along the north edge as four mirrored pairs, each
-pair facing its own pin channel. A 28 um strip along the west edge holds the
+pair facing its own pin channel. The pairs stand in the bank order 0, 2, 1,
+3 from the west, because a fill beat writes its low half into bank 0 or 2
+and its high half into bank 1 or 3, so each half only travels to its own
+side of the slice. The channels carry the macro pins and their hold
+buffers only. Soft blockages keep the global placer out of them, since
+the read and fill logic that it put there in run S4 closed the channel
+mouths, and global routing sent bank read data sideways over the macros,
+where there is no horizontal track at all. With both changes the slice
+routes globally without overflow (run S6). A 28 um strip along the west edge holds the
 fill pins at a two-track pitch and the fill logic. The row-offset table
 stands in the south-east corner with the block table above it, both facing
 west towards the lookup logic, and the decode logic fills the space towards
@@ -186,13 +194,21 @@ The keep-out is a placement blockage and an M1 to M7 routing blockage, and
 only the M8 and M9 mesh crosses it.
 
 Each layer of the top's mesh crosses the one below it, so that every via
-lands on two straps and takes their widths: 0.288 um on M6 at a 5.4 um
+lands on two straps and takes their widths: 0.288 um on M6 at a 4.32 um
 pitch, 0.288 um on M7 at 10.8 um, and 1.6 um on M8 and M9 at 10.8 um. The
 M6 pitch puts straps of both nets into each 10 to 12 um channel. Stacked
 straight from M8 to M5, the vias left M6 pads as tall as the 1.6 um M8
 strap, over M6's width limit of 0.64 um, and the V6 cuts stood 34 nm apart
 against 45 (run T6). The slices' M5 pins meet every M6 strap that crosses
 them.
+
+The slice rows stand 116.64 um apart (the slice height of 104.76 um and a
+channel of 11.88 um, whose sum is 54 times 2.16 um). The M6 pitch divides
+that distance 27 times, and the slice columns stand 194.4 um and 32.4 um
+apart, which the M7 and M9 pitch of 10.8 um divides 18 and 3 times. Every
+slice therefore sees the top's M6, M7 and M9 straps at the same offsets
+from its origin. M8 does not divide 116.64 um, but it never meets a slice
+pin. At 5.4 um (run T6) the north slices met M6 2.16 um off the south ones.
 
 Budgets
 -------
@@ -235,14 +251,23 @@ the two drops add. The specification's macro powers (3 mW for a 256x64, 4 mW
 for a 64x256, 2 mW for a 256x32 and 1 mW for a 64x28) are estimates from
 abstract SRAM models.
 
-The drop is judged with the supply fed where the cluster's bumps are. The
-bumps of each rail stand on a 50 um grid, VDD at (25 + 50i, 25 + 50j) um
-from the origin of the level and VSS 25 um further east, each with a 16 um
-pad. A strap of the rail's top supply layer (M9 at the top, M5 in the
-slice) under a pad is a feed point. The slice takes the grid from its own
-origin. In the top the grid falls differently on each slice, so the
-slice's figure holds for one alignment of the grid only. The points in
-``signoff/*.toml`` are written by ``scripts/bump_sources.tcl``.
+The top's drop is judged with the supply fed where the cluster's bumps
+are. The bumps of each rail stand on a 50 um grid, VDD at (25 + 50i, 25 +
+50j) um from the top's origin and VSS 25 um further east, each with a 16 um
+pad. An M9 strap of the rail under a pad is a feed point
+(``scripts/bump_sources.tcl``). The top's run then holds the drop from the
+bumps to the slices' M5 pins.
+
+A slice is fed where the top's grid lands on it. Its M5 straps of each rail
+(0.12 um at a 2.976 um pitch, 61 of each) meet the top's M6 straps of the
+same rail at 24 rows, one every 4.32 um from 3.327 um (VDD) or 2.943 um
+(VSS) above the slice origin, which gives 1,464 feed points a rail.
+``scripts/strap_sources.tcl`` reads them from the top's floorplan, fails
+when any instance sees other points, and writes the table in
+``signoff/wbuf_slice.toml``. Fed at the bumps as if the top's mesh were not
+there, the slice read 18.7% (VDD) and 27.8% (VSS) in run S4. Fed at the M6
+crossings, the same S4 database read 0.66% at its worst rail. Both are
+estimates, since they rest on the specification's macro powers.
 
 Sizes
 -----

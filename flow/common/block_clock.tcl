@@ -8,15 +8,22 @@
 # its flops to the blocks' registers. The slice's SRAMs get feeds of the
 # same kind, since the tree builder's macro tree ran over the macro row.
 
-# Mean of the max_clock_tree_path values in a block's Liberty view, in ps
+# Mean clock arrival at a block's registers after its clock pin, in ps,
+# from the file that the block's abstract writes beside its view. The view's
+# max_clock_tree_path is the latest register, and balancing the top's flops
+# to it put them 89 to 112 ps after the slices' mean (run T6).
 proc block_insertion {lib_file} {
-  set source [open $lib_file]
-  set text [read $source]
-  close $source
-  if {![regexp {timing_type : max_clock_tree_path;.*?values\("([0-9.]+)"\);.*?values\("([0-9.]+)"\);} $text -> rise fall]} {
-    error "Clock: no max_clock_tree_path in $lib_file"
+  set path [file rootname $lib_file].insertion
+  if {![file readable $path]} {
+    error "Clock: no $path beside the block's view"
   }
-  return [expr {($rise + $fall) / 2}]
+  set source [open $path]
+  set value [string trim [read $source]]
+  close $source
+  if {![string is double -strict $value]} {
+    error "Clock: $path holds no number"
+  }
+  return $value
 }
 
 # A point inside a hardened block moves out over the nearest of its edges

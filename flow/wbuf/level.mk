@@ -58,7 +58,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/placed.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(basename $(TOP_SLICE_LIB)).insertion -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log'
 
 top-route: top-cts

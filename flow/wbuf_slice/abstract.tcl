@@ -37,6 +37,12 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name wbuf_slice_$corner $out/wbuf_slice_$corner.lib
+
+# Mean clock arrival at the registers, which the top's tree meets. The
+# view's clock tree paths only give the earliest and the latest register.
+set insertion [open $out/wbuf_slice_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival core_clk]]
+close $insertion
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/wbuf_slice.lef
 }

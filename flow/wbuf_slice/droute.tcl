@@ -9,9 +9,8 @@ read_db $build/5_global.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Detailed route
-# Global routing leaves about 2,800 of overflow on M2 and M4, the only
-# horizontal layers, and the first passes start from 30,000 violations
-# (run S3), so the router gets fifteen passes.
+# Fifteen passes at most. The congested floorplans of S3 and S4 started
+# from 30,000 violations and still left 489 after fifteen.
 detailed_route -output_drc $build/5_route_drc.rpt \
   -droute_end_iter 14 -save_guide_updates -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

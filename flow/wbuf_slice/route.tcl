@@ -24,15 +24,33 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 pin_access
-# The macro row leaves M2 and M4, the only horizontal layers, short under
-# the channel mouths, and global routing ends with overflow there (run S3).
-# The detailed router gets the rest, and its violations are reported.
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build/5_global_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $build/5_global_before_repair_timing.rpt
 
-# Timing is repaired on the extracted routing in the ECO stage. Repair on
-# global route parasitics took 20 minutes here, left the SRAM hold misses,
-# and its incremental reroute of a congested design kept no routes (run S3).
+# Repair on global route parasitics
+# With free pin channels the slice routes without overflow, and the misses
+# are the far bank's address and fill data, 62 SRAM inputs after the tree
+# (80 ps at most). Repair before the detailed router leaves the ECO only
+# the last few ps. Hold is repaired with both test ports free.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/5_global_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
 estimate_parasitics -global_routing
 report_stage_timing $build/5_global_timing.rpt
 write_db $build/5_global.odb
