@@ -201,12 +201,25 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
 # The M6 pitch divides the 116.64 um between the slice rows, so that every
-# slice is fed at the same points of its M5 straps.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+# slice is fed at the same points of its M5 straps. The IR analysis draws
+# each slice's current from the middle of its M5 pins, so a VSS and VDD pair
+# of M6 straps is centred on that line. With the pair 2 um away, the 0.12 um
+# pins alone cost 6 mV (run T6).
+set slice_pin [lindex [[$slice_master findMTerm VDD] getMPins] 0]
+set pin_box [lindex [$slice_pin getGeometry] 0]
+set pin_middle [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set m6_offset [expr {fmod($south_y + $pin_middle - 0.192 - 0.27, 4.32)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset $m6_offset
+
+# Each slice's 94 mA climbs from that line through M7 to M8 and runs in M9
+# to the bumps, so M7 straps are 0.544 um wide and M7 to M9 have a 5.4 um
+# pitch. M8 and M9 keep 1.6 um straps, spaced 1.1 um against the rule's
+# 1.0 um for wide metal.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -215,7 +228,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name slices -macro -cells wbuf_slice -voltage_domains CORE -halo {1 1 1 1}
+# The halo is 0.5 um on the slices' south side, where their M5 signal pins
+# are. At 1 um it cut the M5 straps short of the top row's VDD rail in the
+# channel and the south strip, under the pin zones (86 um long), and that
+# rail dropped 55 mV under the clock tree's buffers (run T6).
+define_pdn_grid -name slices -macro -cells wbuf_slice -voltage_domains CORE -halo {1 0.5 1 1}
 add_pdn_connect -grid slices -layers {M5 M6}
 
 define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeram7_256x32} -voltage_domains CORE -halo {1 1 1 1}
