@@ -195,20 +195,23 @@ only the M8 and M9 mesh crosses it.
 
 Each layer of the top's mesh crosses the one below it, so that every via
 lands on two straps and takes their widths: 0.288 um on M6 at a 4.32 um
-pitch, 0.288 um on M7 at 10.8 um, and 1.6 um on M8 and M9 at 10.8 um. The
-M6 pitch puts straps of both nets into each 10 to 12 um channel. Stacked
+pitch, 0.544 um on M7 at 5.4 um, and 1.6 um on M8 and M9 at 5.4 um. Stacked
 straight from M8 to M5, the vias left M6 pads as tall as the 1.6 um M8
 strap, over M6's width limit of 0.64 um, and the V6 cuts stood 34 nm apart
 against 45 (run T6). The slices' M5 pins meet every M6 strap that crosses
-them.
+them. The grid's halo around a slice is 0.5 um on its south side, because
+at 1 um it cut the channel's M5 straps short of the row of rails under the
+north slices' south pins, and 86 um of that row hung on M1 and M2 alone
+(72 PDN-0110 warnings in T6, whose worst VDD drop of 8.5% sat there).
 
 The slice rows stand 116.64 um apart (the slice height of 104.76 um and a
 channel of 11.88 um, whose sum is 54 times 2.16 um). The M6 pitch divides
 that distance 27 times, and the slice columns stand 194.4 um and 32.4 um
-apart, which the M7 and M9 pitch of 10.8 um divides 18 and 3 times. Every
+apart, which the M7 and M9 pitch of 5.4 um divides 36 and 6 times. Every
 slice therefore sees the top's M6, M7 and M9 straps at the same offsets
 from its origin. M8 does not divide 116.64 um, but it never meets a slice
-pin. At 5.4 um (run T6) the north slices met M6 2.16 um off the south ones.
+pin. The M6 offset puts a strap pair on the middle line of the slice's M5
+pins, where the top's IR analysis draws each slice's current. At 5.4 um (run T6) the north slices met M6 2.16 um off the south ones.
 
 Budgets
 -------
@@ -260,13 +263,14 @@ bumps to the slices' M5 pins.
 
 A slice is fed where the top's grid lands on it. Its M5 straps of each rail
 (0.12 um at a 2.976 um pitch, 61 of each) meet the top's M6 straps of the
-same rail at 24 rows, one every 4.32 um from 3.327 um (VDD) or 2.943 um
-(VSS) above the slice origin, which gives 1,464 feed points a rail.
+same rail at 23 rows, one every 4.32 um from 5.052 um (VDD) or 4.668 um
+(VSS) above the slice origin, which gives 1,403 feed points a rail.
 ``scripts/strap_sources.tcl`` reads them from the top's floorplan, fails
 when any instance sees other points, and writes the table in
 ``signoff/wbuf_slice.toml``. Fed at the bumps as if the top's mesh were not
 there, the slice read 18.7% (VDD) and 27.8% (VSS) in run S4. Fed at the M6
-crossings, the same S4 database read 0.66% at its worst rail. Both are
+crossings of the previous offset (24 rows from 3.327 um), the same S4
+database read 0.66% at its worst rail. Both are
 estimates, since they rest on the specification's macro powers.
 
 Sizes
