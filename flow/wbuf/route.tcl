@@ -28,8 +28,28 @@ foreach net [[ord::get_db_block] getNets] {
 pin_access
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $::env(TOP_BUILD)/global_congestion.rpt -verbose
 
-# Timing is repaired on the extracted routing in the ECO stage, as in the
-# slice.
+estimate_parasitics -global_routing
+report_stage_timing $::env(TOP_BUILD)/global_before_repair_timing.rpt
+
+# Repair on global route parasitics, as in the slice
+set setup_margin 10
+set hold_margin 10
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
 estimate_parasitics -global_routing
 report_stage_timing $::env(TOP_BUILD)/global_timing.rpt
 write_db $::env(TOP_BUILD)/global.odb

@@ -28,14 +28,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin 0
+# Sign-off limits the slew of scan_en too, which case analysis would hide
+# from repair_design. The S6 sign-off found 155 pins over at SS, mostly
+# fill data inputs that fan out to both halves of the entries.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# The margins cover the difference to sign-off, which times one corner a
+# session: on S6 the ECO saw no hold miss where sign-off found four inputs
+# short by 3.4 ps at the fast corner.
+repair_timing -setup -setup_margin 5
 # At the default limit the hold repair added 2,050 buffers to this congested
 # layout, and its routing did not converge (run S5). One buffer for every
 # hundred cells mends the worst paths, and the repair then stops with
 # RSZ-0060, which keeps the buffers that it has placed.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
