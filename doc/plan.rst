@@ -115,6 +115,30 @@ pins, and a chain of buffers in front of the top's own tree brings the top's
 flops to the slices' registers. Runs S3 and S4 in ``runs/`` show what the
 tree builder's own macro tree did.
 
+The insertion delay of each level is budgeted at the slow corner, so that
+the top's flops and the slices' registers see the clock at the same time:
+
+=====================================  ========  ===============================
+Segment                                Budget    Run S6 and T7 (estimate)
+=====================================  ========  ===============================
+slice pin to the slice's register mean 260 ps    254.0 ps at global route (S6)
+top port to a slice pin                330 ps    feeds from 326.6 to 332.3 ps
+top port to the top's flops            590 ps    546.8 ps with 4 delay buffers
+=====================================  ========  ===============================
+
+The slice's share is a root buffer and three levels of BUFx12 over its
+184 um, and the top's feed share is a port buffer and repeaters every 60
+to 90 um over the 300 um to the farthest slice pin. The top's flops are
+balanced to the sum, which the slice's abstract gives as the mean of its
+registers (``wbuf_slice_slow.insertion``). Balanced to the view's latest
+register instead (T6), the top's flops stood 89 to 112 ps after the
+slices' mean. A path between the levels shares only the port buffer, so
+its clock reconvergence credit is small and most of the 580 ps is exposed
+to OCV. The slice's registers spread from 233 to 312 ps behind its pin, so
+the slice's inputs ask for hold against its latest registers, and the
+top's tree stage added 3,962 hold buffers on the fill paths in T7. The
+CRPR credit of the boundary paths has not been reported yet.
+
 Each reset pin is synchronized in its own domain and then applied
 synchronously to every flop, because ASAP7's scan flop has no reset pin.
 The minimum lengths in ``interface.rst`` cover the synchronizer, the

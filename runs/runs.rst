@@ -45,12 +45,23 @@ T6     wbuf        detailed route 10 passes  -80.5     -2.22     -38.2       0  
 T6     wbuf        ECO, stopped              not run   not run   not run     0         not finished         not kept  not recorded
 S4     wbuf_slice  sign-off, VSS at bumps    -168.4    -18.4     -30.3       1,888     489                  23,334    3,295 um2
 T6     wbuf        sign-off, extracted       -72.1     -1.69     -38.2       0         688                  29,509    4,031 um2
+S6a    wbuf_slice  global route, no tree     -32.8     not kept  not kept    70        not run              not kept  not recorded
+S6b    wbuf_slice  global route, no tree     -16.0     not kept  not kept    0         not run              not kept  not recorded
+S6c    wbuf_slice  global route, no tree     -56.4     not kept  not kept    37        not run              not kept  not recorded
+S6     wbuf_slice  clock tree                +9.0      0         +6.5        not run   not run              23,459    not recorded
+S6     wbuf_slice  global route, repaired    +5.6      0         +8.0        0         not run              not kept  not recorded
+S6     wbuf_slice  detailed route 8 passes   -17.5     -0.104    +0.8        0         0                    not kept  not recorded
+S6     wbuf_slice  ECO and Vt swap           +1.3      0         +5.0        0         0                    not kept  not recorded
+S6     wbuf_slice  sign-off, extracted       +1.3      0         -4.7        0         0                    not kept  3,349 um2
+T7     wbuf        clock tree                -34.1     -0.090    -0.6        not run   not run              29,524    not recorded
+T7     wbuf        global route, repaired    -97.8     -0.234    +7.4        37        not run              not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 (S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4),
 ``s4_t5_clocks_and_congestion.rst`` (S4 and T5), ``s5_t6_mesh_and_eco.rst``
 (S5 and T6), ``views_top_abstract.rst`` (the top's abstract written from T6
-and checked against it). T5's and T6's figures after detailed routing are
+and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7). S6a to
+S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

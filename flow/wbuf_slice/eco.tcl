@@ -72,9 +72,10 @@ foreach inst [$block getInsts] {
 # Reroute the nets of every changed cell and its neighbours
 eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
-# Five passes, as a routed database takes 5 to 15 minutes a pass here
+# Up to fifteen passes. The S6 ECO rerouted 1,206 nets and started from
+# 11,390 violations, which five passes did not clear.
 detailed_route -output_drc $build/5_eco_drc.rpt \
-  -droute_end_iter 4 -verbose 1
+  -droute_end_iter 14 -verbose 1
 
 # Fill
 set fillers {}

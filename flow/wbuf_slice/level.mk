@@ -111,12 +111,26 @@ do-slice-eco:
 	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco.log; exit $${PIPESTATUS[0]}
 
-# The final views come from detailed routing. The ECO (SLICE_FINAL_FROM=5_eco)
-# added 2,050 hold buffers, and its third routing pass stopped with DRT-1231
-# on a pin that it had not touched (run S5).
-SLICE_FINAL_FROM ?= 5_route
+# Vt swaps on the routed ECO database, for the last few ps
+.PHONY: slice-eco-vt do-slice-eco-vt
+slice-eco-vt: slice-eco
+	scripts/stage.sh $(SLICE_BUILD)/eco_vt.stamp $(SLICE_BUILD)/5_eco.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_vt.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  flow/common/reports.tcl flow/common/extract.tcl \
+	  -- $(MAKE) --no-print-directory do-slice-eco-vt
 
-slice-final: $(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute)
+do-slice-eco-vt:
+	mkdir -p $(SLICE_BUILD)/logs
+	EXTRACT_DB=$(SLICE_BUILD)/5_eco.odb EXTRACT_SPEF=$(SLICE_BUILD)/5_eco.spef \
+	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_vt_extract.log; exit $${PIPESTATUS[0]}
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco_vt.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_vt.log; exit $${PIPESTATUS[0]}
+
+# The final views come from the ECO and its Vt swaps, which route clean on
+# the uncongested floorplan (run S6). SLICE_FINAL_FROM=5_route takes them
+# from detailed routing instead.
+SLICE_FINAL_FROM ?= 5_eco_vt
+
+slice-final: $(if $(filter 5_eco_vt,$(SLICE_FINAL_FROM)),slice-eco-vt,$(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute))
 	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-final
