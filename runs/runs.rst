@@ -52,9 +52,11 @@ S6     wbuf_slice  clock tree                +9.0      0         +6.5        not
 S6     wbuf_slice  global route, repaired    +5.6      0         +8.0        0         not run              not kept  not recorded
 S6     wbuf_slice  detailed route 8 passes   -17.5     -0.104    +0.8        0         0                    not kept  not recorded
 S6     wbuf_slice  ECO and Vt swap           +1.3      0         +5.0        0         0                    not kept  not recorded
-S6     wbuf_slice  sign-off, extracted       +1.3      0         -4.7        0         0                    not kept  3,349 um2
+S6     wbuf_slice  sign-off, before ECO 2   +1.3      0         -4.7        0         0                    not kept  3,349 um2
+S6     wbuf_slice  sign-off, final           +5.9      0         +0.7        0         0                    not kept  3,350 um2
 T7     wbuf        clock tree                -34.1     -0.090    -0.6        not run   not run              29,524    not recorded
 T7     wbuf        global route, repaired    -97.8     -0.234    +7.4        37        not run              not kept  not recorded
+T7     wbuf        detailed route 15 passes  not run   not run   not run     37        689                  not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

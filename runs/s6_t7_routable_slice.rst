@@ -150,12 +150,18 @@ edge, and after repair on its parasitics::
 The setup misses are the fill inputs into ``u_ingress``, whose clock
 arrives at 556 ps while the input budget counts from the reference
 register at 651 ps, with six hold buffers on each input. T7's detailed
-routing is running at the time of this record.
+routing ended after fifteen passes with 689 violations (313 end-of-line
+keep-out, 183 shorts), 688 of them in the 20 x 20 um square at x = 0 to 20
+um, y = 120 to 140 um, where the fill pins enter and each input carries a
+chain of hold buffers. T6 left 687 in the same place, so neither the new
+grid nor the new clock target moved it. T7 has not been finished or
+judged.
 
-S6: sign-off
-------------
+S6: sign-off before the fast-corner ECO
+---------------------------------------
 
-``signoff run --record`` on the final database (ECO and one Vt swap) gave::
+``signoff run --record`` on the database of the ECO and its Vt swap,
+before the fast-corner ECO, gave::
 
     figures: ... die_area_um2=19268 cell_area_um2=3348.8 power_mw=65.784 setup_slack_ns=0.001329 hold_slack_ns=-0.004737
     SIGNOFF OPEN wbuf_slice (not signed off): 26 passed; open: slack, electrical
@@ -177,6 +183,39 @@ The hold miss is on ``fill_data`` inputs into the fill entries, which the
 flow's two-corner view reads at +5.0 ps. The 25 slew pins sit on the
 ``scan_mode`` net into the clock gates' SE pins, driven by one BUFx16f
 over the slice (worst 0.431 ns against 0.32 ns).
+
+S6: the fast-corner ECO
+-----------------------
+
+The input budgets count from the register nearest the clock's mean
+arrival. Sign-off, on its own extraction, chose ``u_store.win_words[104]``
+at 174 ps (FF), and the flow another register, so the flow read the fill
+inputs' hold at +5.0 ps where sign-off read -4.7 ps, at either corner
+alone or both. A hold margin of 15 ps over the whole slice asked for more
+than 263 buffers (``RSZ-0060``). The new ``eco_fast.tcl`` stage instead
+puts one BUFx2 at each fill input port whose flow hold slack is under 15
+ps (11 of them), and runs ``repair_design`` once more at the fast corner
+with a 30% slew margin (3 buffers on 44 nets). It rerouted the 147 nets of
+the 14 changed cells and their neighbours in four passes (559, 15, 7, 0).
+The final views on extracted parasitics then read::
+
+    Timing: setup WNS 5.9 ps, TNS 0.0 ps, hold WNS 4.8 ps, TNS 0.0 ps
+
+S6: final sign-off
+------------------
+
+``signoff run --record`` on the final database gave 26 checks passing and
+failed slack only on its open row, which no miss was left under. With the
+row removed, ``--only slack,electrical`` gave::
+
+    PASS  slack        36 of 36 items passed
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 25 pins over; worst u_lookup.u_cache_gate.u_icg/SE 0.43 ns (at most 0.32)
+
+Setup is +5.9 ps and hold +0.7 ps. The 25 pins are the clock gates' SE
+pins on the ``scan_mode`` net, which one BUFx16f drives across the slice.
+``repair_design`` in both ECO stages left that net, with the test ports
+free and slew margins of 10% and 30%, and the cause was not found.
 
 Not run or not checked
 ----------------------

@@ -125,12 +125,25 @@ do-slice-eco-vt:
 	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_vt_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco_vt.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_vt.log; exit $${PIPESTATUS[0]}
 
-# The final views come from the ECO and its Vt swaps, which route clean on
-# the uncongested floorplan (run S6). SLICE_FINAL_FROM=5_route takes them
-# from detailed routing instead.
-SLICE_FINAL_FROM ?= 5_eco_vt
+# Slew and fill-input hold repair at the fast corner alone
+.PHONY: slice-eco-fast do-slice-eco-fast
+slice-eco-fast: slice-eco-vt
+	scripts/stage.sh $(SLICE_BUILD)/eco_fast.stamp $(SLICE_BUILD)/5_eco_vt.odb $(SLICE_BUILD)/5_eco.spef \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_fast.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  flow/common/reports.tcl flow/common/eco_route.tcl \
+	  -- $(MAKE) --no-print-directory do-slice-eco-fast
 
-slice-final: $(if $(filter 5_eco_vt,$(SLICE_FINAL_FROM)),slice-eco-vt,$(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute))
+do-slice-eco-fast:
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco_fast.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_fast.log; exit $${PIPESTATUS[0]}
+
+# The final views come from the ECO stages, which route clean on the
+# uncongested floorplan (run S6). SLICE_FINAL_FROM=5_route takes them from
+# detailed routing instead.
+SLICE_FINAL_FROM ?= 5_eco_fast
+
+SLICE_FINAL_STAGE := $(if $(filter 5_eco_fast,$(SLICE_FINAL_FROM)),slice-eco-fast,$(if $(filter 5_eco_vt,$(SLICE_FINAL_FROM)),slice-eco-vt,$(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute)))
+slice-final: $(SLICE_FINAL_STAGE)
 	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
 	  -- $(MAKE) --no-print-directory do-slice-final

@@ -10,14 +10,15 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Slice after routing, run S6](runs/img/wbuf_slice_final.png)
 
-**Status: not signed off.** The slice (run S6) now routes without a
-violation and reads SIGNOFF OPEN with 26 checks passing. Its two open
-items are hold at the fast corner (-4.7 ps on 8 fill inputs) and 25 pins
-over the slew limit on the test-mode net into its clock gates. Routing,
-DRC, LVS, IR drop (0.70% against 1%), clocks, mutants and coverage pass.
-The top was rebuilt on a new power grid (run T7) and is in detailed
-routing; its last full sign-off (T6) is the one in `runs/signoff.csv`,
-with the misses listed in `signoff/pending`.
+**Status: not signed off.** The slice (run S6) routes without a violation
+and reads SIGNOFF OPEN with 27 of its checks passing, setup and hold in
+every mode and corner among them (+5.9 ps and +0.7 ps). Its one open item
+is 25 pins over the slew limit on the `scan_mode` net into its clock gates.
+Routing, DRC, LVS, IR drop (0.70% against 1%), clocks, mutants and coverage
+pass. The top was rebuilt on a new power grid (run T7) and routed, but its
+detailed routing left 689 violations at the fill pins and it was not judged;
+its figures below are still those of T6, with every miss in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,10 +26,10 @@ with the misses listed in `signoff/pending`.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +1.3 ps, top -72.1 ps (T6) | S6, T6 sign-off |
-| Hold, every corner and mode, extracted | met | slice -4.7 ps, top -38.2 ps (T6), both at the fast corner | S6, T6 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +5.9 ps, top -72.1 ps (T6) | S6, T6 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.7 ps, top -38.2 ps (T6, fast corner) | S6, T6 sign-off |
 | Global routing overflow | none | slice 0, top 37 (T7, at the fill pins), 0 (T6) | S6, T6, T7 |
-| Detailed routing violations | none | slice 0 after 8 passes and the ECO, top 687 after 10 passes (T6) | S6, T6 |
+| Detailed routing violations | none | slice 0 after 8 passes and both ECO stages, top 689 after 15 passes (T7), 687 (T6), all at the fill pins | S6, T6, T7 |
 | Static IR drop | slice 1%, top 2% | slice 0.70% fed at the top's M6 crossings, top 8.5% (VDD) and 5.0% (VSS) on the T6 grid | S6, T6 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
@@ -43,7 +44,7 @@ with the misses listed in `signoff/pending`.
 | Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S6, T6 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S6, T6 sign-off |
 | Flat timing across both levels | budgets met | fails: worst u_slice1 `fill_data[196]`, 261.3 ps over its 400 ps | `make flat-timing` on S4 and T6 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks pass, open slack and electrical (S6); top SIGNOFF OPEN, 21 pass (T6) | S6, T6 sign-off |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 27 checks pass, open electrical (S6); top SIGNOFF OPEN, 21 pass (T6) | S6, T6 sign-off |
 
 The slice's sign-off figures come from `signoff run --record` on run S6 at
 the commit that records it, the top's from run T6 at commit f63e0f7, the
@@ -58,14 +59,18 @@ review or a failing test.
 
 Known weaknesses:
 
-- The slice's flow view reads hold at the fill inputs 10 ps better than
-  sign-off, so its ECO saw no miss where sign-off finds -4.7 ps, and its
-  repair left 25 pins over the slew limit on the `scan_mode` net into the
-  clock gates (run S6).
-- The S6 database came from the stage recipes, and its ECO routing was
-  finished by a further detailed routing run outside the flow. `eco.tcl`
-  now allows fifteen passes, and the committed stages have not been run
-  end to end from a clean checkout.
+- The slice's flow picks another reference register for its input
+  budgets than sign-off does, so its view read the fill inputs' hold 10 ps
+  better. The fast-corner ECO buffers every fill input under 15 ps, which
+  is a margin, not a cure. Both ECO stages' `repair_design` left 25 pins
+  over the slew limit on the `scan_mode` net into the clock gates (run S6).
+- The S6 database came from the stage recipes, and the first ECO's routing
+  was finished by a further detailed routing run outside the flow.
+  `eco.tcl` now allows fifteen passes, and the committed stages have not
+  been run end to end from a clean checkout.
+- The top's detailed routing leaves about 690 violations in a 20 x 20 um
+  square at its fill pins, where each input carries a chain of hold
+  buffers (T6 and T7).
 - The top (T7) was built against an abstract of S6 at global route, whose
   mean register arrival (254.0 ps) is 26 ps earlier than the routed slice's
   (280.0 ps). Its tree stage added 3,962 hold buffers, because the slice's
