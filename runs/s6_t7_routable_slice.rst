@@ -215,7 +215,12 @@ row removed, ``--only slack,electrical`` gave::
 Setup is +5.9 ps and hold +0.7 ps. The 25 pins are the clock gates' SE
 pins on the ``scan_mode`` net, which one BUFx16f drives across the slice.
 ``repair_design`` in both ECO stages left that net, with the test ports
-free and slew margins of 10% and 30%, and the cause was not found.
+free and slew margins of 10% and 30%. A timing session on the final
+database shows the net with 44 fF of wire from one BUFx16f at (32, 47) um
+to eleven gates between x = 75 and 130 um, and about 15 data pins at 326
+to 359 ps besides. With case analysis on ``scan_mode`` the SE pins carry no
+slew at all, which is how the tree and routing stages missed them. A buffer
+near the gates, placed by script, is the next step.
 
 Not run or not checked
 ----------------------
