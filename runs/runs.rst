@@ -57,13 +57,16 @@ S6     wbuf_slice  sign-off, final           +5.9      0         +0.7        0  
 T7     wbuf        clock tree                -34.1     -0.090    -0.6        not run   not run              29,524    not recorded
 T7     wbuf        global route, repaired    -97.8     -0.234    +7.4        37        not run              not kept  not recorded
 T7     wbuf        detailed route 15 passes  not run   not run   not run     37        689                  not kept  not recorded
+S7     wbuf_slice  slew ECO, final views     +5.4      0         +5.4        0         0                    not kept  not recorded
+S7     wbuf_slice  sign-off, final           +5.4      0         +0.6        0         0                    not kept  3,353 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 (S2, T2 and T3), ``s3_t4_clock_trees_and_routing.rst`` (S3 and T4),
 ``s4_t5_clocks_and_congestion.rst`` (S4 and T5), ``s5_t6_mesh_and_eco.rst``
 (S5 and T6), ``views_top_abstract.rst`` (the top's abstract written from T6
-and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7). S6a to
+and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7), ``s7_t8_slew_and_fill_hold.rst``
+(S7 and T8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

@@ -8,14 +8,12 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Slice after routing, run S6](runs/img/wbuf_slice_final.png)
+![Slice after routing, run S7](runs/img/wbuf_slice_final.png)
 
-**Status: not signed off.** The slice (run S6) routes without a violation
-and reads SIGNOFF OPEN with 27 of its checks passing, setup and hold in
-every mode and corner among them (+5.9 ps and +0.7 ps). Its one open item
-is 25 pins over the slew limit on the `scan_mode` net into its clock gates.
-Routing, DRC, LVS, IR drop (0.70% against 1%), clocks, mutants and coverage
-pass. The top was rebuilt on a new power grid (run T7) and routed, but its
+**Status: the slice is signed off, the top is not.** The slice (run S7)
+reads SIGNOFF PASS with 28 checks passing: setup +5.4 ps and hold +0.6 ps
+in every mode and corner, no pin over the slew limit, routing, DRC, LVS,
+IR drop (0.70% against 1%), clocks, mutants and coverage. The top was rebuilt on a new power grid (run T7) and routed, but its
 detailed routing left 689 violations at the fill pins and it was not judged;
 its figures below are still those of T6, with every miss in
 `signoff/pending`.
@@ -26,8 +24,8 @@ its figures below are still those of T6, with every miss in
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +5.9 ps, top -72.1 ps (T6) | S6, T6 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.7 ps, top -38.2 ps (T6, fast corner) | S6, T6 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +5.4 ps, top -72.1 ps (T6) | S7, T6 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.6 ps, top -38.2 ps (T6, fast corner) | S7, T6 sign-off |
 | Global routing overflow | none | slice 0, top 37 (T7, at the fill pins), 0 (T6) | S6, T6, T7 |
 | Detailed routing violations | none | slice 0 after 8 passes and both ECO stages, top 689 after 15 passes (T7), 687 (T6), all at the fill pins | S6, T6, T7 |
 | Static IR drop | slice 1%, top 2% | slice 0.70% fed at the top's M6 crossings, top 8.5% (VDD) and 5.0% (VSS) on the T6 grid | S6, T6 sign-off |
@@ -44,9 +42,9 @@ its figures below are still those of T6, with every miss in
 | Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S6, T6 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S6, T6 sign-off |
 | Flat timing across both levels | budgets met | fails: worst u_slice1 `fill_data[196]`, 261.3 ps over its 400 ps | `make flat-timing` on S4 and T6 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 27 checks pass, open electrical (S6); top SIGNOFF OPEN, 21 pass (T6) | S6, T6 sign-off |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S7); top SIGNOFF OPEN, 21 pass (T6) | S7, T6 sign-off |
 
-The slice's sign-off figures come from `signoff run --record` on run S6 at
+The slice's sign-off figures come from `signoff run --record` on run S7 at
 the commit that records it, the top's from run T6 at commit f63e0f7, the
 other layout figures from the runs in `runs/runs.rst` and from `make
 check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
@@ -62,8 +60,9 @@ Known weaknesses:
 - The slice's flow picks another reference register for its input
   budgets than sign-off does, so its view read the fill inputs' hold 10 ps
   better. The fast-corner ECO buffers every fill input under 15 ps, which
-  is a margin, not a cure. Both ECO stages' `repair_design` left 25 pins
-  over the slew limit on the `scan_mode` net into the clock gates (run S6).
+  is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
+  and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
+  chains buffers by script on the nets over 290 ps at SS (run S7).
 - The S6 database came from the stage recipes, and the first ECO's routing
   was finished by a further detailed routing run outside the flow.
   `eco.tcl` now allows fifteen passes, and the committed stages have not
