@@ -56,3 +56,71 @@ power (TT)         65.8 mW                       65.78 mW
 
 The slice's abstract was written again from S7, one corner a session
 (mean register arrival 279.9 ps at SS, 176.0 ps at FF, 214.1 ps at TT).
+
+T8: hold at the fill inputs
+---------------------------
+
+T7's tree stage added 3,962 hold buffers, and its detailed routing left
+688 of its 689 violations in the 20 x 20 um square where the fill pins
+enter. A timing session on T7's tree database (before repair) grouped the
+hold misses by start and end::
+
+      512    -79.9  fill_tdata[*] -> u_ingress/...
+      259    -64.4  u_ingress/... -> u_ingress/...
+      101    -33.1  u_ingress/... -> u_stage1/...
+
+and showed the fill inputs' capture registers behind a BUFx2 that
+``balance_port_registers`` had put on their clock pins, 48 ps behind the
+reference register at FF::
+
+       0.0  329.0 v input external delay
+      15.3  345.2 v input6014/Y (BUFx4_ASAP7_75t_L)
+      26.9  376.2 ^ clkbuf_port_238145/Y (BUFx2_ASAP7_75t_L)
+       1.1  377.3 ^ u_ingress.skid_data[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -46.9   slack (VIOLATED)
+
+An input's hold budget is 0 ps from the register nearest the mean, and
+the input delay's reference pin earns no clock reconvergence credit, so
+the 5% derates on the 590 ps of latency cost each fill input about 30 ps
+at both corners even with its capture register on the mean. Three changes
+went into T8:
+
+- ``balance_port_registers`` holds registers that only capture inputs to
+  a window of 35 ps ahead of the mean, so no delay goes onto their clocks
+  (0 port delay buffers in T8 against 26 in T7).
+- ``advance_input_gates`` gives a clock gate whose registers all capture
+  inputs a buffer of its own, fed from the tree net that brings them
+  nearest 35 ps ahead of the mean. On T8 the tree's nets stand too far
+  apart for that: it moved ``u_main_gate`` from -24.7 to -28.7 ps and left
+  ``u_skid_gate`` at -24.5 ps.
+- Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+  platform's ``*xp*`` pattern bars (HB4xp67: about 30 ps at FF for 0.102
+  um2, BUFx2: 11 ps for 0.073 um2).
+
+T8a had the first change only, T8b all three:
+
+=======================  =============  ==============  ==============
+Tree stage               T7             T8a             T8b
+=======================  =============  ==============  ==============
+hold buffers             3,962          2,050           970
+at the fill pins         not counted    1,677 BUFx2     757 HB4xp67
+setup after repair       -34.1 ps       -17.0 ps        -7.0 ps
+hold after repair        -0.6 ps        +8.3 ps         +9.2 ps
+=======================  =============  ==============  ==============
+
+"At the fill pins" counts the hold buffers at x < 20 um, y = 100 to 160
+um.
+
+Both reached global routing without overflow (T7: 37, all at the fill
+pins). After repair on global route parasitics::
+
+    T8a  Timing: setup WNS -17.5 ps, TNS -32.4 ps, hold WNS 8.2 ps, TNS 0.0 ps
+    T8b  Timing: setup WNS -28.0 ps, TNS -43.4 ps, hold WNS 10.0 ps, TNS 0.0 ps
+
+T8b's two misses are clock gating checks at the enables of
+``u_ingress.g_feed[3].u_head_gate`` (-28.0 ps, through one HB4xp67 of 91
+ps at SS that the tree stage's hold repair put on ``u_registers.core_write``)
+and ``u_ingress.u_skid_gate`` (-15.5 ps). T8a's first detailed routing
+pass took 25 minutes and ended with 12,950 violations. T8 goes on from
+T8b, whose hold buffers at the fill pins are fewer than half of T8a's;
+T8a's detailed routing was stopped there.

@@ -232,7 +232,7 @@ proc trim_delay_chain {clock} {
 
 # Registers of a clock on paths from or to the level's ports. Clock, scan
 # and constant inputs are left out.
-proc port_registers {clock} {
+proc port_registers {clock {which all}} {
   set inputs {}
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
@@ -244,14 +244,24 @@ proc port_registers {clock} {
     if {[string match scan_* [get_full_name $port]]} continue
     lappend outputs $port
   }
-  set registers {}
+  set capture {}
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[string first / [get_full_name $pin]] < 0} continue
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set capture [get_full_name [get_cells -of_objects $pin]] 1
   }
+  set launch {}
   foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     if {[string first / [get_full_name $pin]] < 0} continue
-    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set launch [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  # all: either kind; inputs: registers that capture inputs and launch no
+  # output; others: the rest of all
+  set registers {}
+  foreach name [dict keys [dict merge $capture $launch]] {
+    set input_only [expr {[dict exists $capture $name] && ![dict exists $launch $name]}]
+    if {$which eq "all" || ($which eq "inputs" && $input_only) || ($which eq "others" && !$input_only)} {
+      dict set registers $name 1
+    }
   }
   set clock_pins {}
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -268,17 +278,34 @@ proc port_registers {clock} {
 # Each round puts a buffer on the clock pins of the registers that are more
 # than the window ahead of it, one buffer for each leaf net. Registers behind
 # the mean are only reported.
-proc balance_port_registers {clock window {rounds 4}} {
+#
+# With input_window, the registers that only capture inputs are held to that
+# wider window instead. An input's hold budget is 0 ps from the register
+# nearest the mean, so a capture register behind the mean asks for as many
+# hold buffers as it is late; one a little ahead of it asks for none. T7's
+# BUFx2 on the fill inputs' capture registers put them 48 ps behind the
+# reference at FF, and its tree stage added 3,962 hold buffers, most of
+# them on the 512 fill data inputs.
+proc balance_port_registers {clock window {rounds 4} {input_window ""}} {
   set count 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure $clock] 2] slow]}]
     set arrivals [port_registers $clock]
+    set limits {}
+    if {$input_window eq ""} {
+      foreach pin [dict keys $arrivals] { dict set limits $pin $window }
+    } else {
+      set inputs [port_registers $clock inputs]
+      foreach pin [dict keys $arrivals] {
+        dict set limits $pin [expr {[dict exists $inputs $pin] ? $input_window : $window}]
+      }
+    }
     set early {}
     set latest 0.0
     dict for {pin arrival} $arrivals {
       set latest [expr {max($latest, $arrival - $mean)}]
-      if {$arrival < $mean - $window} {
+      if {$arrival < $mean - [dict get $limits $pin]} {
         dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
       }
     }
@@ -366,4 +393,135 @@ proc reattach_far_sinks {distance {max_sinks 28}} {
     }
   }
   puts "Clock: $moved flops moved to a nearer leaf, farther than $distance um from their own"
+}
+
+# The clock gate above a register, or "" for an ungated one
+proc clock_gate_of {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : [$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set inst $driver
+  }
+  error "Clock: no root found above [$inst getName]"
+}
+
+# Mean slow-corner arrival in ps over a sample of register clock pins
+proc sample_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival_at $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# An input's hold budget is 0 ps from the register nearest the clock's
+# mean, so registers that capture inputs and stand behind the mean ask for
+# hold buffers at the input pins, as many as they are late. In T7 and T8
+# the fill data inputs' capture registers sit behind one clock gate whose
+# branch the tree builder made three levels deep, 39 ps behind the
+# reference at FF, and the tree stage put 1,677 hold buffers in a 20 x 60
+# um strip at the fill pins, where detailed routing failed (T7: 688 of 689
+# violations there).
+#
+# For each clock gate whose registers are all such capture registers (at
+# least min_registers of them) and whose mean stands later than offset ps
+# from the clock's mean, the gate gets a buffer of its own beside it, fed
+# from the tree net, from the gate's own up to the root, that brings its
+# registers nearest to mean + offset, with delay buffers in front where the
+# chosen net is too early. Sign-off holds port registers within 44.45 ps
+# of the mean at each corner.
+proc advance_input_gates {clock offset {min_registers 32}} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock slow]
+  set inputs [port_registers $clock inputs]
+  set others [port_registers $clock others]
+  set groups {}
+  dict for {pin arrival} [dict merge $inputs $others] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} continue
+    set kind [expr {[dict exists $inputs $pin] ? "inputs" : "others"}]
+    dict lappend groups [$gate getName] [list $kind $pin $arrival]
+  }
+  set count 0
+  dict for {name members} $groups {
+    set pins {}
+    set sum 0.0
+    set mixed 0
+    foreach member $members {
+      lassign $member kind pin arrival
+      if {$kind ne "inputs"} { set mixed 1 }
+      lappend pins $pin
+      set sum [expr {$sum + $arrival}]
+    }
+    set late [expr {$sum / [llength $pins] - $mean}]
+    puts [format "Clock: gate %s, %d port registers at %+.1f ps%s" $name [llength $pins] $late \
+      [expr {$mixed ? ", some launch outputs" : ""}]]
+    if {$mixed || [llength $pins] < $min_registers || $late <= $offset + 8.0} continue
+    set sample [lrange [lsort $pins] 0 15]
+
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set candidates [concat [list $old_net] [ancestor_nets $driver]]
+    lassign [$gate getLocation] gx gy
+    set x [ord::dbu_to_microns $gx]
+    set y [expr {[ord::dbu_to_microns $gy] + 0.27}]
+    incr count
+    set buffer [make_buffer clkbuf_gate_$count BUFx12_ASAP7_75t_L $x $y]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm Y] getNet]
+    set best ""
+    foreach net $candidates {
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival [expr {[sample_arrival $sample $clock] - $mean}]
+      puts [format "Clock: %s from %s, registers at %+.1f ps" $name [$net getName] $arrival]
+      if {$best eq "" || abs($arrival - $offset) < abs([lindex $best 1] - $offset)} {
+        set best [list $net $arrival]
+      }
+    }
+    lassign $best net arrival
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    # Delay buffers in front while the registers stand more than half a
+    # buffer ahead of the target
+    set stage 0
+    set head $buffer
+    while {$arrival < $offset - 8.0 && $stage < 8} {
+      incr stage
+      set delay [make_buffer clkbuf_gate_${count}_delay_$stage BUFx4_ASAP7_75t_L $x [expr {$y + 0.27 * $stage}]]
+      [$head findITerm A] disconnect
+      [$delay findITerm A] connect $net
+      [$head findITerm A] connect [[$delay findITerm Y] getNet]
+      set head $delay
+      estimate_parasitics -placement
+      set arrival [expr {[sample_arrival $sample $clock] - $mean}]
+    }
+    puts [format "Clock: gate %s with %d input registers moved from %+.1f to %+.1f ps, %d delay buffers" \
+      $name [llength $pins] $late $arrival $stage]
+  }
+  puts "Clock: $count input gates advanced on $clock"
 }

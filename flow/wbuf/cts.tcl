@@ -28,6 +28,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 trim_delay_chain core_clk
+# A flop tens of um from its leaf broke the clock slew limit at T6
+# (u_ingress.slice_fill_valid[3], 81.6 ps at typical, behind two wire buffers)
+reattach_far_sinks 35.0
 # The feeds start from one buffer at the port, which takes the four first
 # segments off the port's own driver. A repeater costs more than 90 um of
 # wire: with one every 60 um the longest feed took 356 ps, with one every
@@ -39,7 +42,11 @@ set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
 feed_block_clocks $slice_clocks core_clk 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
-balance_port_registers core_clk 25.0
+advance_input_gates core_clk -35.0
+# Registers that only capture inputs may stand up to 35 ps ahead of the
+# mean (sign-off holds port registers within 44.45 ps of it), so that the
+# inputs' 0 ps hold budget needs no buffer chains at the fill pins (T7).
+balance_port_registers core_clk 25.0 4 35.0
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -57,7 +64,9 @@ set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
+hold_buffers_free
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_buffers_barred
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 optimize_mirroring

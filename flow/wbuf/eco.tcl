@@ -35,7 +35,9 @@ global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports {scan_en scan_mode}]
+hold_buffers_free
 repair_timing -hold -hold_margin 8 -setup_margin 0
+hold_buffers_barred
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}

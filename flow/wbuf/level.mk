@@ -2,7 +2,7 @@
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_DIR)/flow/wbuf
 TOP_BUILD := $(TOP_DIR)/build/wbuf
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_SLICE_ABSTRACT ?= $(TOP_DIR)/build/wbuf_slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_slow.lib

@@ -41,7 +41,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
+hold_buffers_free
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_buffers_barred
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
