@@ -124,3 +124,42 @@ and ``u_ingress.u_skid_gate`` (-15.5 ps). T8a's first detailed routing
 pass took 25 minutes and ended with 12,950 violations. T8 goes on from
 T8b, whose hold buffers at the fill pins are fewer than half of T8a's;
 T8a's detailed routing was stopped there.
+
+T8: detailed routing
+--------------------
+
+Detailed routing of T8b's global route (7 threads) went 11,309, 1,966,
+1,472, 32, 5, 5, 1, 1, 1 violations in ten passes (about 70 minutes,
+the first two passes 26 and 22 of them), where T7 stopped at 689 after
+fifteen. The one left is a spacing marker at a top macro pin::
+
+    violation type: Metal Spacing
+        srcs: inst:u_stage0.u_memory.u_macro net:u_stage1.read_data\[0\]
+        bbox = (33.2140, 53.2800) - (33.2500, 53.3280) on Layer M4
+
+The top's ECO stage now also removes the wires of the nets named in the
+routing report, so that its detailed routing takes them again.
+
+T8: sign-off on detailed routing
+--------------------------------
+
+``signoff run`` on the final views taken from detailed routing, before
+the ECO (out folder of its own, not recorded), with the T6 rows still in
+``signoff/pending``::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 85 pins over; worst _24827_/A 0.4275 ns (at most 0.32), u_ingress.g_feed[3].head_data[57]$_DFF_P_/D 0.4079 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.048626 ns (at least 0), req3_op[1] to u_slice3/req_op[1]; 37 of 10928 endpoints miss, by 0.5535 ns in all
+        fail hold/func/FF: -0.003706 ns (at least 0), u_stage0.descriptor_charge[12]$_DFFE_PP_/QN to u_stage1.out_last$_DFF_P_/SI; 9 of 10907 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 95.307 ps (at most 60), u_ingress.slice_fill_valid[3]$_SDFF_PN0_/CLK; 1 of 4617 pins over
+    OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 1 ... inst:u_stage0.u_memory.u_macro and u_stage1.read_data[0] at 33.232 53.304 um
+    FAIL  lvs          ... nothing fails under the pending row wbuf:lvs: remove the row
+    FAIL  ir           ... nothing fails under the pending row wbuf:ir: remove the row
+
+LVS and IR pass now (T6: 59 shorts, and 8.5% VDD drop). The IR analysis
+read 1.33% (VDD) and 1.63% (VSS) against 2%, at the bumps. Bench,
+coverage, gatesim, mutants, power, macros, crossings, corners, sdc,
+exceptions and constrained pass as well.

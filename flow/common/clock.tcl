@@ -525,3 +525,41 @@ proc advance_input_gates {clock offset {min_registers 32}} {
   }
   puts "Clock: $count input gates advanced on $clock"
 }
+
+# Clock pins of flops and gates over limit_ps of slew at the slow corner,
+# on a routed database with its extraction. Each gets a buffer of its own
+# beside it, fed from the net above its leaf buffer, so that the long wire
+# ends at a buffer input (held to the data slew limit) and the pin's
+# arrival stays about where it was. T6 read 81.6 ps at typical (limit 60)
+# at u_ingress.slice_fill_valid[3], 30 um from its leaf behind two wire
+# buffers, and T8's placement read 86 ps at an ICG far from its leaf.
+proc buffer_slow_clock_sinks {limit_ps} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+    set net [$iterm getNet]
+    set leaf ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set leaf [$other getInst] }
+    }
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+    set parent [[$leaf findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    incr count
+    set buffer [make_buffer clkbuf_sink_$count BUFx4_ASAP7_75t_L \
+      [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]]
+    [$buffer findITerm A] connect $parent
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+    puts [format "Clock: %s at %.1f ps of slew gets clkbuf_sink_%d from %s" \
+      [get_full_name $pin] $slew $count [$parent getName]]
+  }
+  puts "Clock: $count clock pins over $limit_ps ps of slew buffered"
+  return $count
+}

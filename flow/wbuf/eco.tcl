@@ -4,6 +4,9 @@ source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
 source $::env(TOP_DIR)/flow/common/eco_route.tcl
+source $::env(TOP_DIR)/flow/common/slew_chains.tcl
+source $::env(TOP_DIR)/flow/common/clock.tcl
+source $::env(TOP_DIR)/flow/common/block_clock.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -34,10 +37,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 0
+# The top's stages size in LVT alone, and what LVT leaves goes to SLVT
+# here (T8: -10.0 ps on four fill data paths into u_slice1 after the LVT
+# pass).
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+repair_timing -setup -setup_margin 5
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 hold_buffers_free
 repair_timing -hold -hold_margin 8 -setup_margin 0
 hold_buffers_barred
+
+# repair_design cannot mend slew on a read SPEF (run S7), so the nets over
+# the limit on the extraction get buffer chains
+chain_slew_nets [slew_nets 320.0 30.0 $build/eco_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
+# Sign-off holds clock pins to 60 ps of slew at typical, and SS reads 5 to
+# 15% more
+buffer_slow_clock_sinks 55.0
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}
@@ -57,12 +74,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of every changed cell and its neighbours
+# Reroute the nets of every changed cell and its neighbours, and those
+# at detailed routing's last violations (T8: one M4 spacing marker at a
+# macro pin)
 eco_reroute_nets $changed
+set stream [open $build/route_drc.rpt]
+foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map [list \\ ""] [string range $name 4 end]]]
+  }
+  if {$net eq "NULL"} {
+    error "ECO: net [string range $name 4 end] of route_drc.rpt not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO: wire of [$net getName] removed at a routing violation"
+  }
+}
+close $stream
 global_route -end_incremental -allow_congestion
-# Three passes, as a routed database takes 5 to 15 minutes a pass here
 detailed_route -output_drc $build/eco_drc.rpt \
-  -droute_end_iter 2 -verbose 1
+  -droute_end_iter 14 -verbose 1
 
 # Fill
 set fillers {}

@@ -142,7 +142,7 @@ do-slice-eco-fast:
 slice-eco-slew: slice-eco-fast
 	scripts/stage.sh $(SLICE_BUILD)/eco_slew.stamp $(SLICE_BUILD)/5_eco_fast.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_slew.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
-	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/extract.tcl \
+	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/slew_chains.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco-slew
 
 do-slice-eco-slew:

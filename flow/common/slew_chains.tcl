@@ -1,0 +1,113 @@
+# Buffer chains for nets over the slew limit on an extraction
+
+# Nets with an input pin over max_slew_ps less margin_ps. The ASAP7 cells'
+# limit is Liberty's 320 ps and the SDCs set none, so a tighter one is set
+# for the report alone; a session that calls this writes no SDC. The margin
+# covers the difference between the ECO's view of the new wires and their
+# extraction.
+proc slew_nets {max_slew_ps margin_ps report} {
+  set_max_transition [expr {$max_slew_ps - $margin_ps}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^(max slew|Pin |-+$)} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+      error "ECO: unparsed line in $report: $line"
+    }
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+  }
+  close $stream
+  puts "ECO: [dict size $nets] nets over the slew limit: [dict keys $nets]"
+  return [dict keys $nets]
+}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Each net's loads are grouped within radius um of a group's first member,
+# and each group away from the driver gets a buffer at its middle, which
+# also drives the next group's buffer, from the driver to the farthest.
+proc chain_slew_nets {nets radius buffer_cell} {
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "ECO: net $name has [llength $driver] drivers"
+    }
+    set origin [pin_xy $driver]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list [distance $origin [pin_xy $pin]] $pin [pin_xy $pin]]
+    }
+    set groups {}
+    foreach load [lsort -real -index 0 $loads] {
+      lassign $load d pin xy
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        if {[distance [lindex $groups $i 0] $xy] <= $radius} {
+          lset groups $i 1 [concat [lindex $groups $i 1] [list $pin]]
+          lset groups $i 2 [concat [lindex $groups $i 2] [list $xy]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $xy [list $pin] [list $xy]]
+      }
+    }
+    # The group at the driver stays on it; the others form a chain, each next
+    # group the nearest to the last
+    set chain {}
+    set rest {}
+    foreach group $groups {
+      lassign $group seed pins xys
+      set sx 0.0; set sy 0.0
+      foreach xy $xys { set sx [expr {$sx + [lindex $xy 0]}]; set sy [expr {$sy + [lindex $xy 1]}] }
+      set middle [list [expr {$sx / [llength $xys]}] [expr {$sy / [llength $xys]}]]
+      if {[distance $seed $origin] <= $radius} continue
+      lappend rest [list $middle $pins]
+    }
+    set here $origin
+    while {[llength $rest] > 0} {
+      set best 0
+      for {set i 1} {$i < [llength $rest]} {incr i} {
+        if {[distance $here [lindex $rest $i 0]] < [distance $here [lindex $rest $best 0]]} {
+          set best $i
+        }
+      }
+      lappend chain [lindex $rest $best]
+      set here [lindex $rest $best 0]
+      set rest [lreplace $rest $best $best]
+    }
+    # Insert from the far end, so that each buffer also takes the next one
+    set next {}
+    foreach group [lreverse $chain] {
+      lassign $group middle pins
+      incr count
+      set load_pins $pins
+      if {$next ne ""} {
+        lappend load_pins $next
+      }
+      set made [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $load_pins \
+        -location $middle -buffer_name slew_buf_$count -net_name slew_net_$count]
+      set next [get_pins [get_full_name $made]/A]
+      puts [format "ECO: %s at (%.1f, %.1f) um drives %d loads of %s" [get_full_name $made] \
+        {*}$middle [llength $load_pins] $name]
+    }
+  }
+  puts "ECO: $count buffers on [llength $nets] nets"
+  return $count
+}
