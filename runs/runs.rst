@@ -59,6 +59,13 @@ T7     wbuf        global route, repaired    -97.8     -0.234    +7.4        37 
 T7     wbuf        detailed route 15 passes  not run   not run   not run     37        689                  not kept  not recorded
 S7     wbuf_slice  slew ECO, final views     +5.4      0         +5.4        0         0                    not kept  not recorded
 S7     wbuf_slice  sign-off, final           +5.4      0         +0.6        0         0                    not kept  3,353 um2
+T8a    wbuf        clock tree                -17.0     -0.017    +8.3        not run   not run              not kept  not recorded
+T8a    wbuf        global route, repaired    -17.5     -0.032    +8.2        0         12,950 after pass 1  not kept  not recorded
+T8     wbuf        clock tree                -7.0      -0.007    +9.2        not run   not run              27,519    4,085 um2
+T8     wbuf        global route, repaired    -28.0     -0.043    +10.0       0         not run              not kept  not recorded
+T8     wbuf        detailed route 10 passes  -43.1     -0.495    -3.7        0         1                    not kept  not recorded
+T8     wbuf        sign-off, detailed route  -48.6     -0.554    -3.7        0         1                    not kept  3,973 um2
+T8     wbuf        ECO, failed (DRT-1231)    +5.8      not kept  +8.0        0         694 after pass 2     not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

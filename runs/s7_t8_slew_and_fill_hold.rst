@@ -163,3 +163,53 @@ LVS and IR pass now (T6: 59 shorts, and 8.5% VDD drop). The IR analysis
 read 1.33% (VDD) and 1.63% (VSS) against 2%, at the bumps. Bench,
 coverage, gatesim, mutants, power, macros, crossings, corners, sdc,
 exceptions and constrained pass as well.
+
+T8: the ECO
+-----------
+
+The first ECO on T8's routed database repaired setup in LVT to -10.0 ps,
+then in SLVT to +5.8 ps (11 cells resized), added 110 hold buffers (hold
++8.0 ps), chained 41 buffers on the 36 nets over 290 ps of slew, and gave
+eight clock pins over 55 ps of slew a buffer of their own (flow view, SS
+extraction)::
+
+    Clock: u_ingress.g_feed[3].u_head_gate.u_icg/CLK at 138.7 ps of slew gets clkbuf_sink_1 from clknet_1_0__leaf_core_clk
+    Clock: u_ingress.slice_fill_valid[3]$_SDFF_PN0_/CLK at 101.3 ps of slew gets clkbuf_sink_2 from net8247
+    ECO: wires of 2530 nets removed, around 209 changed and 1064 neighbouring cells
+
+Its detailed routing went 12,364 and 694 violations in two passes and
+then stopped::
+
+    [ERROR DRT-1231] Pin u_ingress.g_feed\[2\].spare_data\[183\]$_DFF_P_/SI does not have access point
+
+on a flop whose nets the ECO had not touched. The ECO now reroutes the
+neighbours within 1 um (was 0.5 um) and, should detailed routing stop with
+DRT-1231 again, removes the wires within 4 um and two rows of every
+changed cell and routes again. That second ECO was running when this
+record was written.
+
+Flat timing on T8 before the ECO
+--------------------------------
+
+``make flat-timing`` on T8's final views from detailed routing and S7,
+mode func, slow corner (``build/flat_timing/func/slow/summary.txt``)::
+
+    Worst setup slack -86.0 ps, TNS -5904.7 ps
+    Worst hold slack 5.0 ps
+    context     in setup    in hold  out setup   out hold  own setup   own hold
+    u_slice0        87.0       63.0      170.0       39.8        7.8       25.6
+    u_slice1       -86.0       83.9       60.7       84.8      -86.0       25.6
+    u_slice2       -14.6       82.6      146.5       42.4      -14.6       25.6
+    u_slice3       -79.5      103.3       33.3      110.8      -79.5       25.6
+    wbuf               -          -          -          -      -43.1        5.0
+
+    class     dir       budget  u_slice0         u_slice1         u_slice2         u_slice3         worst
+    requests  input        450  495.1 (-45.1)    434.2 (15.8)     537.8 (-87.8)    582.6 (-132.6)   u_slice3
+    fill      input        400  372.7 (27.3)     671.9 (-271.9)   387.9 (12.1)     412.3 (-12.3)    u_slice1
+    scan      input        444  485.8 (-41.8)    724.0 (-280.0)   438.4 (5.6)      490.2 (-46.2)    u_slice1
+
+The fill data into ``u_slice1`` still takes 672 ps of its 400 ps budget
+(T6: 661 ps), the path that a register stage for the east slices was to
+cure. That RTL change has not been made. The slices' registers see the
+clock 26 to 54 ps before the top's reference register, which the top's
+own setup to the slices pays for.

@@ -2,9 +2,9 @@
 # cells beside it in its row and the rows above and below. With only the
 # changed cells' nets, detailed routing stopped with DRT-1231 on an
 # untouched flop beside a new hold buffer (run S5).
-proc eco_reroute_nets {changed} {
+proc eco_reroute_nets {changed {margin_um 0.5} {row_span 1}} {
   set block [ord::get_db_block]
-  set margin [ord::microns_to_dbu 0.5]
+  set margin [ord::microns_to_dbu $margin_um]
   set rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -15,7 +15,11 @@ proc eco_reroute_nets {changed} {
     dict set touched $inst 1
     set box [$inst getBBox]
     set height [expr {[$box yMax] - [$box yMin]}]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    set ys {}
+    for {set row -$row_span} {$row <= $row_span} {incr row} {
+      lappend ys [expr {[$box yMin] + $row * $height}]
+    }
+    foreach y $ys {
       if {![dict exists $rows $y]} continue
       foreach other [dict get $rows $y] {
         set near [$other getBBox]

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 # Reroute the nets of every changed cell and its neighbours, and those
 # at detailed routing's last violations (T8: one M4 spacing marker at a
 # macro pin)
-eco_reroute_nets $changed
+eco_reroute_nets $changed 1.0 1
 set stream [open $build/route_drc.rpt]
 foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
   set net [$block findNet [string range $name 4 end]]
@@ -94,8 +94,17 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
 }
 close $stream
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/eco_drc.rpt \
-  -droute_end_iter 14 -verbose 1
+# Detailed routing stopped with DRT-1231 (a pin without access point) on
+# an untouched flop near the changed cells in T8's first ECO. It then runs
+# again with the wires of a wider neighbourhood removed.
+if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 14 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "ECO: detailed routing stopped on a pin without access point, wider reroute"
+  eco_reroute_nets $changed 4.0 2
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 14 -verbose 1
+}
 
 # Fill
 set fillers {}

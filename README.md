@@ -13,10 +13,11 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 **Status: the slice is signed off, the top is not.** The slice (run S7)
 reads SIGNOFF PASS with 28 checks passing: setup +5.4 ps and hold +0.6 ps
 in every mode and corner, no pin over the slew limit, routing, DRC, LVS,
-IR drop (0.70% against 1%), clocks, mutants and coverage. The top was rebuilt on a new power grid (run T7) and routed, but its
-detailed routing left 689 violations at the fill pins and it was not judged;
-its figures below are still those of T6, with every miss in
-`signoff/pending`.
+IR drop (0.70% against 1%), clocks, mutants and coverage. The top (run
+T8) routes to one spacing marker, and its sign-off on detailed routing
+passes LVS, IR drop (1.63% against 2%), bench, coverage, mutants and
+gatesim, and leaves setup (-48.6 ps), hold at the fast corner (-3.7 ps),
+85 slew pins and one clock pin open, each in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,11 +25,11 @@ its figures below are still those of T6, with every miss in
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +5.4 ps, top -72.1 ps (T6) | S7, T6 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.6 ps, top -38.2 ps (T6, fast corner) | S7, T6 sign-off |
-| Global routing overflow | none | slice 0, top 37 (T7, at the fill pins), 0 (T6) | S6, T6, T7 |
-| Detailed routing violations | none | slice 0 after 8 passes and both ECO stages, top 689 after 15 passes (T7), 687 (T6), all at the fill pins | S6, T6, T7 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% fed at the top's M6 crossings, top 8.5% (VDD) and 5.0% (VSS) on the T6 grid | S6, T6 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +5.4 ps, top -48.6 ps (T8, from detailed routing) | S7, T8 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.6 ps, top -3.7 ps (T8, fast corner) | S7, T8 sign-off |
+| Global routing overflow | none | slice 0, top 0 (T8; T7 37 at the fill pins) | S6, T8 |
+| Detailed routing violations | none | slice 0 after 8 passes and the ECO stages, top 1 spacing marker after 10 passes (T8; T7 689 at the fill pins) | S7, T8 |
+| Static IR drop | slice 1%, top 2% | slice 0.64% (VDD) and 0.70% (VSS) fed at the top's M6 crossings, top 1.33% and 1.63% at the bumps | S7, T8 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
@@ -36,13 +37,13 @@ its figures below are still those of T6, with every miss in
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
 | SLVT share | at most 35% of cells | slice 8.4%, top 6.6% | S6, T7 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 29,509 after the clock tree (22,094 synthesized), 1,783 of them hold buffers | T6 |
-| Clock insertion, slow corner | | slice registers at 280.0 ps after its pin (mean); top flops at 546.8 ps after the port at the tree stage (T7) | S6, T7 |
+| Top cells of its own | about 14,000 | 27,519 after the clock tree (22,094 synthesized), 970 of them hold buffers | T8 |
+| Clock insertion, slow corner | | slice registers at 279.9 ps after its pin (mean); top flops at 589.6 ps after the port at the tree stage | S7, T8 |
 | Bench mutants, all modules | 85% of 30 | top 93.3% (T6), slice 96.7% | S6, T6 sign-off |
 | Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S6, T6 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S6, T6 sign-off |
-| Flat timing across both levels | budgets met | fails: worst u_slice1 `fill_data[196]`, 261.3 ps over its 400 ps | `make flat-timing` on S4 and T6 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S7); top SIGNOFF OPEN, 21 pass (T6) | S7, T6 sign-off |
+| Flat timing across both levels | budgets met | fails: setup -86.0 ps in u_slice1, u_slice1 fill data 271.9 ps over its 400 ps budget | `make flat-timing` on S7 and T8 before its ECO |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S7); top SIGNOFF OPEN on detailed routing (T8) | S7, T8 sign-off |
 
 The slice's sign-off figures come from `signoff run --record` on run S7 at
 the commit that records it, the top's from run T6 at commit f63e0f7, the
@@ -67,23 +68,26 @@ Known weaknesses:
   was finished by a further detailed routing run outside the flow.
   `eco.tcl` now allows fifteen passes, and the committed stages have not
   been run end to end from a clean checkout.
-- The top's detailed routing leaves about 690 violations in a 20 x 20 um
-  square at its fill pins, where each input carries a chain of hold
-  buffers (T6 and T7).
-- The top (T7) was built against an abstract of S6 at global route, whose
-  mean register arrival (254.0 ps) is 26 ps earlier than the routed slice's
-  (280.0 ps). Its tree stage added 3,962 hold buffers, because the slice's
-  inputs ask for hold against its latest registers, and its fill inputs
-  miss setup by 97.8 ps at global route, where the ingress registers'
-  clock arrives 95 ps before the reference register of the input budgets.
-- Flat timing and the abstract check last ran on T6 and S4
-  (`runs/flat_timing_abstract.rst`, `runs/views_top_abstract.rst`). On those
-  the slice's abstract was optimistic at the far slices' inputs by up to
+- The top's fill inputs need about 30 ps of hold delay each: their budget
+  is 0 ps from the reference register, and the input delay's reference pin
+  earns no clock reconvergence credit, so the 5% derates on 590 ps of
+  clock latency count in full. T8 meets it with 757 HB4xp67 at the fill
+  pins, which route (T7's 1,865 BUFx2 there did not).
+- The top (T8) was built against the S6 slice's abstract; sign-off reads
+  S7's. Their mean register arrival differs by 0.1 ps, and the setup and
+  hold arcs of `req_op[1]`, the one port compared, by under 1 ps.
+- Flat timing ran on S7 and T8 before its ECO
+  (`runs/s7_t8_slew_and_fill_hold.rst`); the abstract check last ran on T6
+  and S4 (`runs/flat_timing_abstract.rst`, `runs/views_top_abstract.rst`).
+  On those the slice's abstract was optimistic at the far slices' inputs by up to
   206 ps at the slow corner, because a view's input constraint assumes an
   ideal edge while the top delivers slews up to 266 ps.
-- Two drawn mutants survive that differ from the design only in test mode:
-  the top's 98 and the slice's 29. The test-mode bench run catches the
-  top's 12 and 23.
+- Two drawn mutants survive, the top's 98 and the slice's 29. Copies of
+  the RTL with each built in by hand gave outputs equal to the design's in
+  all 12 bench runs: 98 only widens the enable of a hold register whose
+  extra loads are overwritten before use, and 29 shows only with
+  `scan_mode` high, where the outputs have no specified meaning. The
+  test-mode bench run catches the top's 12 and 23.
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
 - The Liberty views of both levels come from `write_timing_model`, which
