@@ -119,12 +119,14 @@ The insertion delay of each level is budgeted at the slow corner, so that
 the top's flops and the slices' registers see the clock at the same time:
 
 =====================================  ========  ===============================
-Segment                                Budget    Run S6 and T7 (estimate)
+Segment                                Budget    Runs S7 and T8
 =====================================  ========  ===============================
-slice pin to the slice's register mean 260 ps    254.0 ps at global route (S6)
-top port to a slice pin                330 ps    feeds from 326.6 to 332.3 ps
-top port to the top's flops            590 ps    546.8 ps with 4 delay buffers
+slice pin to the slice's register mean 260 ps    279.9 ps, routed (S7)
+top port to a slice pin                330 ps    feeds from 327.2 to 332.9 ps
+top port to the top's flops            590 ps    589.6 ps with 6 delay buffers
 =====================================  ========  ===============================
+
+The top's figures are at its tree stage, on placement parasitics.
 
 The slice's share is a root buffer and three levels of BUFx12 over its
 184 um, and the top's feed share is a port buffer and repeaters every 60
@@ -134,10 +136,15 @@ registers (``wbuf_slice_slow.insertion``). Balanced to the view's latest
 register instead (T6), the top's flops stood 89 to 112 ps after the
 slices' mean. A path between the levels shares only the port buffer, so
 its clock reconvergence credit is small and most of the 580 ps is exposed
-to OCV. The slice's registers spread from 233 to 312 ps behind its pin, so
-the slice's inputs ask for hold against its latest registers, and the
-top's tree stage added 3,962 hold buffers on the fill paths in T7. The
-CRPR credit of the boundary paths has not been reported yet.
+to OCV. An input port's budget counts from the reference register, and
+the input delay's reference pin earns no reconvergence credit at all, so
+with a hold budget of 0 ps every fill input needs about 30 ps of delay at
+both corners even with its capture register on the mean. The top's tree
+therefore leaves registers that only capture inputs up to 35 ps ahead of
+the mean, and hold repair uses the kit's HB4xp67 hold buffers, about 30 ps
+each at FF (T8: 970 hold buffers at the tree stage, 757 of them at the fill
+pins, against 3,962 BUFx2 in T7). The CRPR credit of the boundary paths
+between the levels has not been reported yet.
 
 Each reset pin is synchronized in its own domain and then applied
 synchronously to every flop, because ASAP7's scan flop has no reset pin.
