@@ -10,27 +10,39 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. Every figure below names the run that gave it. The last full
-runs are S4 for the slice and T6 for the top (``runs/runs.rst``), and the
-sign-off figures of both are in ``runs/signoff.csv``. Neither level is
-signed off yet; the open items are listed at the end.
+``plan.rst``. Every figure below names the run that gave it. The current
+runs are S7 for the slice and T8 for the top (``runs/runs.rst`` and
+``runs/s7_t8_slew_and_fill_hold.rst``). The top's figures are taken from
+T8's final views after detailed routing, before its ECO. That ECO was
+still running when these notes were written, and none of its figures
+appear here.
+
+The slice reads SIGNOFF PASS on S7, and its sign-off figures are in
+``runs/signoff.csv``. The top is not signed off. Its sign-off on T8's
+detailed routing went into a folder of its own and was not recorded, so
+the top's rows in ``runs/signoff.csv`` still hold T6's figures. That run
+read SIGNOFF FAIL. Slack, electrical limits, clocks and routing were open.
+The checks that failed were the record check, because the recorded
+figures are T6's, and the pending rows for IR drop, DRC, LVS and levels,
+because those checks now pass. Those rows have since been removed. The
+open items are listed at the end.
 
 Outline and pins
 ----------------
 
-The block is a rectangle with its origin at the lower left, and it was
-signed off in orientation R0. Signal pins lie on the die edge, on M4 along
+The block is a rectangle with its origin at the lower left, and every run
+placed it in orientation R0. Signal pins lie on the die edge, on M4 along
 the west edge and on M5 along the north and south edges. The east edge has
 no signal pins.
 
 ================  =====================  ================================
 Level             Outline (um)           Source
 ================  =====================  ================================
-``wbuf``          453.06 x 228.15        T6 database
-``wbuf_slice``    183.924 x 104.76       S4 database
+``wbuf``          453.06 x 228.15        T8 database
+``wbuf_slice``    183.924 x 104.76       S7 database
 ================  =====================  ================================
 
-Pins of the top, from the T6 database. Positions run along the edge, from
+Pins of the top, from the T8 database. Positions run along the edge, from
 the south end of the west edge and from the west end of the north and
 south edges.
 
@@ -54,7 +66,7 @@ Each channel has its request pins at its west end and its weight pins
 east of them. Channels 2 and 0, and 3 and 1, overlap along the edge, since
 the north slices stand 32.4 um west of the south ones.
 
-The slices stand in R0 at these origins (T6 database):
+The slices stand in R0 at these origins (T8 database):
 
 ============  ========  ================
 Instance      Place     Origin (um)
@@ -69,17 +81,25 @@ Clocks
 ------
 
 The two clocks are asynchronous to each other. The insertion delays below
-are the clock tree paths of the top's Liberty views, written from T6 (rise,
-earliest and latest register). The top's port budgets count from the mean
-clock arrival at its port registers, which sign-off measured on T6.
+are the clock tree paths of the top's Liberty views (rise, earliest and
+latest register). Those views were last written from T6 and have not been
+written from T8, so these two columns are T6's. The top's port budgets
+count from the mean clock arrival at its port registers, which T8's
+sign-off measured.
 
 ============  ======  =====  =============================  ======================
 Clock         Period  Pin    Insertion, earliest to latest  Mean at port registers
-                             (SS / TT / FF, ps)             (SS / TT / FF, ps)
+                             (SS / TT / FF, ps), T6 views   (SS / TT / FF, ps), T8
 ============  ======  =====  =============================  ======================
-``core_clk``  889 ps  north  283-736 / 212-574 / 172-485    700.1 / 537.8 / 444.6
-``reg_clk``   5 ns    north  121-135 / 93-104 / 76-85       150.5 / 111.8 / 89.9
+``core_clk``  889 ps  north  283-736 / 212-574 / 172-485    634.5 / 490.3 / 407.1
+``reg_clk``   5 ns    north  121-135 / 93-104 / 76-85       153.2 / 113.8 / 91.6
 ============  ======  =====  =============================  ======================
+
+Flat timing on T8 and S7 found the rising ``core_clk`` at the top's own
+4,562 flops between 566.4 and 715.9 ps at SS and between 358.2 and 470.6
+ps at FF, and at the slices' registers between 522.4 and 671.4 ps at SS
+and between 318.7 and 451.3 ps at FF. Flat timing does not run the
+typical corner.
 
 In scan shift both clocks run at 10 ns.
 
@@ -137,18 +157,21 @@ All delays are in ps and are maximum delays. The minimum delays are 0. In
 shift, ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``reg_rst_n`` are
 held at 1.
 
-Sign-off of T6 measured these figures at the outputs. Inputs are judged
-together with the paths inside the top, whose worst is listed in the open
-items.
+Sign-off of T8 on detailed routing measured these figures at the outputs,
+with the slices timed by their S7 abstracts. Inputs are judged together
+with the paths inside the top, whose worst is listed in the open items.
 
 ==========================  ==================  ==================  ==================
 Output check, mode func     SS                  TT                  FF
 ==========================  ==================  ==================  ==================
-Setup, worst port           125.9 ps            216.2 ps            272.7 ps
-                            (``scan_out[7]``)
-Hold, worst port            29.3 ps             11.0 ps             -2.9 ps, 4 ports
-                            (``wgt0_valid``)    (``wgt1_valid``)    (``wgt1_valid``)
+Setup, worst port           64.4 ps             170.8 ps            234.7 ps
+                            (``scan_out[9]``)   (``scan_out[9]``)   (``scan_out[10]``)
+Hold, worst port            98.1 ps             59.4 ps             34.5 ps
+                            (``wgt1_data[28]``) (``wgt1_data[28]``) (``wgt1_valid``)
 ==========================  ==================  ==================  ==================
+
+The worst output of each check leaves ``u_slice1``. In mode shift the
+outputs meet setup by at least 6.48 ns, and hold as in func.
 
 Power
 -----
@@ -161,40 +184,43 @@ run the block's M9 straps, which are the supply pins of its LEF.
 =====  ==========  ==========  =========  ====================================
 Layer  Direction   Width (um)  Pitch      First strap, lower or left edge (um)
 =====  ==========  ==========  =========  ====================================
-M9     vertical    1.6         10.8       VDD at x = 5.4, VSS at x = 2.2
-M8     horizontal  1.6         10.8       VDD at y = 5.67, VSS at y = 2.47
-M7     vertical    0.288       10.8       VDD at x = 2.24, VSS at x = 1.856
-M6     horizontal  0.288       5.4        VDD at y = 1.023, VSS at y = 0.639
+M9     vertical    1.6         5.4        VDD at x = 4.9, VSS at x = 2.2
+M8     horizontal  1.6         5.4        VDD at y = 5.17, VSS at y = 2.47
+M7     vertical    0.544       5.4        VDD at x = 2.368, VSS at x = 1.728
+M6     horizontal  0.288       4.32       VDD at y = 2.748, VSS at y = 2.364
 =====  ==========  ==========  =========  ====================================
 
 The pitch is that of each net, so straps of the two nets alternate. The
-positions are from the T6 database. The floorplan now sets the M6 pitch to
-4.32 um, so the next top run will differ there. Each layer crosses the one below it,
-down to the top's M5 straps and the slices' M5 supply pins. The mesh covers
-the whole outline, the keep-out included. The chip must not put signal
+positions are from the T8 database. Each layer crosses the one below it,
+down to the top's M5 straps and the slices' M5 supply pins. The M8 and M9
+straps cover the whole outline, the keep-out included, while M6 and M7
+stop at the keep-out's edge. The chip must not put signal
 routing on M8 or M9 over the block, and it needs no straps of its own
 there.
 
-Static drop with the supply fed at the bump points, from the sign-off runs.
-Current is the power at TT over 0.7 V.
+Static drop from the sign-off runs of each level. Current is the power at
+TT over 0.7 V, and positions are in um from the block's origin.
 
-==========  =====  ========  ========  =========================  =====  =====
-Level       Rail   Power     Current   Worst drop                 Limit  Run
-==========  =====  ========  ========  =========================  =====  =====
-``wbuf``    VDD    291.5 mW  416 mA    59.4 mV (8.5%), clock      2%     T6
-                                       delay chain in the
-                                       horizontal channel
-``wbuf``    VSS    291.5 mW  416 mA    34.9 mV (5.0%), in         2%     T6
-                                       ``u_slice1``
-slice       VDD    66.0 mW   94 mA     131 mV (18.7%)             1%     S4
-slice       VSS    66.0 mW   94 mA     195 mV (27.8%)             1%     S4
-==========  =====  ========  ========  =========================  =====  =====
+==========  =====  ========  ========  ==============================  =====  =====
+Level       Rail   Power     Current   Worst drop                      Limit  Run
+==========  =====  ========  ========  ==============================  =====  =====
+``wbuf``    VDD    290.4 mW  415 mA    9.31 mV (1.33%), in             2%     T8
+                                       ``u_slice1`` at (361.2, 58.9)
+``wbuf``    VSS    290.4 mW  415 mA    11.4 mV (1.63%), in             2%     T8
+                                       ``u_slice1`` at (361.0, 58.9)
+slice       VDD    65.8 mW   94 mA     4.50 mV (0.64%), at the         1%     S7
+                                       block table macro
+slice       VSS    65.8 mW   94 mA     4.89 mV (0.70%), at the         1%     S7
+                                       block table macro
+==========  =====  ========  ========  ==============================  =====  =====
 
-The top's power includes each slice at its own run's 66.0 mW. The slice's
-run was fed at the bumps on its own M5 straps. Its configuration now feeds
-it where the top's M6 straps cross those straps (``design_review.rst``,
-R13), and no sign-off run has used that yet. All these figures rest on the
-specification's SRAM powers and are estimates.
+The top's run was fed at the bumps, and its drop is that to the slices'
+pins. The top's power includes each slice at its own run's 65.78 mW. The
+slice's run was fed where the top's M6 straps cross its M5 straps, at
+1,403 points a rail (``plan.rst``, Power). Because the drops of the two
+levels add, the worst rail comes to 2.33% (VSS) against the
+specification's 3%. All these figures rest on the specification's SRAM
+powers and are estimates.
 
 Keep-out
 --------
@@ -213,8 +239,8 @@ Two instances
 The two instances are the same GDS, LEF and Liberty views. Each needs its
 west edge open for the 323 fill and credit pins and the 40 scan pins, its
 south edge against its MAC array, and routing room at the north-west
-corner for the register port. The east edge has no signal pins. Only R0
-was signed off, and how close two instances may stand was not checked.
+corner for the register port. The east edge has no signal pins. Every run
+used R0, and how close two instances may stand was not checked.
 Mirroring changes where the bump grid falls on the M9 straps, so the IR
 figures above hold for R0 alone. Each instance has its own scan ports,
 register port, clocks and resets, and the two share nothing inside the
@@ -227,7 +253,8 @@ Scan shift runs at 100 MHz in mode ``shift``. With ``scan_mode`` high the
 reset synchronizers are bypassed and every clock gate is open, and with
 ``scan_en`` high every scanned flop shifts. Both reset pins stay high while
 the chains shift. Every flop is on a chain except the first stage of each
-synchronizer. Lengths are from the scan lists of T6 and S4.
+synchronizer. Lengths are from the scan lists of T8 and of the slice's
+placement in S6, which S7 keeps.
 
 ==============================  ========  ========  ===============  ==========
 Chain                           Clock     Flops     Inverts data     Ports
@@ -239,15 +266,19 @@ slice k, chain 3                core_clk  876       no               ``[6+4k]``
 ==============================  ========  ========  ===============  ==========
 
 That is 19 chains and 18,617 flops. The longest chain takes 2,280 shift
-cycles, 22.8 us per load at 100 MHz. ``make scan-sim`` shifted every chain
-of both routed levels (S4, T6).
+cycles, 22.8 us per load at 100 MHz. ``make scan-sim`` last shifted every
+chain of both routed levels on S4 and T6, and it has not been run on S7
+and T8.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/``. It builds
 both levels to their final databases first, so it runs from a clean
-checkout and takes hours. Nothing in that folder is committed.
+checkout and takes hours. Nothing in that folder is committed. The folder
+was last made from T6 and S4 (``runs/views_top_abstract.rst``) and has not
+been made from T8. The slice's abstract in the build, which T8 and flat
+timing read, was written again from S7.
 
 ========================================  =============================================================
 File                                      Content and how it is made
@@ -282,7 +313,7 @@ into every arc. Each corner has a session of its own, since with several
 corners loaded the fast view would get the slow clock-to-output.
 
 How far the top's Liberty views can be trusted is measured by ``make
-check-abstract`` (``runs/views_top_abstract.rst``). They hold no OCV, so in
+check-abstract``, last run on the T6 views (``runs/views_top_abstract.rst``). They hold no OCV, so in
 a chip session with the 5% derates the inputs' setup and hold constraints
 read too much slack. The output views have one clock-to-output arc per
 port, the longest, so output hold also reads too much slack. Until this is
@@ -305,31 +336,48 @@ The top gives each slice port a budget, which the slice's SDC applies and
 which ``signoff/wbuf_slice.toml`` holds as its limits. They are derived in
 ``plan.rst``. ``make flat-timing`` times both levels flat with their
 extracted parasitics and measures each port in each of the four contexts.
-The table gives the margin, budget less measured, in ps, from its run on
-S4 and T6.
+The table gives the margin, budget less measured, in ps, from its run in
+mode func on S7 and on T8 before its ECO
+(``build/flat_timing/func/slow`` and ``func/fast``).
 
 =====================  ===  ======  =============  ===============  =============  ==============
 Slice ports            Dir  Budget  ``u_slice0``   ``u_slice1``     ``u_slice2``   ``u_slice3``
                                     SS / FF        SS / FF          SS / FF        SS / FF
 =====================  ===  ======  =============  ===============  =============  ==============
-``req_*``              in   450     50.8 / 106.4   40.0 / 76.1      -68.1 / 12.6   -79.7 / -17.0
-``wgt_*``,             out  490     190.1 / 172.7  180.3 / 192.3    62.8 / 94.9    85.6 / 132.2
+``req_*``              in   450     -45.1 / 56.3   15.8 / 57.1      -87.8 / -1.3   -132.6 / -60.2
+``wgt_*``,             out  490     202.4 / 181.6  224.8 / 221.9    88.2 / 113.2   107.3 / 147.5
 ``req_ready``
-``fill_*``             in   400     14.8 / 195.3   -261.3 / -40.6   58.9 / 214.1   -63.9 / 86.3
-``fill_ready``,        out  600     312.9 / 414.5  93.2 / 245.7     354.8 / 464.3  157.7 / 342.3
+``fill_*``             in   400     27.3 / 217.1   -271.9 / -64.0   12.1 / 195.4   -12.3 / 122.2
+``fill_ready``,        out  600     231.0 / 359.6  93.2 / 246.7     266.7 / 412.7  20.5 / 251.3
 ``free_*``, ``error``
-``core_rst_n``         in   444     75.9 / 230.0   -20.1 / 128.0    143.6 / 272.2  85.5 / 205.9
-``scan_in``            in   444     -12.7 / 41.6   -254.4 / -157.8  26.9 / 77.5    -43.6 / -6.1
-``scan_out``           out  444     -7.9 / 19.9    -186.2 / -85.7   120.5 / 117.9  -102.6 / -17.7
+``core_rst_n``         in   444     161.0 / 287.6  -28.3 / 111.5    210.9 / 312.8  98.0 / 216.1
+``scan_in``            in   444     -41.8 / 18.7   -280.0 / -165.3  5.6 / 63.2     -46.2 / -4.2
+``scan_out``           out  444     14.1 / 40.1    -168.1 / -82.2   137.4 / 129.1  -95.3 / -24.1
 ``scan_en``,           in   444     held at 0      held at 0        held at 0      held at 0
 ``scan_mode``
 =====================  ===  ======  =============  ===============  =============  ==============
 
-The worst context is ``u_slice1`` (SE) at both corners, at ``fill_data``
-at SS and at ``scan_in`` at FF. The flat run also had a worst setup slack
-of -166.6 ps and a worst hold slack of -77.7 ps at SS, and -38.2 ps of hold
-at FF. In shift every slice port has 3 ns each way, which flat timing does
-not check.
+The worst context is ``u_slice1`` (SE) at both corners, at ``scan_in[0]``
+(280.0 ps over at SS, 165.3 ps at FF), and its ``fill_data[207]`` is
+271.9 ps over at SS. The requests miss their budget in three contexts at
+SS, by up to 132.6 ps in ``u_slice3``, and in the north contexts at FF. The fill data into
+``u_slice1`` was to be cured by a register stage for the east slices, which
+has not been built. The flat run had a worst setup slack of -86.0 ps (TNS
+-5,904.7 ps, in ``u_slice1``) and a worst hold slack of +5.0 ps at SS, and
++127.4 ps of setup and -7.5 ps of hold at FF. That hold miss is the path
+from ``u_slice2``'s ``error`` output into the top. The slices' registers
+see the clock 26 to 54 ps before the top's reference register at SS, and
+from 0.8 ps after to 50.5 ps before it at FF.
+
+Flat timing in mode shift was started on T8 and S7 but did not finish, so
+the table gives no shift margins.
+
+The same runs also timed the top with the slices on their S7 abstracts,
+as the top's sign-off does. At SS the abstract read a worst setup slack of
+-48.6 ps against -86.0 ps flat, and up to 128.1 ps more setup slack at a
+slice input (``u_slice3`` ``req_op[1]``). At FF it read -3.7 ps of hold
+against -7.5 ps flat. The top's sign-off therefore reads the paths across
+the slice boundary as better than they are.
 
 Estimates
 ---------
@@ -344,30 +392,33 @@ levels' Liberty views.
 Open items
 ----------
 
-All but the last stand in ``signoff/pending`` with their figures. The
-views above carry every one of them.
+The slice has no open item. The first six items below stand in
+``signoff/pending`` with their figures, and the last two do not. The
+top's figures are from T8's detailed routing, before the ECO that was
+running when these notes were written.
 
 ==========================  =====================================================
 Item                        State
 ==========================  =====================================================
-slice setup and hold        -168.4 ps setup into the SRAM write data, -30.3 ps hold
-                            at FF (S4)
-slice slew                  698 pins over the limit at SS (S4)
-slice clocks                port skew 62.0 ps at ``wgt_data[193]``, clock slew
-                            159 ps (S4)
-slice routing, DRC, LVS     489 routing violations and 16 shorts in the congested
-                            middle (S4)
-slice IR drop               18.7% and 27.8% against 1% (S4)
-top setup and hold          -72.1 ps setup on fill data into ``u_slice1``,
-                            -38.2 ps hold at FF (T6)
-top slew and clock slew     199 pins over at SS, 81.6 ps clock slew on 4 pins (T6)
-top routing, DRC, LVS       687 violations, 233 DRC markers, 59 shorts (T6)
-top IR drop                 8.5% and 5.0% against 2% (T6)
-levels                      the slice has not passed a whole run of its own
-flat timing                 fails at both corners, worst ``u_slice1``
-                            ``fill_data[196]`` 261.3 ps over (S4, T6)
+top setup and hold          -48.6 ps setup at SS, 37 endpoints, worst
+                            ``req3_op[1]`` into ``u_slice3``. -3.7 ps hold at FF,
+                            9 endpoints at scan inputs in ``u_stage1`` (T8)
+top slew                    85 pins over the 0.32 ns limit at SS (59 at TT, 102
+                            at FF), worst 0.4275 ns at ``_24827_/A`` (T8)
+top clock slew              95.3 ps against 60 ps at TT, at
+                            ``u_ingress.slice_fill_valid[3]`` (T8)
+top routing                 one M4 spacing marker between the macro of
+                            ``u_stage0`` and ``u_stage1.read_data[0]`` after ten
+                            passes (T8)
+flat timing                 fails in func at both corners, with -86.0 ps of setup
+                            at SS in ``u_slice1`` and -7.5 ps of hold at FF.
+                            ``fill_data[207]`` and ``scan_in[0]`` of ``u_slice1``
+                            are 271.9 and 280.0 ps over their budgets, and the
+                            requests 45.1 to 132.6 ps over in three contexts
+                            (S7, T8)
 abstract check              the top's Liberty views read up to 52.2 ps more slack
-                            than the full top (T6)
+                            than the full top (T6, S4)
 keep-out in the LEF         the top's LEF obstructs the keep-out on every layer,
                             which no check covers
+hand-off views              last made from T6 and S4, and not made from S7 and T8
 ==========================  =====================================================
