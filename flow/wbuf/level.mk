@@ -80,10 +80,11 @@ top-eco: top-droute
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
 # The GDS takes the slice's own layout, so the slice is routed first. The
-# final views come from detailed routing: T6's ECO rerouted 6,671 nets
-# around 676 new hold buffers, and its first pass had not ended after 25
-# minutes. TOP_FINAL_FROM=eco takes them from the ECO's database.
-TOP_FINAL_FROM ?= route
+# final views come from the ECO's database, which repairs the timing,
+# slew and clock slew left after detailed routing (T8: -48.6 ps setup and
+# 85 slew pins there). TOP_FINAL_FROM=route takes them from detailed
+# routing instead.
+TOP_FINAL_FROM ?= eco
 
 top-final: $(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)
 	test -f $(TOP_SLICE_GDS)
