@@ -94,28 +94,7 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
 }
 close $stream
 global_route -end_incremental -allow_congestion
-# Detailed routing stopped with DRT-1231 (a pin without access point) on
-# an untouched flop near the changed cells in T8's first ECO. It then runs
-# again, up to twice, with the wires of a wider neighbourhood and of the
-# named pin's cell removed and routed globally again.
-set attempt 0
-while {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 14 -verbose 1} message]} {
-  if {![string match *DRT-1231* $message] || [incr attempt] > 2} {
-    error $message
-  }
-  set blocked {}
-  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    set pin [string map [list \\ ""] $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst ne "NULL"} {
-      lappend blocked $inst
-    }
-  }
-  puts "ECO: detailed routing stopped on a pin without access point, wider reroute ($message)"
-  global_route -start_incremental -allow_congestion
-  eco_reroute_nets [concat $changed $blocked] [expr {4.0 * $attempt}] [expr {2 * $attempt}]
-  global_route -end_incremental -allow_congestion
-}
+eco_detailed_route $changed $build/eco_drc.rpt
 
 # Fill
 set fillers {}

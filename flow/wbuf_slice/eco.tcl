@@ -74,8 +74,7 @@ eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
 # Up to fifteen passes. The S6 ECO rerouted 1,206 nets and started from
 # 11,390 violations, which five passes did not clear.
-detailed_route -output_drc $build/5_eco_drc.rpt \
-  -droute_end_iter 14 -verbose 1
+eco_detailed_route $changed $build/5_eco_drc.rpt
 
 # Fill
 set fillers {}

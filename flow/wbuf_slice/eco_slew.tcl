@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 
 eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/5_eco_slew_drc.rpt -droute_end_iter 14 -verbose 1
+eco_detailed_route $changed $build/5_eco_slew_drc.rpt
 
 set fillers {}
 foreach flavour {L R SL} {
