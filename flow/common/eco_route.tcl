@@ -44,29 +44,37 @@ proc eco_reroute_nets {changed {margin_um 0.5} {row_span 1}} {
   puts "ECO: wires of [dict size $nets] nets removed, around [llength $changed] changed and [expr {[dict size $touched] - [llength $changed]}] neighbouring cells"
 }
 
-# Detailed routing of an ECO. It can stop with DRT-1231 (a pin without
-# access point) on an untouched cell beside the changed ones (S5, T8, and
-# S8 at u_output.wgt_data[11]/SE). The router's error carries only the
-# message number, so its log is captured to find the pin. The pin's cell
-# and a wider neighbourhood are then rerouted globally and routed again,
-# up to twice. A third stop removes every signal wire and routes again
-# along the kept guides.
-proc eco_detailed_route {changed report} {
+# Detailed routing of an ECO, with fill, in a child process. It can stop
+# with DRT-1231 (a pin without access point) on an untouched cell beside
+# the changed ones (S5, T8, and S8 at u_output.wgt_data[11]/SE), and a
+# second detailed_route in the same session then starts from the first
+# one's broken state (S8: 8,180 violations through fifteen passes). So
+# this session writes the unrouted database, and a child routes, fills and
+# writes the result. When the child stops on DRT-1231, the named pin's cell
+# and a widening neighbourhood are rerouted globally here, and the child
+# runs again, up to twice.
+proc eco_route_and_fill {changed report output} {
   set block [ord::get_db_block]
   set attempt 0
   while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 14 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
+    set unrouted [file rootname $output]_unrouted.odb
+    set log [file rootname $output]_droute.log
+    write_db $unrouted
+    set ::env(ECO_DB_IN) $unrouted
+    set ::env(ECO_DB_OUT) $output
+    set ::env(ECO_DRC) $report
+    set command "set -o pipefail; openroad -no_init -no_splash -exit -threads [ord::thread_count] $::eco_droute_script 2>&1 | tee $log"
+    if {![catch {exec bash -c $command >@ stdout 2>@ stderr}]} {
       return
     }
-    if {![string match *DRT-1231* "$message $log"]} {
-      error $message
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {![string match {*DRT-1231*} $text] || [incr attempt] > 2} {
+      error "ECO: detailed routing in the child failed, see $log"
     }
-    incr attempt
     set blocked {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
       set pin [string map [list \\ ""] $pin]
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst ne "NULL"} {
@@ -75,20 +83,8 @@ proc eco_detailed_route {changed report} {
     }
     puts "ECO: detailed routing stopped on a pin without access point ([llength $blocked] cells named), attempt $attempt"
     global_route -start_incremental -allow_congestion
-    if {$attempt <= 2} {
-      eco_reroute_nets [concat $changed $blocked] [expr {4.0 * $attempt}] [expr {2 * $attempt}]
-    } elseif {$attempt == 3} {
-      set removed 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr removed
-        }
-      }
-      puts "ECO: wires of all $removed signal nets removed"
-    } else {
-      error "ECO: detailed routing stopped with DRT-1231 four times"
-    }
+    eco_reroute_nets [concat $changed $blocked] [expr {4.0 * $attempt}] [expr {2 * $attempt}]
     global_route -end_incremental -allow_congestion
   }
 }
+set eco_droute_script [file normalize [file join [file dirname [info script]] eco_droute.tcl]]

@@ -94,17 +94,4 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
 }
 close $stream
 global_route -end_incremental -allow_congestion
-eco_detailed_route $changed $build/eco_drc.rpt
-
-# Fill
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supplies {VDD VSS}
-write_db $build/eco.odb
+eco_route_and_fill $changed $build/eco_drc.rpt $build/eco.odb

@@ -73,7 +73,7 @@ top-droute: top-route
 
 top-eco: top-droute
 	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_extract.log && \

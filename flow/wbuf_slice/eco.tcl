@@ -74,17 +74,4 @@ eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
 # Up to fifteen passes. The S6 ECO rerouted 1,206 nets and started from
 # 11,390 violations, which five passes did not clear.
-eco_detailed_route $changed $build/5_eco_drc.rpt
-
-# Fill
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supplies {VDD VSS}
-write_db $build/5_eco.odb
+eco_route_and_fill $changed $build/5_eco_drc.rpt $build/5_eco.odb

@@ -64,16 +64,4 @@ foreach inst [$block getInsts] {
 
 eco_reroute_nets $changed
 global_route -end_incremental -allow_congestion
-eco_detailed_route $changed $build/5_eco_slew_drc.rpt
-
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supplies {VDD VSS}
-write_db $build/5_eco_slew.odb
+eco_route_and_fill $changed $build/5_eco_slew_drc.rpt $build/5_eco_slew.odb

@@ -102,7 +102,7 @@ do-slice-droute:
 slice-eco: slice-droute
 	scripts/stage.sh $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/5_route.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_CTS_COMMON) flow/common/extract.tcl \
-	  flow/common/eco_route.tcl \
+	  flow/common/eco_route.tcl flow/common/eco_droute.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco
 
 do-slice-eco:
@@ -130,7 +130,7 @@ do-slice-eco-vt:
 slice-eco-fast: slice-eco-vt
 	scripts/stage.sh $(SLICE_BUILD)/eco_fast.stamp $(SLICE_BUILD)/5_eco_vt.odb $(SLICE_BUILD)/5_eco.spef \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_fast.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
-	  flow/common/reports.tcl flow/common/eco_route.tcl \
+	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/eco_droute.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco-fast
 
 do-slice-eco-fast:
@@ -142,7 +142,7 @@ do-slice-eco-fast:
 slice-eco-slew: slice-eco-fast
 	scripts/stage.sh $(SLICE_BUILD)/eco_slew.stamp $(SLICE_BUILD)/5_eco_fast.odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_slew.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
-	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/extract.tcl flow/common/slew_chains.tcl \
+	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/eco_droute.tcl flow/common/extract.tcl flow/common/slew_chains.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco-slew
 
 do-slice-eco-slew:
