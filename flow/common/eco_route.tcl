@@ -58,7 +58,7 @@ proc eco_route_and_fill {changed report output} {
   set attempt 0
   while {1} {
     set unrouted [file rootname $output]_unrouted.odb
-    set log [file rootname $output]_droute.log
+    set log [file rootname $output]_droute$attempt.log
     write_db $unrouted
     set ::env(ECO_DB_IN) $unrouted
     set ::env(ECO_DB_OUT) $output
@@ -75,8 +75,11 @@ proc eco_route_and_fill {changed report output} {
     }
     set blocked {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set pin [string map [list \\ ""] $pin]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map [list \\ ""] $name]]
+      }
       if {$inst ne "NULL"} {
         lappend blocked $inst
       }
