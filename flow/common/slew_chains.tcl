@@ -92,10 +92,17 @@ proc chain_slew_nets {nets radius buffer_cell} {
       set here [lindex $rest $best 0]
       set rest [lreplace $rest $best $best]
     }
-    # Insert from the far end, so that each buffer also takes the next one
+    # Insert from the far end, so that each buffer also takes the next one.
+    # A hop longer than two radii gets repeaters along it, since a buffer at
+    # a lone far load leaves the long wire on the buffer's own input (S8:
+    # 0.350 ns at slew_buf_65486/A).
+    set points [list $origin]
+    foreach group $chain {
+      lappend points [lindex $group 0]
+    }
     set next {}
-    foreach group [lreverse $chain] {
-      lassign $group middle pins
+    for {set i [llength $chain]} {$i >= 1} {incr i -1} {
+      lassign [lindex $chain $i-1] middle pins
       incr count
       set load_pins $pins
       if {$next ne ""} {
@@ -106,6 +113,18 @@ proc chain_slew_nets {nets radius buffer_cell} {
       set next [get_pins [get_full_name $made]/A]
       puts [format "ECO: %s at (%.1f, %.1f) um drives %d loads of %s" [get_full_name $made] \
         {*}$middle [llength $load_pins] $name]
+      set from [lindex $points $i-1]
+      set hops [expr {int(ceil([distance $from $middle] / (2.0 * $radius)))}]
+      for {set k [expr {$hops - 1}]} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / $hops}]
+        set location [list [expr {[lindex $from 0] + ([lindex $middle 0] - [lindex $from 0]) * $fraction}] \
+          [expr {[lindex $from 1] + ([lindex $middle 1] - [lindex $from 1]) * $fraction}]]
+        incr count
+        set made [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [list $next] \
+          -location $location -buffer_name slew_buf_$count -net_name slew_net_$count]
+        set next [get_pins [get_full_name $made]/A]
+        puts [format "ECO: %s at (%.1f, %.1f) um repeats %s" [get_full_name $made] {*}$location $name]
+      }
     }
   }
   puts "ECO: $count buffers on [llength $nets] nets"
