@@ -105,9 +105,11 @@ a table write that has waited ``GUARD`` cycles holds the whole read pipeline
 for one cycle, and ``reqN_ready`` is low in that cycle. Fill ready is taken
 from the state at the start of the cycle.
 
-A read samples the slot's valid bit at its accepting edge. A free clears
-the head slot's valid bit at its accepting edge and returns the space when
-it leaves the store stage. A new block goes to a slot only after the free
+The model starts at the slice's request register and leaves out the top's
+request stage, so its accepting edge is the slice edge of the interface
+specification. A read samples the slot's valid bit at its accepting edge.
+A free clears the head slot's valid bit at its accepting edge and returns
+the space when it leaves the store stage. A new block goes to a slot only after the free
 of the slot's previous block has retired, and it sets the valid bit at the
 edge at which its last word and its table entry are both written.
 
