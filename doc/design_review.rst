@@ -225,3 +225,37 @@ with only the specification and the change in hand.
      - minor
      - Top global route on the new grid.
      - run T7 global route
+
+Register stages after the RTL freeze
+------------------------------------
+
+The request stages and the east slices' fill stages change the top's
+structure and its latency after the RTL freeze. The change and its reason
+stand below. It has not been reviewed by reading yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Flat timing on S7 and T8 at SS: the fill data into ``u_slice1``
+       (SE), driven from the ingress queues in the west column 377 um away,
+       is 271.9 ps over its 400 ps budget, and the requests, which reach the
+       slices from the south pins through buffers only, are 45.1 to 132.6
+       ps over their 450 ps budget in three contexts (worst ``u_slice3``,
+       NE).
+     - serious
+     - A two-entry register stage with a registered ready on each request
+       channel at the south pins, and on the fill ports of ``u_slice1`` and
+       ``u_slice3`` beside the slice. The slice and its budgets stay as
+       signed off. Latency grows by one cycle (9 cycles for a fitting row,
+       11 for the longest), and reads and frees see their slot at the slice
+       edge.
+     - flat timing across both levels, not yet run on the stages. Bench
+       runs, whose latency and visibility checks still follow the earlier
+       specification

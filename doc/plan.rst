@@ -338,7 +338,8 @@ take over are the top's own:
   to its fill stage between two top registers. T8 measured 671.9 ps from
   the reference to ``u_slice1``'s fill pins, which leaves about 190 ps of
   the 864 ps (period less uncertainty) for the stage's input multiplexer and
-  setup.
+  setup. The stage's two clock gates leave less, because their enables
+  take the incoming valid and are checked against the gates' earlier clock.
 - The fill stage's ready returns to the ingress queue over the same
   distance, from a register beside the slice, where the slice's
   ``fill_ready`` left a slice flop at up to 264 ps before. The ingress queue
@@ -393,3 +394,11 @@ die follows from the column, two slices, a 10.5 um channel, the 32.4 um
 shift of the north row and the 6.5 um south strip. The top has more cells
 than planned, mostly in the two-entry queues at the four slice fill ports
 and the registered header checks, which its timing needed.
+
+The register stages add 1,160 flops and 12 clock gates to the top, counted
+on a generic Yosys mapping of the RTL: 28 flops in each request stage and
+one reset copy per channel, and 522 flops in the fill stage of each east
+slice. Their scan flops alone take about 420 um2, 15% of the cell area
+above. They stand in the channels and the south strip, so the west
+column's area leaves them out. No synthesis in the flow has included them
+yet.
