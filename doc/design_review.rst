@@ -231,7 +231,10 @@ Register stages after the RTL freeze
 
 The request stages and the east slices' fill stages change the top's
 structure and its latency after the RTL freeze. The change and its reason
-stand below. It has not been reviewed by reading yet.
+stand below as G1. A reader who had no part in it then reviewed the
+change with only the specification, the plan, the port specification and
+the changed RTL in hand, and simulated the stage on its own. G2 to G7 are
+the faults that the review showed.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +262,48 @@ stand below. It has not been reviewed by reading yet.
      - flat timing across both levels, not yet run on the stages. Bench
        runs, whose latency and visibility checks still follow the earlier
        specification
+   * - G2
+     - A core reset in mid-traffic: the stage's ready was a flop reset by
+       the stage's own reset copy, one edge after the synchronized reset,
+       so a request offered at the edge at which the copy took effect was
+       accepted and dropped by the stage in reset (102 of 200 random resets
+       in the stage's own simulation).
+     - major
+     - The ready flop takes the synchronized reset, one edge ahead of the
+       entries. The reset section of ``interface.rst`` says when ready
+       falls and that a request accepted at that edge is lost.
+     - bench run ``resets``
+   * - G3
+     - In a steady stream the spare entry loaded on every transfer (999
+       clock edges in 1,000 cycles) with data that was never used, 259
+       flops in each fill stage.
+     - minor
+     - The spare loads only when the head stays.
+     - bench runs ``workload`` and ``staging``
+   * - G4
+     - The request budget left out the driver of the 124 um crossing,
+       which the port buffer had been in T8.
+     - minor
+     - Derivation restated with the 47 ps driver, about 372 ps against 450
+       ps.
+     - flat timing on the stages
+   * - G5
+     - A longest row that meets both fill holds leaves after 13 cycles,
+       over the specification's 12.
+     - minor
+     - None. Both holds come from fill traffic in the same slice, which is
+       contention, and the specification's 12 cycles hold without it. The
+       Latency section of the plan says so.
+     - bench run ``workload`` (latency without contention)
+   * - G6
+     - The plan gave the fill stage 518 flops and counted only their area
+       against the channel.
+     - minor
+     - 522 flops and 261 multiplexers, about 224 um2, a fifth of the
+       channel.
+     - placement of the stages
+   * - G7
+     - The old request derivation's parts summed to 445 ps, not 446.
+     - minor
+     - Corrected.
+     - doc

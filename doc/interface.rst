@@ -366,8 +366,11 @@ Reset            Minimum length                  What it clears
 ===============  ==============================  ======================================
 
 While ``core_rst_n`` is in effect, ``fill_tready`` and every ``reqN_ready`` are
-low, every ``wgtN_valid`` is low, ``wgtN_blocks`` is 0 and ``fill_creditN``
-shows 16,384. They take their normal values within 4 ``core_clk`` cycles after
+low from the edge at which the assertion takes effect. A request accepted at
+that edge is lost with the rest. The stages and slices behind the ready
+enter reset one edge later, so no request or beat is accepted while they are
+in reset. While the reset is in effect every ``wgtN_valid`` is low,
+``wgtN_blocks`` is 0 and ``fill_creditN`` shows 16,384. They take their normal values within 4 ``core_clk`` cycles after
 the pin rises, and a request or beat offered in the first cycle after the
 reset ends is accepted as soon as its ready rises. Blocks that were in the
 slices, in staging or on their way to a slice are lost, and so are accepted

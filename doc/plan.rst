@@ -95,7 +95,10 @@ from the south pins is 9 cycles. A row of ``n`` windows leaves after edge
 11 cycles at a 16-byte window, and 4 windows and 12 cycles at a 12-byte one.
 The specification allows 12, so a 12-byte window would now leave no cycle
 to spare. Each age-guard hold adds one cycle to the reads behind it, at most
-once in nine cycles.
+once in nine cycles. Both holds, a fill word waiting for a bank and a table
+write waiting for a table, come from fill traffic in the same slice, so
+they are contention. A longest row that meets both leaves after 13 cycles.
+Without fill traffic in its slice a read never meets either.
 
 Clocks and resets
 -----------------
@@ -205,9 +208,10 @@ north-west corner under its pins. Fill reaches the west slices directly and
 the east slices over the west slices on M6, to the fill stage of each east
 slice. That stage stands in the vertical channel beside the slice's fill
 pins, so the 377 um from the ingress to the SE slice take a whole cycle and
-the slice's fill inputs start at a register a few um away. Its 518 scan
-flops take about 190 um2, under a fifth of the 1,086 um2 of channel beside
-the slice. The request stages stand in the south strip under the
+the slice's fill inputs start at a register a few um away. Its 522 scan
+flops and 261 input multiplexers take about 224 um2, a fifth of the 1,086
+um2 of channel beside the slice, before its two clock gates and their
+tree. The request stages stand in the south strip under the
 request pins of their channel. The stages' cells belong to the channels
 and the strip, not to the west column. The NW and NE weight outputs
 leave their slices' south edges into the horizontal channel and cross the
@@ -284,7 +288,7 @@ kit's SDFHx1 at SS (94 ps at a 40 ps clock slew and 5.76 fF) with the 5%
 derate.
 
 The request and fill budgets were first derived for requests that came
-straight from the pins through buffers (310, 47 and 88 ps, 446 ps in all)
+straight from the pins through buffers (310, 47 and 88 ps, 445 ps in all)
 and for fill data from the ingress queues in the west column (at most 371 ps
 at the SE slice, 377 um away). Flat timing of S7 and T8 (before its ECO)
 found the slices' registers clocked 26 to 54 ps before the top's reference
@@ -300,8 +304,10 @@ Slice port           Budget     Derivation
 ``req_*`` in         450 ps     from the request stage at the south pins. T8's
                                 route from the pin to ``u_slice3`` took 582.6 ps with
                                 310 ps outside and 47 ps of port buffer. From a stage
-                                register, 99 ps from the clock, the same route gives
-                                about 325 ps, clock offset included
+                                register, 99 ps from the clock and a driver of the
+                                port buffer's 47 ps for the 124 um crossing, the
+                                same route gives about 372 ps, clock offset
+                                included
 ``wgt_*``,           490 ps     310 ps outside, 150 ps for the channel repeater, the
 ``req_ready`` out               124 um crossing and the port buffer, and 30 ps of port
                                 skew. The NW and NE contexts are equal within 1 ps.
@@ -324,7 +330,7 @@ The first estimate for the weights was 435 ps, with 95 ps for the crossing.
 The placed top measured 150 ps, so the slice takes the difference, which
 its output registers at the south edge can afford.
 
-By these derivations the stages meet both budgets with room, about 125 ps
+By these derivations the stages meet both budgets with room, about 78 ps
 for the requests and 225 ps for the east slices' fill, so the slice keeps
 the budgets with which S7 was signed off, and its abstract stays valid.
 Flat timing has not been run on the stages yet. The paths that the stages
