@@ -72,12 +72,16 @@ proc chain_slew_nets {nets radius buffer_cell} {
     # group the nearest to the last
     set chain {}
     set rest {}
+    set near {}
     foreach group $groups {
       lassign $group seed pins xys
       set sx 0.0; set sy 0.0
       foreach xy $xys { set sx [expr {$sx + [lindex $xy 0]}]; set sy [expr {$sy + [lindex $xy 1]}] }
       set middle [list [expr {$sx / [llength $xys]}] [expr {$sy / [llength $xys]}]]
-      if {[distance $seed $origin] <= $radius} continue
+      if {[distance $seed $origin] <= $radius} {
+        lappend near {*}$pins
+        continue
+      }
       lappend rest [list $middle $pins]
     }
     set here $origin
@@ -125,6 +129,15 @@ proc chain_slew_nets {nets radius buffer_cell} {
         set next [get_pins [get_full_name $made]/A]
         puts [format "ECO: %s at (%.1f, %.1f) um repeats %s" [get_full_name $made] {*}$location $name]
       }
+    }
+    # A buffer at the driver takes the chain and the near loads, since the
+    # ECO sees the new wire into the first buffer only by its estimate (S8:
+    # a weak driver read 0.350 ns there at sign-off)
+    if {$next ne ""} {
+      incr count
+      set made [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [concat $near [list $next]] \
+        -location $origin -buffer_name slew_buf_$count -net_name slew_net_$count]
+      puts [format "ECO: %s at the driver of %s drives %d loads" [get_full_name $made] $name [expr {[llength $near] + 1}]]
     }
   }
   puts "ECO: $count buffers on [llength $nets] nets"
