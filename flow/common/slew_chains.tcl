@@ -130,10 +130,11 @@ proc chain_slew_nets {nets radius buffer_cell} {
         puts [format "ECO: %s at (%.1f, %.1f) um repeats %s" [get_full_name $made] {*}$location $name]
       }
     }
-    # A buffer at the driver takes the chain and the near loads, since the
+    # A buffer at the driver takes the chain and a few near loads, since the
     # ECO sees the new wire into the first buffer only by its estimate (S8:
-    # a weak driver read 0.350 ns there at sign-off)
-    if {$next ne ""} {
+    # a weak driver read 0.350 ns there at sign-off). A driver with many
+    # near loads keeps them (S8: a buffer before 108 loads read 0.410 ns).
+    if {$next ne "" && [llength $near] <= 4} {
       incr count
       set made [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [concat $near [list $next]] \
         -location $origin -buffer_name slew_buf_$count -net_name slew_net_$count]

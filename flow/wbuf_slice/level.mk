@@ -129,7 +129,7 @@ do-slice-eco-vt:
 .PHONY: slice-eco-fast do-slice-eco-fast
 slice-eco-fast: slice-eco-vt
 	scripts/stage.sh $(SLICE_BUILD)/eco_fast.stamp $(SLICE_BUILD)/5_eco_vt.odb $(SLICE_BUILD)/5_eco.spef \
-	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_fast.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_fast.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOW)/wbuf_slice_shift.sdc $(SLICE_COMMON) \
 	  flow/common/reports.tcl flow/common/eco_route.tcl flow/common/eco_droute.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-eco-fast
 
