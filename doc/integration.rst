@@ -161,14 +161,14 @@ Sign-off of T8 on detailed routing measured these figures at the outputs,
 with the slices timed by their S7 abstracts. Inputs are judged together
 with the paths inside the top, whose worst is listed in the open items.
 
-==========================  ==================  ==================  ==================
-Output check, mode func     SS                  TT                  FF
-==========================  ==================  ==================  ==================
-Setup, worst port           64.4 ps             170.8 ps            234.7 ps
-                            (``scan_out[9]``)   (``scan_out[9]``)   (``scan_out[10]``)
-Hold, worst port            98.1 ps             59.4 ps             34.5 ps
-                            (``wgt1_data[28]``) (``wgt1_data[28]``) (``wgt1_valid``)
-==========================  ==================  ==================  ==================
+==========================  ===================  ===================  ==================
+Output check, mode func     SS                   TT                   FF
+==========================  ===================  ===================  ==================
+Setup, worst port           64.4 ps              170.8 ps             234.7 ps
+                            (``scan_out[9]``)    (``scan_out[9]``)    (``scan_out[10]``)
+Hold, worst port            98.1 ps              59.4 ps              34.5 ps
+                            (``wgt1_data[28]``)  (``wgt1_data[28]``)  (``wgt1_valid``)
+==========================  ===================  ===================  ==================
 
 The worst output of each check leaves ``u_slice1``. In mode shift the
 outputs meet setup by at least 6.48 ns, and hold as in func.

@@ -118,13 +118,13 @@ tree builder's own macro tree did.
 The insertion delay of each level is budgeted at the slow corner, so that
 the top's flops and the slices' registers see the clock at the same time:
 
-=====================================  ========  ===============================
-Segment                                Budget    Runs S7 and T8
-=====================================  ========  ===============================
-slice pin to the slice's register mean 260 ps    279.9 ps, routed (S7)
-top port to a slice pin                330 ps    feeds from 327.2 to 332.9 ps
-top port to the top's flops            590 ps    589.6 ps with 6 delay buffers
-=====================================  ========  ===============================
+======================================  ========  ===============================
+Segment                                 Budget    Runs S7 and T8
+======================================  ========  ===============================
+slice pin to the slice's register mean  260 ps    279.9 ps, routed (S7)
+top port to a slice pin                 330 ps    feeds from 327.2 to 332.9 ps
+top port to the top's flops             590 ps    589.6 ps with 6 delay buffers
+======================================  ========  ===============================
 
 The top's figures are at its tree stage, on placement parasitics.
 

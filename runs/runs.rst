@@ -52,7 +52,7 @@ S6     wbuf_slice  clock tree                +9.0      0         +6.5        not
 S6     wbuf_slice  global route, repaired    +5.6      0         +8.0        0         not run              not kept  not recorded
 S6     wbuf_slice  detailed route 8 passes   -17.5     -0.104    +0.8        0         0                    not kept  not recorded
 S6     wbuf_slice  ECO and Vt swap           +1.3      0         +5.0        0         0                    not kept  not recorded
-S6     wbuf_slice  sign-off, before ECO 2   +1.3      0         -4.7        0         0                    not kept  3,349 um2
+S6     wbuf_slice  sign-off, before ECO 2    +1.3      0         -4.7        0         0                    not kept  3,349 um2
 S6     wbuf_slice  sign-off, final           +5.9      0         +0.7        0         0                    not kept  3,350 um2
 T7     wbuf        clock tree                -34.1     -0.090    -0.6        not run   not run              29,524    not recorded
 T7     wbuf        global route, repaired    -97.8     -0.234    +7.4        37        not run              not kept  not recorded
@@ -66,6 +66,16 @@ T8     wbuf        global route, repaired    -28.0     -0.043    +10.0       0  
 T8     wbuf        detailed route 10 passes  -43.1     -0.495    -3.7        0         1                    not kept  not recorded
 T8     wbuf        sign-off, detailed route  -48.6     -0.554    -3.7        0         1                    not kept  3,973 um2
 T8     wbuf        ECO, failed (DRT-1231)    +5.8      not kept  +8.0        0         694 after pass 2     not kept  not recorded
+S8     wbuf_slice  clock tree                +9.0      0         +6.5        not run   not run              23,459    not recorded
+S8     wbuf_slice  global route, repaired    +10.7     0         +4.5        1 entry   not run              not kept  not recorded
+S8     wbuf_slice  detailed route 10 passes  -18.0     -0.217    +4.6        1 entry   0                    not kept  not recorded
+S8     wbuf_slice  ECO stages, final views   +4.7      0         +7.3        1 entry   0                    not kept  not recorded
+S8     wbuf_slice  sign-off, final           +4.7      0         -1.9        1 entry   0                    not kept  3,354 um2
+T10    wbuf        clock tree                -92.7     -0.484    -6.4        not run   not run              not kept  not recorded
+T10    wbuf        global route, stopped     -1,402    -268      -439.6      9,952     not run              not kept  not recorded
+T9     wbuf        clock tree                -28.9     -0.044    +7.4        not run   not run              27,397    4,073 um2
+T9     wbuf        global route, repaired    -59.8     -0.104    +10.0       0         not run              not kept  not recorded
+T9     wbuf        detailed route 10 passes  -65.2     -0.297    -4.5        0         1                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -73,7 +83,9 @@ Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 ``s4_t5_clocks_and_congestion.rst`` (S4 and T5), ``s5_t6_mesh_and_eco.rst``
 (S5 and T6), ``views_top_abstract.rst`` (the top's abstract written from T6
 and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7), ``s7_t8_slew_and_fill_hold.rst``
-(S7 and T8). S6a to
+(S7 and T8), ``s8_t9_rebuild.rst`` (S8 and T9, both levels rebuilt by
+``make`` on a new machine), ``t10_register_stages.rst`` (T10, the top with
+register stages, stopped at global routing). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.
