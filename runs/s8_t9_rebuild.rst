@@ -1,0 +1,97 @@
+S8 and T9: both levels rebuilt by make on a new machine
+=======================================================
+
+The build folder of S7 and T8 was lost with the machine that held it, so
+both levels were built again from the committed flow with ``make
+slice-abstract`` and ``make top-final``, at the same thread counts (six for
+the slice, eight for the top). This machine runs the flow about three
+times as fast: the slice reached global routing in 10 minutes, and CI on a
+clean clone took 5 minutes 48 seconds (13.5 minutes before).
+
+S8, the slice
+-------------
+
+Synthesis and placement gave the same netlist and the same placement
+picture as S6 and S7. From the clock tree on the run differs. Global
+routing left one congestion entry (S7 none) and the tree's mean register
+arrival is 297.0 ps at SS, where S7's was 279.9 ps. Detailed routing
+converged in ten passes (15,491, 4,926, 4,046, 338, 66, 21, 7, 6, 6, 0).
+
+The ECO's detailed routing stopped in its first pass::
+
+    [ERROR DRT-1231] Pin u_output.wgt_data\[11\]$_SDFF_PP0_/SE does not have access point
+
+The flop had not moved, and neither had its neighbours. The first fix
+caught the error in the same session and routed again on a wider set of
+nets, as T8's ECO was to do. That second ``detailed_route`` started from
+the first one's state and stayed at 8,180 violations through fifteen
+passes, and the router's error carries only its number, so the named pin
+could not be read from it either. The ECO now writes its unrouted database
+and routes and fills it in a child session, whose log gives the pin. On
+DRT-1231 the pin's cell joins the changed cells, their neighbourhood within
+4 um and two rows is routed globally again, and a new child routes it. In
+S8 that second child rerouted 3,753 nets and converged in nine passes. The
+top's ECO uses the same procedure.
+
+The first sign-off of S8 failed two classes::
+
+    fail slew/func/SS: 4 pins over; worst slew_buf_65486/A 0.3502 ns (at most 0.32), _21725_/A2 0.3225 ns (at most 0.32)
+    fail hold/shift/FF: -0.001942 ns (at least 0), scan_en to u_fill.g_entry[2].slot[0]$_DFF_P_/SE; 5 of 11467 endpoints miss
+
+The slew ECO had put a buffer at a lone far load, which left the long wire
+from a weak driver on the buffer's own input, and the ECO judges that new
+wire by its estimate only. Slew chains now put repeaters on any hop longer
+than two radii and a buffer at the driver that takes the chain. The
+scan enable pins read 5 ps or more of hold in the ECO's functional view,
+where shift, whose budgets count from another reference, read -1.9 ps. The
+fast-corner ECO now buffers every scan enable pin under 15 ps in that view
+(5 pins).
+
+=============================  =========  ======================
+Stage (setup / hold)           S7         S8
+=============================  =========  ======================
+Clock tree                     not kept   +9.0 / +6.5 ps
+Global route, repaired         not kept   +10.7 / +4.5 ps
+ECO, before repair             not kept   -18.0 / +4.6 ps
+Vt swap                        not kept   +4.8 ps, 9 cells to SLVT
+Final views                    +5.4 ps    +4.7 / +7.3 ps
+Register mean arrival, SS      279.9 ps   297.0 ps
+=============================  =========  ======================
+
+S8's sign-off after these fixes still fails two classes, each by a few ps
+or mV, and both stand in ``signoff/pending``::
+
+    fail slew/func/FF: 20 pins over; worst _33566_/A 0.328 ns (at most 0.32), _33824_/A 0.328 ns (at most 0.32)
+    fail hold/shift/FF: -0.001895 ns (at least 0), scan_en to u_fill.g_entry[2].slot[0]$_DFF_P_/SE; 4 of 11467 endpoints miss, by 0.003244 ns in all
+
+The fast-corner ECO read the shift constraints for the scan enable pins,
+and found none under 15 ps, so the difference between its view and
+sign-off's for these paths is not explained yet. The slew misses moved
+from the slow to the fast corner with the new chains, and were not read
+further.
+
+T9, the top
+-----------
+
+T9 is T8's flow on the same RTL, built against S8's abstract, whose
+register arrival is 17 ps later than S7's. The tree put the top's flops at
+589.8 ps with six delay buffers, as in T8.
+
+===========================  ================  ================
+Stage                        T8                T9
+===========================  ================  ================
+Clock tree                   -7.0 / +9.2 ps    -28.9 / +7.4 ps
+Global route, repaired       -28.0 / +10.0 ps  -59.8 / +10.0 ps
+Detailed route, extracted    -43.1 / -3.7 ps   -65.2 / -4.5 ps
+Routing markers              1                 1
+===========================  ================  ================
+
+The worst path from the tree on runs into the enable of a feed clock gate
+in the ingress (``u_ingress.g_feed[3].u_head_gate.u_icg/ENA``), whose
+clock arrives earlier than the flops'. The ECO's repair took it from
+-65.2 ps to -3.0 ps, 72 cells resized, most of them to SLVT, and put 30
+hold buffers and 217 slew buffers on 41 nets.
+
+The ECO's detailed routing stopped in its second pass::
+
+    [ERROR DRT-1231] Pin u_ingress.main_data\[35\]$_DFF_P_/SI does not have access point
