@@ -95,3 +95,45 @@ hold buffers and 217 slew buffers on 41 nets.
 The ECO's detailed routing stopped in its second pass::
 
     [ERROR DRT-1231] Pin u_ingress.main_data\[35\]$_DFF_P_/SI does not have access point
+
+Its first routing child was stopped by hand by mistake, in a command meant
+for the slice's ECO. The routing was then run again outside ``make``, from
+the ECO's unrouted database with the flow's child script
+(``flow/common/eco_droute.tcl``), and that run stopped on the pin above in
+its second pass. The retry, which the flow's ECO would have made itself,
+was then made by hand in the same way: the pin's cell and its
+neighbourhood within 4 um and two rows (130 nets) were routed globally
+again, and a new child routed the database in 15 passes (13,251, 850, 478,
+9, 1, ...). T9's final views were then written by the stage's own commands
+outside ``make``, so T9's stamps from the ECO on are missing and ``make``
+reruns those stages.
+
+T9's final views, extracted again, read setup -30.5 ps and hold -1.7 ps
+where the ECO's repair had read -3.0 ps and +8.0 ps. The ECO rerouted
+3,207 nets around its 361 changed cells, and the worst paths now run
+inside the ingress (``u_ingress.room[3]`` to
+``u_ingress.g_feed[3].head_data[204]``). Sign-off of T9::
+
+    fail setup/func/SS: -0.030462 ns (at least 0), u_ingress.room[3]$_SDFF_PN1_/QN to u_ingress.g_feed[3].head_data[204]$_DFF_P_/D; 8 of 10928 endpoints miss, by 0.08912 ns in all
+    fail hold/func/FF: -0.001687 ns (at least 0), free_beats[5]$_DFF_P_/QN to u_ingress.g_feed[3].spare_data[176]$_DFF_P_/SI; 1 of 10907 endpoints miss
+    fail slew/func/SS: 1 pins over; worst place5436/A 0.325 ns (at most 0.32)
+
+LVS, bench, coverage, gatesim, power, crossings, equivalence and the
+clock checks pass (the clock slew that T8 missed passes). The top's ECO
+can now run a second round on its own database (``make top-eco2``, which
+the final views take by default), since the first round's routing moves
+the paths that its repair has met.
+
+Flat timing on S8 and T9, mode func, slow corner
+(``build/flat_timing/func/slow/summary.txt``)::
+
+    Worst setup slack -35.5 ps, TNS -1669.9 ps
+    Worst hold slack -0.1 ps
+    class     dir       budget  u_slice0         u_slice1         u_slice2         u_slice3         worst
+    requests  input        450  458.8 (-8.8)     403.0 (47.0)     491.8 (-41.8)    550.0 (-100.0)   u_slice3
+    fill      input        400  364.6 (35.4)     614.8 (-214.8)   348.7 (51.3)     379.5 (20.5)     u_slice1
+    scan      input        444  431.7 (12.3)     639.9 (-195.9)   418.6 (25.4)     501.1 (-57.1)    u_slice1
+
+Against T8 (-86.0 ps, fill into ``u_slice1`` 271.9 ps over) the worst
+setup improved, and the budgets still fail in the same places, which the
+register stages of T10 were to cure.

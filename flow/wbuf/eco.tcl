@@ -12,7 +12,12 @@ set build $::env(TOP_BUILD)
 read_asap7_corners $macro_masters
 read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
-read_db $build/route.odb
+# The first round starts from detailed routing, a second from the first
+# round's database (T9: its routing lengthened paths that its repair had
+# met, to -30.5 ps on 8 endpoints).
+set eco_from [expr {[info exists ::env(TOP_ECO_FROM)] ? $::env(TOP_ECO_FROM) : "route"}]
+set eco_to [expr {$eco_from eq "route" ? "eco" : "${eco_from}2"}]
+read_db $build/$eco_from.odb
 set ::clock_tree_built 1
 read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -21,9 +26,9 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 
 # Extracted parasitics, from a session of their own
-read_spef -corner slow $build/eco_before.spef
-read_spef -corner fast $build/eco_before.spef
-report_stage_timing $build/eco_before_timing.rpt
+read_spef -corner slow $build/${eco_to}_before.spef
+read_spef -corner fast $build/${eco_to}_before.spef
+report_stage_timing $build/${eco_to}_before_timing.rpt
 
 # Repair
 # Cells that the repair leaves alone stay where they are, so that only new
@@ -51,7 +56,7 @@ hold_buffers_barred
 
 # repair_design cannot mend slew on a read SPEF (run S7), so the nets over
 # the limit on the extraction get buffer chains
-chain_slew_nets [slew_nets 320.0 30.0 $build/eco_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
+chain_slew_nets [slew_nets 320.0 30.0 $build/${eco_to}_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
 # Sign-off holds clock pins to 60 ps of slew at typical, and SS reads 5 to
 # 15% more
 buffer_slow_clock_sinks 55.0
@@ -78,14 +83,14 @@ foreach inst [$block getInsts] {
 # at detailed routing's last violations (T8: one M4 spacing marker at a
 # macro pin)
 eco_reroute_nets $changed 1.0 1
-set stream [open $build/route_drc.rpt]
+set stream [open $build/${eco_from}_drc.rpt]
 foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
   set net [$block findNet [string range $name 4 end]]
   if {$net eq "NULL"} {
     set net [$block findNet [string map [list \\ ""] [string range $name 4 end]]]
   }
   if {$net eq "NULL"} {
-    error "ECO: net [string range $name 4 end] of route_drc.rpt not found"
+    error "ECO: net [string range $name 4 end] of ${eco_from}_drc.rpt not found"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -94,4 +99,4 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
 }
 close $stream
 global_route -end_incremental -allow_congestion
-eco_route_and_fill $changed $build/eco_drc.rpt $build/eco.odb
+eco_route_and_fill $changed $build/${eco_to}_drc.rpt $build/$eco_to.odb

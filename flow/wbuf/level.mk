@@ -36,7 +36,7 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-final
 
 # Synthesis keeps the slice as a black box and reads only its ports from the
 # abstract, so a new abstract of the same RTL needs no new synthesis.
@@ -79,14 +79,24 @@ top-eco: top-droute
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_extract.log && \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log'
 
-# The GDS takes the slice's own layout, so the slice is routed first. The
-# final views come from the ECO's database, which repairs the timing,
-# slew and clock slew left after detailed routing (T8: -48.6 ps setup and
-# 85 slew pins there). TOP_FINAL_FROM=route takes them from detailed
-# routing instead.
-TOP_FINAL_FROM ?= eco
+# A second round on the first round's database, whose routing lengthened
+# paths that its repair had met (T9: -30.5 ps on 8 endpoints)
+top-eco2: top-eco
+	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco2_before.spef \
+	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco2_extract.log && \
+	    TOP_ECO_FROM=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log'
 
-top-final: $(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)
+# The GDS takes the slice's own layout, so the slice is routed first. The
+# final views come from the second ECO round's database. The ECOs repair
+# the timing, slew and clock slew left after detailed routing (T8: -48.6 ps
+# setup and 85 slew pins there). TOP_FINAL_FROM=eco or route takes them
+# from an earlier stage.
+TOP_FINAL_FROM ?= eco2
+
+top-final: $(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute))
 	test -f $(TOP_SLICE_GDS)
 	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \

@@ -8,16 +8,26 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Slice after routing, run S7](runs/img/wbuf_slice_final.png)
+![Slice after routing, run S8](runs/img/wbuf_slice_final.png)
 
-**Status: the slice is signed off, the top is not.** The slice (run S7)
-reads SIGNOFF PASS with 28 checks passing: setup +5.4 ps and hold +0.6 ps
-in every mode and corner, no pin over the slew limit, routing, DRC, LVS,
-IR drop (0.70% against 1%), clocks, mutants and coverage. The top (run
-T8) routes to one spacing marker, and its sign-off on detailed routing
-passes LVS, IR drop (1.63% against 2%), bench, coverage, mutants and
-gatesim, and leaves setup (-48.6 ps), hold at the fast corner (-3.7 ps),
-85 slew pins and one clock pin open, each in `signoff/pending`.
+**Status: neither level is signed off.** Both levels were built again by
+`make` from the committed flow on a new machine (runs S8 and T9,
+`runs/s8_t9_rebuild.rst`). The slice (S8) reads SIGNOFF OPEN with 26
+checks passing: setup +4.7 ps, routing, DRC, LVS, IR drop (0.70% against
+1%), clocks, bench, coverage and mutants. Open are 4 scan enable pins 1.9
+ps short of hold at FF in shift and 20 pins up to 8 ps over the slew limit
+at FF. The top (T9) was routed to one spacing marker, and its ECO
+repaired setup from -65.2 ps to -3.0 ps in its own view, but the ECO's
+routing lengthened those paths again. T9's sign-off reads setup -30.5 ps
+on 8 endpoints, hold -1.7 ps on one scan input at FF, one pin 5 ps over
+the slew limit and the spacing marker, and passes LVS, bench, coverage,
+gatesim and power. A second ECO round on T9's database is built into the
+flow (`make top-eco2`) and had not finished when this was written.
+
+A register stage on each request channel and at the east slices' fill
+ports, which flat timing asks for, was specified, written, reviewed and
+tested (run T10), but the top with it overflowed at global routing, so it
+is held back from the design (`runs/t10_register_stages.rst`).
 
 ## Targets and results
 
@@ -25,11 +35,11 @@ gatesim, and leaves setup (-48.6 ps), hold at the fast corner (-3.7 ps),
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +5.4 ps, top -48.6 ps (T8, from detailed routing) | S7, T8 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.6 ps, top -3.7 ps (T8, fast corner) | S7, T8 sign-off |
-| Global routing overflow | none | slice 0, top 0 (T8; T7 37 at the fill pins) | S6, T8 |
-| Detailed routing violations | none | slice 0 after 8 passes and the ECO stages, top 1 spacing marker after 10 passes (T8; T7 689 at the fill pins) | S7, T8 |
-| Static IR drop | slice 1%, top 2% | slice 0.64% (VDD) and 0.70% (VSS) fed at the top's M6 crossings, top 1.33% and 1.63% at the bumps | S7, T8 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.7 ps; top -30.5 ps (T9, 8 endpoints in the ingress) | S8 sign-off, T9 sign-off |
+| Hold, every corner and mode, extracted | met | slice -1.9 ps (shift, FF, 4 scan enable pins; func +0.3 ps); top -1.7 ps (T9, one scan input at FF) | S8 sign-off, T9 sign-off |
+| Global routing overflow | none | slice one congestion entry, top 0 (T10 with register stages 9,952) | S8, T9, T10 |
+| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages, top 1 spacing marker after 10 passes, the same marker after the ECO's routing (T9) | S8, T9 |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top not yet read for T9 (T8: 1.33% and 1.63% at the bumps) | S8 sign-off, T9 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
@@ -37,16 +47,17 @@ gatesim, and leaves setup (-48.6 ps), hold at the fast corner (-3.7 ps),
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
 | SLVT share | at most 35% of cells | slice 8.4%, top 6.6% | S6, T7 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 27,519 after the clock tree (22,094 synthesized), 970 of them hold buffers | T8 |
-| Clock insertion, slow corner | | slice registers at 279.9 ps after its pin (mean); top flops at 589.6 ps after the port at the tree stage | S7, T8 |
-| Bench mutants, all modules | 85% of 30 | top 93.3% (T6), slice 96.7% | S6, T6 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S6, T6 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S6, T6 sign-off |
-| Flat timing across both levels | budgets met | fails: setup -86.0 ps in u_slice1, u_slice1 fill data 271.9 ps over its 400 ps budget | `make flat-timing` on S7 and T8 before its ECO |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S7); top SIGNOFF OPEN on detailed routing (T8) | S7, T8 sign-off |
+| Top cells of its own | about 14,000 | 27,397 after the clock tree (22,094 synthesized) | T9 |
+| Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 589.8 ps after the port at the tree stage | S8, T9 |
+| Bench mutants, all modules | 85% of 30 | top 93.3% (T6), slice 96.7% | S8, T6 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S8, T6 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S8, T6 sign-off |
+| Flat timing across both levels | budgets met | fails: setup -35.5 ps in u_slice3, u_slice1 fill data 214.8 ps over its 400 ps budget, requests up to 100 ps over | `make flat-timing` on S8 and T9, func, slow corner |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks pass (S8; S7 read SIGNOFF PASS on the previous machine); top SIGNOFF OPEN or FAIL, read in `runs/s8_t9_rebuild.rst` (T9) | S8 sign-off, T9 sign-off |
 
-The slice's sign-off figures come from `signoff run --record` on run S7 at
-the commit that records it, the top's from run T6 at commit f63e0f7, the
+The slice's sign-off figures come from `signoff run --record` on run S8 at
+the commit that records it, the top's from T9's sign-off (its recorded
+figures in `runs/signoff.csv` are T9's once its run has ended), the
 other layout figures from the runs in `runs/runs.rst` and from `make
 check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
@@ -64,24 +75,30 @@ Known weaknesses:
   is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
-- The S6 database came from the stage recipes, and the first ECO's routing
-  was finished by a further detailed routing run outside the flow.
-  `eco.tcl` now allows fifteen passes, and the committed stages have not
-  been run end to end from a clean checkout.
+- S8 and T9 are the first runs of the committed stages end to end by
+  `make`, on a build folder that began empty. T9's ECO routing was not:
+  its first child was stopped by hand by mistake, and the routing and the
+  retry after DRT-1231 were run by hand with the flow's own scripts, as
+  was T9's final stage (`runs/s8_t9_rebuild.rst`). `make signoff` has not
+  been run from a clean checkout.
+- An ECO's detailed routing can stop with DRT-1231 on an untouched cell
+  beside the changed ones (S8, T8, T9). The ECOs now route in a child
+  session and retry on a wider neighbourhood, which served S8. Why the
+  router loses the pin's access is not known.
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
   clock latency count in full. T8 meets it with 757 HB4xp67 at the fill
   pins, which route (T7's 1,865 BUFx2 there did not).
-- The top (T8) was built against the S6 slice's abstract; sign-off reads
-  S7's. Their mean register arrival differs by 0.1 ps, and the setup and
-  hold arcs of `req_op[1]`, the one port compared, by under 1 ps.
-- Flat timing ran on S7 and T8 before its ECO
-  (`runs/s7_t8_slew_and_fill_hold.rst`); the abstract check last ran on T6
-  and S4 (`runs/flat_timing_abstract.rst`, `runs/views_top_abstract.rst`).
-  On those the slice's abstract was optimistic at the far slices' inputs by up to
-  206 ps at the slow corner, because a view's input constraint assumes an
-  ideal edge while the top delivers slews up to 266 ps.
+- Flat timing ran on S8 and T9 (func, slow corner read here); the abstract
+  check last ran on T6 and S4 (`runs/flat_timing_abstract.rst`,
+  `runs/views_top_abstract.rst`). On those the slice's abstract was
+  optimistic at the far slices' inputs by up to 206 ps at the slow corner,
+  because a view's input constraint assumes an ideal edge while the top
+  delivers slews up to 266 ps.
+- The register stages that flat timing asks for are in the history
+  (merge 798058c) but not in the design, because the top with them did
+  not route (T10).
 - Two drawn mutants survive, the top's 98 and the slice's 29. Copies of
   the RTL with each built in by hand gave outputs equal to the design's in
   all 12 bench runs: 98 only widens the enable of a hold register whose
@@ -132,8 +149,8 @@ matches nothing, an illegal macro or an unconnected supply, and then holds
 the placed slice to the floorplan and scan targets), writes the slice's
 abstract, synthesizes the top, and runs `signoff --early` on both levels.
 Independent steps run side by side, each with its log in `build/ci/`, and
-a table of steps with their times closes the run. It took 13.5 minutes on a
-clean checkout of this machine.
+a table of steps with their times closes the run. It took 5 minutes 48
+seconds on a clean clone of this machine at commit adf61d8.
 
 Other targets:
 
@@ -143,7 +160,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make slice-eco-vt`, `make top-eco` | timing and slew repair on the extracted routing, and the slice's Vt swaps on the routed ECO; the slice's final views come from them by default, the top's from detailed routing (`TOP_FINAL_FROM=eco` takes them from its ECO) |
+| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make top-eco`, `make top-eco2` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps; each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
