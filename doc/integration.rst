@@ -10,8 +10,12 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. Every figure below names the run that gave it. The current
-runs are S7 for the slice and T8 for the top (``runs/runs.rst`` and
+``plan.rst``. Every figure below names the run that gave it. Most were
+read on S7 for the slice and T8 for the top. The build was since made
+again on another machine as S8 and T9 (``runs/s8_t9_rebuild.rst``), whose
+figures differ from S7's and T8's (the slice's mean register arrival by
+17 ps, for one) and are not yet carried into these tables. The runs
+behind the tables are S7 and T8 (``runs/runs.rst`` and
 ``runs/s7_t8_slew_and_fill_hold.rst``). The top's figures are taken from
 T8's final views after detailed routing, before its ECO. That ECO was
 still running when these notes were written, and none of its figures
