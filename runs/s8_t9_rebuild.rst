@@ -118,8 +118,12 @@ inside the ingress (``u_ingress.room[3]`` to
     fail hold/func/FF: -0.001687 ns (at least 0), free_beats[5]$_DFF_P_/QN to u_ingress.g_feed[3].spare_data[176]$_DFF_P_/SI; 1 of 10907 endpoints miss
     fail slew/func/SS: 1 pins over; worst place5436/A 0.325 ns (at most 0.32)
 
-LVS, bench, coverage, gatesim, power, crossings, equivalence and the
-clock checks pass (the clock slew that T8 missed passes). The top's ECO
+DRC, LVS, IR drop (1.63% against 2%), bench, coverage, mutants (100%,
+control 95%), gatesim, power, crossings, equivalence and the clock checks
+pass, 24 in all (the clock slew that T8 missed passes). The run read
+SIGNOFF FAIL only because the pending row for the clocks found nothing
+to cover, and the row was removed. The rest is open: slack, electrical,
+routing, and levels, since the slice's own run is open. The top's ECO
 can now run a second round on its own database (``make top-eco2``, which
 the final views take by default), since the first round's routing moves
 the paths that its repair has met.

@@ -20,8 +20,10 @@ at FF. The top (T9) was routed to one spacing marker, and its ECO
 repaired setup from -65.2 ps to -3.0 ps in its own view, but the ECO's
 routing lengthened those paths again. T9's sign-off reads setup -30.5 ps
 on 8 endpoints, hold -1.7 ps on one scan input at FF, one pin 5 ps over
-the slew limit and the spacing marker, and passes LVS, bench, coverage,
-gatesim and power. A second ECO round on T9's database is built into the
+the slew limit and the spacing marker, and passes DRC, LVS, IR drop
+(1.63% against 2%), clocks, bench, coverage, mutants and gatesim. Its run
+read SIGNOFF FAIL only on a pending row for clock slew that no longer
+fails, which has since been removed. A second ECO round on T9's database is built into the
 flow (`make top-eco2`) and had not finished when this was written.
 
 A register stage on each request channel and at the east slices' fill
@@ -39,7 +41,7 @@ is held back from the design (`runs/t10_register_stages.rst`).
 | Hold, every corner and mode, extracted | met | slice -1.9 ps (shift, FF, 4 scan enable pins; func +0.3 ps); top -1.7 ps (T9, one scan input at FF) | S8 sign-off, T9 sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 (T10 with register stages 9,952) | S8, T9, T10 |
 | Detailed routing violations | none | slice 0 after 10 passes and the ECO stages, top 1 spacing marker after 10 passes, the same marker after the ECO's routing (T9) | S8, T9 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top not yet read for T9 (T8: 1.33% and 1.63% at the bumps) | S8 sign-off, T9 sign-off |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps (T9) | S8 sign-off, T9 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
@@ -49,15 +51,15 @@ is held back from the design (`runs/t10_register_stages.rst`).
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
 | Top cells of its own | about 14,000 | 27,397 after the clock tree (22,094 synthesized) | T9 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 589.8 ps after the port at the tree stage | S8, T9 |
-| Bench mutants, all modules | 85% of 30 | top 93.3% (T6), slice 96.7% | S8, T6 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95% (T6), slice 100% | S8, T6 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.1% (T6), slice 100% and 100% | S8, T6 sign-off |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T9 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off |
 | Flat timing across both levels | budgets met | fails: setup -35.5 ps in u_slice3, u_slice1 fill data 214.8 ps over its 400 ps budget, requests up to 100 ps over | `make flat-timing` on S8 and T9, func, slow corner |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks pass (S8; S7 read SIGNOFF PASS on the previous machine); top SIGNOFF OPEN or FAIL, read in `runs/s8_t9_rebuild.rst` (T9) | S8 sign-off, T9 sign-off |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks pass (S8; S7 read SIGNOFF PASS on the previous machine); top SIGNOFF FAIL on a stale pending row, otherwise open on slack, slew, one routing marker and levels, 24 checks pass (T9) | S8 sign-off, T9 sign-off |
 
 The slice's sign-off figures come from `signoff run --record` on run S8 at
-the commit that records it, the top's from T9's sign-off (its recorded
-figures in `runs/signoff.csv` are T9's once its run has ended), the
+the commit that records it, the top's from T9's sign-off, also recorded
+there, the
 other layout figures from the runs in `runs/runs.rst` and from `make
 check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
