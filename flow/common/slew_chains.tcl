@@ -48,6 +48,20 @@ proc chain_slew_nets {nets radius buffer_cell} {
       error "ECO: net $name has [llength $driver] drivers"
     }
     set origin [pin_xy $driver]
+    # A buffer that drives many loads near itself is sized up first (S8: a
+    # BUFx10 before 108 loads read 0.328 ns at FF)
+    set driver_cell [get_cells -of_objects $driver]
+    set near_count 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[distance $origin [pin_xy $pin]] <= $radius} {
+        incr near_count
+      }
+    }
+    set driver_master [get_property $driver_cell ref_name]
+    if {$near_count > 40 && [regexp {^BUFx([0-9]+)f?_ASAP7_75t_(.*)$} $driver_master -> drive flavour] && $drive < 16} {
+      replace_cell $driver_cell BUFx16f_ASAP7_75t_$flavour
+      puts "ECO: [get_full_name $driver_cell] sized from $driver_master to BUFx16f_ASAP7_75t_$flavour for $near_count near loads"
+    }
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       lappend loads [list [distance $origin [pin_xy $pin]] $pin [pin_xy $pin]]

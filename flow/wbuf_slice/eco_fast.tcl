@@ -48,21 +48,16 @@ puts "ECO: $count fill inputs under 15 ps of hold got a buffer"
 
 # Scan enable in shift
 # S8's sign-off found scan enable pins up to 2.0 ps short of hold at FF in
-# mode shift, where the functional view read 5 ps or more, because shift
-# counts the budgets from another reference. So this check reads the shift
-# constraints, and each enable pin under 15 ps gets a buffer in front of it,
-# since this view still read 5 ps or more on the pins that sign-off missed.
-read_sdc_checked flow/wbuf_slice/wbuf_slice_shift.sdc
-unset_case_analysis [get_ports scan_en]
-set enables 0
-foreach pin [get_pins -hierarchical */SE] {
-  set slack [get_property $pin slack_min]
-  if {$slack eq "" || $slack >= 15.0} continue
-  incr enables
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-    -buffer_name hold_enable_$enables -net_name hold_enable_net_$enables
+# mode shift, where this session's view of the shift constraints read 15
+# ps or more on the same pins, because the two pick other reference
+# registers. Shift leaves 10 ns for setup on scan_en and the functional
+# mode holds it constant, so the whole scan enable tree is delayed by two
+# buffers at its port (about 20 ps at FF).
+foreach stage {1 2} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_en] \
+    -buffer_name hold_scan_en_$stage -net_name hold_scan_en_net_$stage
 }
-puts "ECO: $enables scan enable pins under 15 ps of hold in shift got a buffer"
+puts "ECO: scan_en delayed by two buffers at its port"
 report_worst_slack -min
 
 set changed {}
