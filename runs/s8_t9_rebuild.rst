@@ -58,17 +58,23 @@ Final views                    +5.4 ps    +4.7 / +7.3 ps
 Register mean arrival, SS      279.9 ps   297.0 ps
 =============================  =========  ======================
 
-S8's sign-off after these fixes still fails two classes, each by a few ps
-or mV, and both stand in ``signoff/pending``::
+S8's sign-off after these fixes still failed two classes, each by a few
+ps::
 
     fail slew/func/FF: 20 pins over; worst _33566_/A 0.328 ns (at most 0.32), _33824_/A 0.328 ns (at most 0.32)
     fail hold/shift/FF: -0.001895 ns (at least 0), scan_en to u_fill.g_entry[2].slot[0]$_DFF_P_/SE; 4 of 11467 endpoints miss, by 0.003244 ns in all
 
-The fast-corner ECO read the shift constraints for the scan enable pins,
-and found none under 15 ps, so the difference between its view and
-sign-off's for these paths is not explained yet. The slew misses moved
-from the slow to the fast corner with the new chains, and were not read
-further.
+The fast-corner ECO read the shift constraints for the scan enable pins
+and found none under 15 ps. Sign-off's report shows why: its reference
+register for the shift budgets is another flop, whose clock arrives 41 ps
+before the failing flops' at FF, and the scan enable input counts from
+it. Shift leaves scan_en 10 ns for setup and the functional mode holds it
+constant, so the fast-corner ECO now delays the whole scan enable tree by
+two buffers at its port. The 20 slew pins sat on one net, a BUFx10 before
+108 loads within 20 um (``net3439``), which the chains had left on the
+driver. The chains now size such a driver up to BUFx16f. With both
+changes S8's sign-off reads SIGNOFF PASS with 28 checks: setup +4.6 ps,
+hold +0.05 ps, no pin over the slew limit, IR drop 0.70%, 65.79 mW.
 
 T9, the top
 -----------

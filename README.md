@@ -10,21 +10,18 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Slice after routing, run S8](runs/img/wbuf_slice_final.png)
 
-**Status: neither level is signed off.** Both levels were built again by
-`make` from the committed flow on a new machine (runs S8 and T9,
-`runs/s8_t9_rebuild.rst`). The slice (S8) reads SIGNOFF OPEN with 26
-checks passing: setup +4.7 ps, routing, DRC, LVS, IR drop (0.70% against
-1%), clocks, bench, coverage and mutants. Open are 4 scan enable pins 1.9
-ps short of hold at FF in shift and 20 pins up to 8 ps over the slew limit
-at FF. The top (T9) was routed to one spacing marker, and its ECO
-repaired setup from -65.2 ps to -3.0 ps in its own view, but the ECO's
-routing lengthened those paths again. T9's sign-off reads setup -30.5 ps
-on 8 endpoints, hold -1.7 ps on one scan input at FF, one pin 5 ps over
-the slew limit and the spacing marker, and passes DRC, LVS, IR drop
-(1.63% against 2%), clocks, bench, coverage, mutants and gatesim. Its run
-read SIGNOFF FAIL only on a pending row for clock slew that no longer
-fails, which has since been removed. A second ECO round on T9's database is built into the
-flow (`make top-eco2`) and had not finished when this was written.
+**Status: the slice is signed off, the top is not.** Both levels were
+built again by `make` from the committed flow on a new machine (runs S8
+and T9, `runs/s8_t9_rebuild.rst`). The slice (S8) reads SIGNOFF PASS with
+28 checks passing: setup +4.6 ps and hold +0.05 ps in every mode and
+corner, no pin over the slew limit, routing, DRC, LVS, IR drop (0.70%
+against 1%), clocks, bench, coverage and mutants. The top (T9) routes to
+one spacing marker at the staging macros. After its first ECO round its
+sign-off read setup -30.5 ps on 8 endpoints and passed DRC, LVS, IR drop
+(1.63% against 2%), clocks, bench, coverage, mutants and gatesim. A second
+round (`make top-eco2`) met those paths in its own view, and its routing
+left -28.5 ps on 2 endpoints in the flow's final report. Its sign-off was
+running when this was written.
 
 A register stage on each request channel and at the east slices' fill
 ports, which flat timing asks for, was specified, written, reviewed and
@@ -37,8 +34,8 @@ is held back from the design (`runs/t10_register_stages.rst`).
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.7 ps; top -30.5 ps (T9, 8 endpoints in the ingress) | S8 sign-off, T9 sign-off |
-| Hold, every corner and mode, extracted | met | slice -1.9 ps (shift, FF, 4 scan enable pins; func +0.3 ps); top -1.7 ps (T9, one scan input at FF) | S8 sign-off, T9 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps; top -30.5 ps after the first ECO round (T9, 8 endpoints in the ingress), -28.5 ps after the second (2 endpoints) | S8 sign-off, T9 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.05 ps; top -1.7 ps after the first ECO round (T9, one scan input at FF) | S8 sign-off, T9 sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 (T10 with register stages 9,952) | S8, T9, T10 |
 | Detailed routing violations | none | slice 0 after 10 passes and the ECO stages, top 1 spacing marker after 10 passes, the same marker after the ECO's routing (T9) | S8, T9 |
 | Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps (T9) | S8 sign-off, T9 sign-off |
@@ -55,7 +52,7 @@ is held back from the design (`runs/t10_register_stages.rst`).
 | Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off |
 | Flat timing across both levels | budgets met | fails: setup -35.5 ps in u_slice3, u_slice1 fill data 214.8 ps over its 400 ps budget, requests up to 100 ps over | `make flat-timing` on S8 and T9, func, slow corner |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF OPEN, 26 checks pass (S8; S7 read SIGNOFF PASS on the previous machine); top SIGNOFF FAIL on a stale pending row, otherwise open on slack, slew, one routing marker and levels, 24 checks pass (T9) | S8 sign-off, T9 sign-off |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF FAIL on a stale pending row, otherwise open on slack, slew, one routing marker and levels, 24 checks pass (T9) | S8 sign-off, T9 sign-off |
 
 The slice's sign-off figures come from `signoff run --record` on run S8 at
 the commit that records it, the top's from T9's sign-off, also recorded
