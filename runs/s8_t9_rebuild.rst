@@ -65,10 +65,9 @@ ps::
     fail hold/shift/FF: -0.001895 ns (at least 0), scan_en to u_fill.g_entry[2].slot[0]$_DFF_P_/SE; 4 of 11467 endpoints miss, by 0.003244 ns in all
 
 The fast-corner ECO read the shift constraints for the scan enable pins
-and found none under 15 ps. Sign-off's report shows why: its reference
-register for the shift budgets is another flop, whose clock arrives 41 ps
-before the failing flops' at FF, and the scan enable input counts from
-it. Shift leaves scan_en 10 ns for setup and the functional mode holds it
+and found none under 15 ps. In sign-off's report the scan enable input
+counts from a reference flop whose clock arrives 41 ps before the failing
+flops' at FF. The ECO's view was not compared with it path by path. Shift leaves scan_en 10 ns for setup and the functional mode holds it
 constant, so the fast-corner ECO now delays the whole scan enable tree by
 two buffers at its port. The 20 slew pins sat on one net, a BUFx10 before
 108 loads within 20 um (``net3439``), which the chains had left on the
