@@ -36,7 +36,7 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-eco-vt top-final
 
 # Synthesis keeps the slice as a black box and reads only its ports from the
 # abstract, so a new abstract of the same RTL needs no new synthesis.
@@ -89,14 +89,23 @@ top-eco2: top-eco
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco2_extract.log && \
 	    TOP_ECO_FROM=eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco2.log'
 
-# The GDS takes the slice's own layout, so the slice is routed first. The
-# final views come from the second ECO round's database. The ECOs repair
-# the timing, slew and clock slew left after detailed routing (T8: -48.6 ps
-# setup and 85 slew pins there). TOP_FINAL_FROM=eco or route takes them
-# from an earlier stage.
-TOP_FINAL_FROM ?= eco2
+# Vt swaps on the second round's routed database, which need no routing
+top-eco-vt: top-eco2
+	$(TOP_STAGE) $(TOP_BUILD)/eco_vt.stamp $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl $(TOP_SLICE_LIB) -- \
+	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco2.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_vt_before.spef \
+	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_vt_extract.log && \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/eco_vt.log'
 
-top-final: $(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute))
+# The GDS takes the slice's own layout, so the slice is routed first. The
+# final views come from the Vt swaps after the second ECO round. The ECOs
+# repair the timing, slew and clock slew left after detailed routing (T8:
+# -48.6 ps setup and 85 slew pins there). TOP_FINAL_FROM=eco2, eco or
+# route takes them from an earlier stage.
+TOP_FINAL_FROM ?= eco_vt
+
+TOP_FINAL_STAGE := $(if $(filter eco_vt,$(TOP_FINAL_FROM)),top-eco-vt,$(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)))
+top-final: $(TOP_FINAL_STAGE)
 	test -f $(TOP_SLICE_GDS)
 	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
