@@ -76,6 +76,10 @@ T10    wbuf        global route, stopped     -1,402    -268      -439.6      9,9
 T9     wbuf        clock tree                -28.9     -0.044    +7.4        not run   not run              27,397    4,073 um2
 T9     wbuf        global route, repaired    -59.8     -0.104    +10.0       0         not run              not kept  not recorded
 T9     wbuf        detailed route 10 passes  -65.2     -0.297    -4.5        0         1                    not kept  not recorded
+T9     wbuf        ECO round 1, sign-off     -30.5     -0.089    -1.7        0         1                    not kept  4,000 um2
+T9     wbuf        ECO round 2, final views  -28.5     -0.034    +6.8        0         1                    not kept  not recorded
+T9     wbuf        Vt swap, sign-off         +5.1      0         +6.8        0         1                    not kept  4,014 um2
+S8     wbuf_slice  sign-off, enable fix      +4.6      0         +0.05       1 entry   0                    not kept  3,354 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

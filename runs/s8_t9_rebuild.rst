@@ -146,3 +146,44 @@ Flat timing on S8 and T9, mode func, slow corner
 Against T8 (-86.0 ps, fill into ``u_slice1`` 271.9 ps over) the worst
 setup improved, and the budgets still fail in the same places, which the
 register stages of T10 were to cure.
+
+The second round (``make top-eco2``, run by hand with the stage's own
+commands, since the first round's stamp was missing) started from -30.5
+ps and -1.7 ps on its own extraction, resized 15 cells, put 71 hold
+buffers and 54 slew buffers on 12 nets, and read +5.0 ps and +8.0 ps. Its
+routing (2,213 nets, 9,000, 479, 271, 3, 2, 1 violations) left the same
+macro marker, and its final views read -28.5 ps on 2 endpoints, through a
+chain of five slew buffers that the round had judged by their estimate::
+
+    u_ingress.stage_write_data[214]$_DFF_P_/QN -> ... -> slew_buf_3310897/Y -> u_ingress.g_feed[3].head_data[214]$_DFF_P_/D   -28.5 ps
+
+Sign-off of that database failed only this setup (hold and slew passed),
+and was stopped during DRC. The flavours share their layouts, so a Vt
+swap needs no routing: ``make top-eco-vt`` moves the logic cells of every
+failing path to SLVT, flops and hold buffers excepted. On T9, 20 cells
+took setup to +5.1 ps and hold to +12.1 ps at SS in the stage's view.
+
+Sign-off of T9's final views from the Vt swap reads SIGNOFF OPEN with 28
+checks passing::
+
+    OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 1 ... inst:u_stage0.u_memory.u_macro and u_stage1.read_data[0] at 33.232 53.304 um
+    SIGNOFF OPEN wbuf (not signed off): 28 passed; open: routing
+
+Setup +5.1 ps, hold +6.8 ps, IR drop 1.63%, 290.4 mW, no pin over the
+slew limit, DRC clean, LVS and levels pass (the latter on S8's passing
+run). The marker lies between the two staging macros, which stand stacked
+without a gap, where ``u_stage1``'s first read data pin leaves next to
+``u_stage0``'s obstruction. Detailed routing and every ECO round have left
+it, so its cure is a gap in the floorplan, not tried here.
+
+Flat timing on the final views of S8 and T9::
+
+    func slow:  worst setup -18.7 ps, hold +12.1 ps; u_slice1 fill_data[163] 215.4 ps over its budget
+    func fast:  worst setup +149.8 ps, hold -0.7 ps; u_slice1 scan_out[1] 124.1 ps over
+    shift slow: worst setup +736.2 ps, hold +33.5 ps; u_slice1 scan_in[0] 322.5 ps over its 3 ns budget
+    shift fast: worst setup +813 ps, hold +3.9 ps (after the first ECO round); u_slice1 scan_in[0] 239.8 ps over
+
+In shift every port of the top has 3 ns outside it, as every slice port
+has, so the budgets leave no time for the crossing between them. That is
+a fault of the shift budgets, not of the layout, and is listed.

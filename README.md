@@ -10,18 +10,18 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Slice after routing, run S8](runs/img/wbuf_slice_final.png)
 
-**Status: the slice is signed off, the top is not.** Both levels were
-built again by `make` from the committed flow on a new machine (runs S8
-and T9, `runs/s8_t9_rebuild.rst`). The slice (S8) reads SIGNOFF PASS with
-28 checks passing: setup +4.6 ps and hold +0.05 ps in every mode and
-corner, no pin over the slew limit, routing, DRC, LVS, IR drop (0.70%
-against 1%), clocks, bench, coverage and mutants. The top (T9) routes to
-one spacing marker at the staging macros. After its first ECO round its
-sign-off read setup -30.5 ps on 8 endpoints and passed DRC, LVS, IR drop
-(1.63% against 2%), clocks, bench, coverage, mutants and gatesim. A second
-round (`make top-eco2`) met those paths in its own view, and its routing
-left -28.5 ps on 2 endpoints in the flow's final report. Its sign-off was
-running when this was written.
+**Status: the slice is signed off; the top is open on one routing
+marker.** Both levels were built again by `make` from the committed flow
+on a new machine (runs S8 and T9, `runs/s8_t9_rebuild.rst`). The slice
+(S8) reads SIGNOFF PASS with 28 checks passing: setup +4.6 ps and hold
++0.05 ps in every mode and corner, no pin over the slew limit, routing,
+DRC, LVS, IR drop (0.70% against 1%), clocks, bench, coverage and
+mutants. The top (T9, after two ECO rounds and a Vt swap) reads SIGNOFF
+OPEN with 28 checks passing: setup +5.1 ps and hold +6.8 ps, no slew pin
+over, DRC, LVS, IR drop (1.63% against 2%), clocks, levels, bench,
+coverage, mutants and gatesim. Open is one M4 spacing marker between the
+two stacked staging macros, which every routing run has left. Flat
+timing across both levels still misses the slice budgets (below).
 
 A register stage on each request channel and at the east slices' fill
 ports, which flat timing asks for, was specified, written, reviewed and
@@ -34,10 +34,10 @@ is held back from the design (`runs/t10_register_stages.rst`).
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps; top -30.5 ps after the first ECO round (T9, 8 endpoints in the ingress), -28.5 ps after the second (2 endpoints) | S8 sign-off, T9 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.05 ps; top -1.7 ps after the first ECO round (T9, one scan input at FF) | S8 sign-off, T9 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top +5.1 ps (after two ECO rounds, -30.5 and -28.5 ps, and the Vt swap) | S8 sign-off, T9 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +6.8 ps | S8 sign-off, T9 sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 (T10 with register stages 9,952) | S8, T9, T10 |
-| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages, top 1 spacing marker after 10 passes, the same marker after the ECO's routing (T9) | S8, T9 |
+| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages; top 1 M4 spacing marker at the staging macros, after detailed routing and after each ECO round | S8, T9 |
 | Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps (T9) | S8 sign-off, T9 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
@@ -51,8 +51,8 @@ is held back from the design (`runs/t10_register_stages.rst`).
 | Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T9 sign-off |
 | Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off |
-| Flat timing across both levels | budgets met | fails: setup -35.5 ps in u_slice3, u_slice1 fill data 214.8 ps over its 400 ps budget, requests up to 100 ps over | `make flat-timing` on S8 and T9, func, slow corner |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF FAIL on a stale pending row, otherwise open on slack, slew, one routing marker and levels, 24 checks pass (T9) | S8 sign-off, T9 sign-off |
+| Flat timing across both levels | budgets met | fails: setup -18.7 ps at SS (u_slice3), hold -0.7 ps at FF, u_slice1 fill data 215.4 ps over its 400 ps budget, requests up to 100.3 ps over (u_slice3) | `make flat-timing` on S8 and T9 final |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF OPEN, 28 checks pass, open on the one routing marker (T9) | S8 sign-off, T9 sign-off |
 
 The slice's sign-off figures come from `signoff run --record` on run S8 at
 the commit that records it, the top's from T9's sign-off, also recorded
@@ -77,9 +77,11 @@ Known weaknesses:
 - S8 and T9 are the first runs of the committed stages end to end by
   `make`, on a build folder that began empty. T9's ECO routing was not:
   its first child was stopped by hand by mistake, and the routing and the
-  retry after DRT-1231 were run by hand with the flow's own scripts, as
-  was T9's final stage (`runs/s8_t9_rebuild.rst`). `make signoff` has not
-  been run from a clean checkout.
+  retry after DRT-1231 were run by hand with the flow's own scripts, and
+  so were the second ECO round, the Vt swap and the final stage, whose
+  make targets were written during the run (`runs/s8_t9_rebuild.rst`).
+  `make signoff` has not been run from a clean checkout, and release 1.0
+  is not made.
 - An ECO's detailed routing can stop with DRT-1231 on an untouched cell
   beside the changed ones (S8, T8, T9). The ECOs now route in a child
   session and retry on a wider neighbourhood, which served S8. Why the
