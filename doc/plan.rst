@@ -183,8 +183,9 @@ along the south edge holds the port buffers, and the channels and that strip
 have rows and rails for repeaters.
 
 In the west column the fill pins enter at mid-height. The two staging
-buffers stand south of them, stacked and flipped so that their pins face
-east, and the directory stands north of them. The register port sits at the
+buffers stand south of them, stacked 2.16 um apart and flipped so that
+their pins face east, and the directory stands north of them. The gap keeps
+the upper macro's lowest pin one M4 spacing clear of the lower macro. The register port sits at the
 north-west corner under its pins. Fill reaches the west slices directly and
 the east slices over the west slices on M6. The NW and NE weight outputs
 leave their slices' south edges into the horizontal channel and cross the

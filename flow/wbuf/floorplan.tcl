@@ -110,12 +110,18 @@ place_block u_slice3 [expr {$east_x - $shift}] $north_y R0
 
 # Staging buffers
 # The SRAM pins are on the west edge of the macro, so the macros are
-# mirrored to face the logic in the column.
+# mirrored to face the logic in the column. The macro's lowest pin
+# (rd_out[0], M4) sits 48 nm above its bottom edge. Stacked without a gap,
+# its wire stood one spacing short of the lower macro's M4 obstruction, and
+# every routing run left that marker (T8, T9). The gap of 2.16 um is the
+# taps' halo on both macros, so it holds no rows.
+set staging_gap 2.16
 set staging_y $south_y
 foreach cell [get_cells -filter "ref_name == fakeram7_64x256" *] {
   set inst [place_block [get_full_name $cell] 0 $staging_y MY]
-  set staging_y [expr {$staging_y + [microns [[$inst getMaster] getHeight]]}]
+  set staging_y [expr {$staging_y + [microns [[$inst getMaster] getHeight]] + $staging_gap}]
 }
+set staging_y [expr {$staging_y - $staging_gap}]
 
 # Pins
 # Pins sit two tracks apart, and each zone along an edge is sized from its
