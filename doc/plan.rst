@@ -277,6 +277,12 @@ status out           600 ps     ``fill_ready``, ``free_*`` and ``error`` leave s
                                 the top needs the rest of the period
 ===================  =========  =====================================================
 
+In mode ``shift`` (10 ns) the top puts 3 ns outside each of its own pins,
+and each slice port has 4 ns outside: the top's 3 ns and 1 ns for its port
+buffers and the crossing, which took up to 322.5 ps on S8 and T9. An equal
+3 ns at both levels left the top no time for the crossing, and flat timing
+found every shift port over its budget by up to 322.5 ps.
+
 The first estimate for the weights was 435 ps, with 95 ps for the crossing.
 The placed top measured 150 ps, so the slice takes the difference, which
 its output registers at the south edge can afford.

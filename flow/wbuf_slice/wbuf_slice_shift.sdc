@@ -26,9 +26,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 set outside [at_mean_arrival core_clk]
 
-# Every port, 3 ns outside
+# Every port, 4 ns outside: the top's shift mode puts 3 ns outside its own
+# pins, and its port buffers and the crossing to a slice pin took up to
+# 322.5 ps more (flat timing on S8 and T9), so 1 ns is the top's share.
+# A slice's shift paths from port to chain flop take well under 1 ns of
+# the 6 ns that are left.
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
