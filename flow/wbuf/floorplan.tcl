@@ -46,12 +46,19 @@ set slice_master [[$block findInst u_slice0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
+# The register stages' flops and clock gates stand in the channels and the
+# south strip (place.tcl), so the west column is sized without them.
+proc stage_cell {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match {g_fill\[*} $name] || [string match {g_request\[*} $name]}]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {$master eq $slice_master} {
+  if {$master eq $slice_master || [stage_cell $inst]} {
     continue
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -24,6 +24,74 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # Global placement
 global_placement -timing_driven -density 0.65
 
+# Fill stages of the east slices
+# Global placement leaves a stage anywhere along the 377 um from the
+# ingress to its slice. Each of its output flops is moved into the
+# vertical channel beside the slice pin that it drives, with its spare
+# entry beside it, so that the slice's fill inputs start at a register a
+# few um away. Detailed placement then legalizes them in the channel.
+proc driving_flop {iterm} {
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+}
+
+set block [ord::get_db_block]
+foreach slice {1 3} {
+  set inst [$block findInst u_slice$slice]
+  set channel_x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu 9.0]}]
+  set moved 0
+  foreach iterm [$inst getITerms] {
+    if {![string match {fill_*} [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
+    set flop [driving_flop $iterm]
+    if {$flop eq "" || ![string match "g_fill\\\[$slice\\\]*" [string map {\\ ""} [$flop getName]]]} {
+      error "Placement: u_slice$slice/[[$iterm getMTerm] getName] is not driven by its fill stage"
+    }
+    lassign [$iterm getAvgXY] found x y
+    $flop setLocation $channel_x $y
+    incr moved
+    set spare [$block findInst [string map {out_data spare_data} [$flop getName]]]
+    if {$spare ne "NULL" && $spare ne $flop} {
+      $spare setLocation [expr {$channel_x + [ord::microns_to_dbu 3.0]}] $y
+      incr moved
+    }
+  }
+  set middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+  foreach gate {u_head_gate u_spare_gate} {
+    set icg [$block findInst "g_fill\\\[$slice\\\].g_stage.u_stage.$gate.u_icg"]
+    if {$icg eq "NULL"} {
+      set icg [$block findInst "g_fill\[$slice\].g_stage.u_stage.$gate.u_icg"]
+    }
+    if {$icg eq "NULL"} {
+      error "Placement: clock gate $gate of the fill stage of u_slice$slice not found"
+    }
+    $icg setLocation [expr {$channel_x + [ord::microns_to_dbu 1.5]}] $middle
+  }
+  puts "Placement: $moved flops of the fill stage of u_slice$slice moved beside its fill pins"
+}
+
 # Scan chains
 # One chain on reg_clk and two on core_clk, stitched by location.
 stitch_scan_chains $scan_chains $::env(TOP_BUILD)/scan_chains.txt
