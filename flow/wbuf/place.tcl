@@ -26,10 +26,9 @@ global_placement -timing_driven -density 0.65
 
 # Fill stages of the east slices
 # Global placement leaves a stage anywhere along the 377 um from the
-# ingress to its slice. Each of its output flops is moved into the
-# vertical channel beside the slice pin that it drives, with its spare
-# entry beside it, so that the slice's fill inputs start at a register a
-# few um away. Detailed placement then legalizes them in the channel.
+# ingress to its slice. Each output flop is moved into the vertical channel
+# beside the slice pin that it drives, with its spare entry to the west of
+# it, so that the slice's fill inputs start at a register a few um away.
 proc driving_flop {iterm} {
   while {1} {
     set driver ""
@@ -59,9 +58,14 @@ proc driving_flop {iterm} {
 }
 
 set block [ord::get_db_block]
+set stage_cells {}
 foreach slice {1 3} {
   set inst [$block findInst u_slice$slice]
-  set channel_x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu 9.0]}]
+  set slice_x [[$inst getBBox] xMin]
+  set spare_x [expr {$slice_x - [ord::microns_to_dbu 9.0]}]
+  set head_x [expr {$slice_x - [ord::microns_to_dbu 5.0]}]
+  set low ""
+  set high ""
   set moved 0
   foreach iterm [$inst getITerms] {
     if {![string match {fill_*} [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
@@ -70,15 +74,21 @@ foreach slice {1 3} {
       error "Placement: u_slice$slice/[[$iterm getMTerm] getName] is not driven by its fill stage"
     }
     lassign [$iterm getAvgXY] found x y
-    $flop setLocation $channel_x $y
+    set low [expr {$low eq "" ? $y : min($low, $y)}]
+    set high [expr {$high eq "" ? $y : max($high, $y)}]
+    $flop setLocation $head_x $y
+    dict set stage_cells $flop 1
     incr moved
     set spare [$block findInst [string map {out_data spare_data} [$flop getName]]]
     if {$spare ne "NULL" && $spare ne $flop} {
-      $spare setLocation [expr {$channel_x + [ord::microns_to_dbu 3.0]}] $y
+      $spare setLocation $spare_x $y
+      dict set stage_cells $spare 1
       incr moved
     }
   }
-  set middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+
+  # The clock gates stand in the middle of the stage, not of the slice
+  set middle [expr {($low + $high) / 2}]
   foreach gate {u_head_gate u_spare_gate} {
     set icg [$block findInst "g_fill\\\[$slice\\\].g_stage.u_stage.$gate.u_icg"]
     if {$icg eq "NULL"} {
@@ -87,9 +97,90 @@ foreach slice {1 3} {
     if {$icg eq "NULL"} {
       error "Placement: clock gate $gate of the fill stage of u_slice$slice not found"
     }
-    $icg setLocation [expr {$channel_x + [ord::microns_to_dbu 1.5]}] $middle
+    $icg setLocation [expr {$spare_x + [ord::microns_to_dbu 2.0]}] $middle
+    dict set stage_cells $icg 1
   }
   puts "Placement: $moved flops of the fill stage of u_slice$slice moved beside its fill pins"
+}
+
+# Logic that feeds only the moved flops follows them
+# In T10 the input multiplexers and their select buffers stayed where
+# global placement had put the stage, 80 um away in the horizontal channel,
+# and each bit ran there and back. Every cell whose loads all lie in the
+# stage or on the slice's fill pins now moves to the mean of its loads, and
+# joins the stage, until no more cells qualify. Flops stop the search, and
+# so do the repeaters that global placement's repair put on the long wires
+# from the ingress. Such a repeater has a single load, and leads back
+# through single-input cells to a flop outside the stage, or to a port.
+proc ingress_repeater {inst stage_cells} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $stage_cells $driver]} {
+      return 0
+    }
+    if {[[$driver getMaster] isSequential]} {
+      return 1
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $stage_cells $inst] || [$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
+    set outside 0
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set outside 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[dict exists $stage_cells $load_inst]} {
+          lassign [$load_inst getLocation] x y
+        } elseif {[$load_inst getName] in {u_slice1 u_slice3} && [string match {fill_*} [[$load getMTerm] getName]]} {
+          lassign [$load getAvgXY] found x y
+        } else {
+          set outside 1
+          break
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$outside || $count == 0 || ($count == 1 && [ingress_repeater $inst $stage_cells])} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    dict set stage_cells $inst 1
+    incr joined
+  }
+  puts "Placement: $joined cells joined the fill stages in round $round"
+  if {$joined == 0} break
 }
 
 # Scan chains
