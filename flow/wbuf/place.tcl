@@ -27,8 +27,14 @@ global_placement -timing_driven -density 0.65
 # Fill stages of the east slices
 # Global placement leaves a stage anywhere along the 377 um from the
 # ingress to its slice. Each output flop is moved into the vertical channel
-# beside the slice pin that it drives, with its spare entry to the west of
-# it, so that the slice's fill inputs start at a register a few um away.
+# beside the slice, with its spare entry to the west of it, so that the
+# slice's fill inputs start at a register a few um away. The flops keep the
+# order of their pins but are spread over the channel's height, not only
+# beside the 25 um of fill pins. Packed beside the pins, the stage filled
+# its channel to 75% and global routing of T12's first placement overflowed
+# by 19,730, nearly all of it in and beside the two channels, where the
+# stage's own nets spilled onto the slices' M6 and M7. The NE channel keeps
+# its north 12 um clear for the core_clk pin and the tree's root.
 proc driving_flop {iterm} {
   while {1} {
     set driver ""
@@ -59,14 +65,14 @@ proc driving_flop {iterm} {
 
 set block [ord::get_db_block]
 set stage_cells {}
-foreach slice {1 3} {
+foreach {slice north_margin} {1 4.0 3 12.0} {
   set inst [$block findInst u_slice$slice]
-  set slice_x [[$inst getBBox] xMin]
-  set spare_x [expr {$slice_x - [ord::microns_to_dbu 9.0]}]
-  set head_x [expr {$slice_x - [ord::microns_to_dbu 5.0]}]
-  set low ""
-  set high ""
-  set moved 0
+  set box [$inst getBBox]
+  set spare_x [expr {[$box xMin] - [ord::microns_to_dbu 9.0]}]
+  set head_x [expr {[$box xMin] - [ord::microns_to_dbu 5.0]}]
+  set low [expr {[$box yMin] + [ord::microns_to_dbu 4.0]}]
+  set high [expr {[$box yMax] - [ord::microns_to_dbu $north_margin]}]
+  set heads {}
   foreach iterm [$inst getITerms] {
     if {![string match {fill_*} [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
     set flop [driving_flop $iterm]
@@ -74,8 +80,15 @@ foreach slice {1 3} {
       error "Placement: u_slice$slice/[[$iterm getMTerm] getName] is not driven by its fill stage"
     }
     lassign [$iterm getAvgXY] found x y
-    set low [expr {$low eq "" ? $y : min($low, $y)}]
-    set high [expr {$high eq "" ? $y : max($high, $y)}]
+    lappend heads [list $y $flop]
+  }
+
+  set step [expr {double($high - $low) / [llength $heads]}]
+  set index 0
+  set moved 0
+  foreach head [lsort -integer -index 0 $heads] {
+    set flop [lindex $head 1]
+    set y [expr {round($low + ($index + 0.5) * $step)}]
     $flop setLocation $head_x $y
     dict set stage_cells $flop 1
     incr moved
@@ -85,9 +98,10 @@ foreach slice {1 3} {
       dict set stage_cells $spare 1
       incr moved
     }
+    incr index
   }
 
-  # The clock gates stand in the middle of the stage, not of the slice
+  # The clock gates stand in the middle of the stage
   set middle [expr {($low + $high) / 2}]
   foreach gate {u_head_gate u_spare_gate} {
     set icg [$block findInst "g_fill\\\[$slice\\\].g_stage.u_stage.$gate.u_icg"]
@@ -100,7 +114,8 @@ foreach slice {1 3} {
     $icg setLocation [expr {$spare_x + [ord::microns_to_dbu 2.0]}] $middle
     dict set stage_cells $icg 1
   }
-  puts "Placement: $moved flops of the fill stage of u_slice$slice moved beside its fill pins"
+  puts [format "Placement: %d flops of the fill stage of u_slice%d spread from y %.1f to %.1f um" \
+    $moved $slice [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
 }
 
 # Logic that feeds only the moved flops follows them
