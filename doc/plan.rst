@@ -129,6 +129,16 @@ pins, and a chain of buffers in front of the top's own tree brings the top's
 flops to the slices' registers. Runs S3 and S4 in ``runs/`` show what the
 tree builder's own macro tree did.
 
+The register stages stay off the top's tree as well. Each stage takes the
+clock from the feed of the slice that it serves, at the slice's clock pin,
+through a root buffer, repeaters to a buffer in the middle of the stage,
+one BUFx12 behind each clock gate and one BUFx8 for every 20 flops. Delay
+buffers at the root bring the stage's latest flop to the mean of the top's
+flops. The tree builder therefore sees the same registers as without the
+stages, and a path from a stage into its slice shares the slice's whole
+feed. In T12 the stage flops that are port registers stood from -0.9 to
++9.2 ps of the mean after the tree.
+
 The insertion delay of each level is budgeted at the slow corner, so that
 the top's flops and the slices' registers see the clock at the same time:
 
@@ -207,9 +217,14 @@ their pins face east, and the directory stands north of them. The gap keeps
 the upper macro's lowest pin one M4 spacing clear of the lower macro. The register port sits at the
 north-west corner under its pins. Fill reaches the west slices directly and
 the east slices over the west slices on M6, to the fill stage of each east
-slice. That stage stands in the vertical channel beside the slice's fill
-pins, so the 377 um from the ingress to the SE slice take a whole cycle and
-the slice's fill inputs start at a register a few um away. Its 522 scan
+slice. That stage stands in the vertical channel beside the slice, so the
+377 um from the ingress to the SE slice take a whole cycle and the slice's
+fill inputs start at a register in the channel. Its flops keep the order of
+the slice's fill pins but are spread over the channel's height, because
+packed beside the 25 um of pins they filled the channel to 75% and the
+stage's own nets overflowed onto the slices' M6 and M7 (run T12). The NE
+channel keeps its north 12 um for the ``core_clk`` pin and the tree's
+root. Its 522 scan
 flops and 261 input multiplexers take about 224 um2, a fifth of the 1,086
 um2 of channel beside the slice, before its two clock gates and their
 tree. The request stages stand in the south strip under the
@@ -317,7 +332,7 @@ Slice port           Budget     Derivation
 ``fill_*`` in        400 ps     west slices from the ingress queues, 372.7 and
                                 387.9 ps in T8. East slices from their fill stage in
                                 the channel beside the pins: 99 ps from the clock,
-                                under 20 um of wire and 54 ps for the clock, about
+                                up to 61 um of wire and 54 ps for the clock, about
                                 175 ps
 ``core_rst_n`` in    444 ps     half a period, 428 ps at the SE slice
 status out           600 ps     ``fill_ready``, ``free_*`` and ``error`` leave slice
@@ -413,5 +428,4 @@ on a generic Yosys mapping of the RTL: 28 flops in each request stage and
 one reset copy per channel, and 522 flops in the fill stage of each east
 slice. Their scan flops alone take about 420 um2, 15% of the cell area
 above. They stand in the channels and the south strip, so the west
-column's area leaves them out. No synthesis in the flow has included them
-yet.
+column's area leaves them out.
