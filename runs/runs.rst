@@ -80,6 +80,10 @@ T9     wbuf        ECO round 1, sign-off     -30.5     -0.089    -1.7        0  
 T9     wbuf        ECO round 2, final views  -28.5     -0.034    +6.8        0         1                    not kept  not recorded
 T9     wbuf        Vt swap, sign-off         +5.1      0         +6.8        0         1                    not kept  4,014 um2
 S8     wbuf_slice  sign-off, enable fix      +4.6      0         +0.05       1 entry   0                    not kept  3,354 um2
+T12a   wbuf        clock tree                -33.6     -0.055    +8.6        not run   not run              32,018    4,887 um2
+T12a   wbuf        global route, stopped     -1,609    -73.7     -330.3      19,730    not run              not kept  not recorded
+T12    wbuf        clock tree                -32.8     -0.053    +6.8        not run   not run              32,136    4,903 um2
+T12    wbuf        global route, repaired    -39.5     -0.096    +3.4        0         not run              not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -89,7 +93,8 @@ Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
 and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7), ``s7_t8_slew_and_fill_hold.rst``
 (S7 and T8), ``s8_t9_rebuild.rst`` (S8 and T9, both levels rebuilt by
 ``make`` on a new machine), ``t10_register_stages.rst`` (T10, the top with
-register stages, stopped at global routing). S6a to
+register stages, stopped at global routing), ``t12_register_stages.rst``
+(T12a and T12, the register stages again, routed globally in T12). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.
