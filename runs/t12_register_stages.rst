@@ -176,8 +176,13 @@ Not checked
   sign-off were not run on T12, so whether the stages bring the fill and
   request ports within their budgets in the four contexts is not shown.
   The slice port figures above are placement estimates.
-- The bench, coverage and mutants were not run again. The RTL and bench are
-  those of the merge that T10 recorded.
+- Coverage and mutants were not run again. ``signoff run --only
+  lock,design,bench`` passed design and bench (16 of 16 items, latency 11
+  cycles), with no lock to compare in this checkout, and ``signoff run
+  --early`` on T12's placement passed placement, exceptions, constrained
+  and sdc. The floorplan check (``scripts/check_floorplan.tcl``) counted the
+  stages into the west column and read 54.4%, so it now leaves them out as
+  the floorplan does, and reads 51.7% on T12's placement.
 - The clock slew and the skew inside the stage trees were not reported,
   and the CRPR credit of the paths from a stage into its slice was not
   measured.
