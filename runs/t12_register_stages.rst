@@ -24,7 +24,10 @@ channel, and a second one stopped at every single-load repeater, including
 the one that global placement had put between some multiplexers and their
 flops, which left those multiplexers up to 201 um away. The rule now stops
 only at a single-load repeater that leads back to a flop outside the stage
-or to a port.
+or to a port. Before that, the flops were placed beside the pins and fixed
+through global placement, so that it would pull their logic in. Global
+placement then stalled at 13.5% overflow with its density penalty growing
+past 1e13, and was stopped after 1,440 iterations.
 
 ::
 
