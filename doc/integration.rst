@@ -364,12 +364,10 @@ Slice ports            Dir  Budget  ``u_slice0``   ``u_slice1``     ``u_slice2``
 The worst context is ``u_slice1`` (SE) at both corners, at ``scan_in[0]``
 (280.0 ps over at SS, 165.3 ps at FF), and its ``fill_data[207]`` is
 271.9 ps over at SS. The requests miss their budget in three contexts at
-SS, by up to 132.6 ps in ``u_slice3``, and in the north contexts at FF. The
-RTL now registers the requests at the south pins and the east slices' fill
-beside those slices (``plan.rst``, Budgets), but no layout has been built
-from it, so these figures are still those of the top without the stages.
-The flat run had a worst setup slack of -86.0 ps (TNS -5,904.7 ps, in
-``u_slice1``) and a worst hold slack of +5.0 ps at SS, and
+SS, by up to 132.6 ps in ``u_slice3``, and in the north contexts at FF. The fill data into
+``u_slice1`` was to be cured by a register stage for the east slices, which
+has not been built. The flat run had a worst setup slack of -86.0 ps (TNS
+-5,904.7 ps, in ``u_slice1``) and a worst hold slack of +5.0 ps at SS, and
 +127.4 ps of setup and -7.5 ps of hold at FF. That hold miss is the path
 from ``u_slice2``'s ``error`` output into the top. The slices' registers
 see the clock 26 to 54 ps before the top's reference register at SS, and

@@ -202,3 +202,14 @@ remove the 259 spare flops and about 520 multiplexer cells from each
 channel's 1,700. T12a shows that the channel's density decides whether
 the stage routes, so that change would give margin, but it is a change of
 the RTL and needs its own review.
+
+Where the change stands
+-----------------------
+
+The stages' RTL, bench, model, specification and flow for T12 were merged
+at 2cfc8ca and are held back by the commit that follows it, as after T10,
+because T12 was not taken beyond global routing and the release is built
+without the stages. The run records and pictures stay. The branch of T12
+also carries two later bench fixes of the first stage branch that 798058c
+did not hold (the coverage build with register writes, 2b83334), and the
+floorplan check's change that leaves the stages out of the west column.
