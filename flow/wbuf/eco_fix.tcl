@@ -60,6 +60,12 @@ puts "ECO: $swapped cells swapped to SLVT"
 # read 0.344 ns at FF after them, so the nets are judged at both corners.
 chain_slew_nets [slew_nets 320.0 30.0 $build/eco_fix_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
 
+# A net whose loads all stand near its driver keeps its wire, and sizing
+# the driver does little where the wire's resistance sets the slew (T11:
+# 96 loads in 12 x 18 um read 0.335 ns at FF behind a BUFx16f, and 0.329 ns
+# behind a BUFx24). Such a net is split into groups of 6 um.
+chain_slew_nets [slew_nets 320.0 30.0 $build/eco_fix_slew_sized.rpt] 6.0 BUFx4f_ASAP7_75t_L
+
 # A swap keeps the cell's footprint and needs no routing. Only new and
 # resized cells move and have their nets rerouted.
 set changed {}
