@@ -10,26 +10,21 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. Every figure below names the run that gave it. Most were
-read on S7 for the slice and T8 for the top. The build was since made
-again on another machine as S8 and T9 (``runs/s8_t9_rebuild.rst``), whose
-figures differ from S7's and T8's (the slice's mean register arrival by
-17 ps, for one) and are not yet carried into these tables. The runs
-behind the tables are S7 and T8 (``runs/runs.rst`` and
-``runs/s7_t8_slew_and_fill_hold.rst``). The top's figures are taken from
-T8's final views after detailed routing, before its ECO. That ECO was
-still running when these notes were written, and none of its figures
-appear here.
+``plan.rst``. The figures come from the final runs of both levels, S8 for
+the slice (``runs/s8_t9_rebuild.rst``) and T11 for the top, which is T9's
+flow with the two staging macros 2.16 um apart and a last ECO stage
+(``make top-eco-fix``). Every figure below names its run, and where T11
+or S8 gave no figure, the older run that did is named.
 
-The slice reads SIGNOFF PASS on S7, and its sign-off figures are in
-``runs/signoff.csv``. The top is not signed off. Its sign-off on T8's
-detailed routing went into a folder of its own and was not recorded, so
-the top's rows in ``runs/signoff.csv`` still hold T6's figures. That run
-read SIGNOFF FAIL. Slack, electrical limits, clocks and routing were open.
-The checks that failed were the record check, because the recorded
-figures are T6's, and the pending rows for IR drop, DRC, LVS and levels,
-because those checks now pass. Those rows have since been removed. The
-open items are listed at the end.
+The slice reads SIGNOFF PASS on S8 with 28 checks, in a release run from
+a clean checkout, and its figures are in ``runs/signoff.csv``. The top is
+not signed off. T11's sign-off was stopped before its verdict, after 27 of
+its checks had reported. Slack, clocks, routing, LVS, IR drop, power and
+17 more passed, and electrical failed on the slew limit at FF. DRC, the
+RTL comparison, mutants, levels and goals did not report. The last ECO
+stage has since been changed for the slew, and the top was being built
+again with it when these notes were written. None of those builds'
+figures appear here. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -42,20 +37,20 @@ no signal pins.
 ================  =====================  ================================
 Level             Outline (um)           Source
 ================  =====================  ================================
-``wbuf``          453.06 x 228.15        T8 database
-``wbuf_slice``    183.924 x 104.76       S7 database
+``wbuf``          453.06 x 228.15        T11 database
+``wbuf_slice``    183.924 x 104.76       S8 database
 ================  =====================  ================================
 
-Pins of the top, from the T8 database. Positions run along the edge, from
+Pins of the top, from the T11 database. Positions run along the edge, from
 the south end of the west edge and from the west end of the north and
 south edges.
 
 =====  =====  ================================================  ==========  ================
 Edge   Layer  Ports                                             Pins        Position (um)
 =====  =====  ================================================  ==========  ================
-west   M4     ``fill_tdata``, ``fill_credit0..3``               320         101.15 to 132.06
-west   M4     ``fill_tvalid``, ``fill_tlast``, ``fill_tready``  3           131.77 to 131.96
-west   M4     ``scan_en``, ``scan_mode``, ``scan_in``,          40          198.59 to 202.72
+west   M4     ``fill_tdata``, ``fill_credit0..3``               320         103.26 to 134.17
+west   M4     ``fill_tvalid``, ``fill_tlast``, ``fill_tready``  3           133.88 to 134.08
+west   M4     ``scan_en``, ``scan_mode``, ``scan_in``,          40          200.70 to 204.83
               ``scan_out``
 north  M5     ``reg_*``, ``reg_clk``, ``reg_rst_n``,            82          1.79 to 9.56
               ``core_rst_n``
@@ -66,11 +61,14 @@ south  M5     channel 3 (``req3_*``, ``wgt3_*``)                280         274.
 south  M5     channel 1 (``req1_*``, ``wgt1_*``)                280         307.36 to 414.49
 =====  =====  ================================================  ==========  ================
 
-Each channel has its request pins at its west end and its weight pins
-east of them. Channels 2 and 0, and 3 and 1, overlap along the edge, since
-the north slices stand 32.4 um west of the south ones.
+The fill zone starts 1 um above the staging macros, and the scan zone
+1 um above the directory, so the 2.16 um gap between the staging macros
+moved both zones up by about 2.1 um against T8. Each channel has its
+request pins at its west end and its weight pins east of them. Channels 2
+and 0, and 3 and 1, overlap along the edge, since the north slices stand
+32.4 um west of the south ones.
 
-The slices stand in R0 at these origins (T8 database):
+The slices stand in R0 at these origins (T11 database):
 
 ============  ========  ================
 Instance      Place     Origin (um)
@@ -86,23 +84,26 @@ Clocks
 
 The two clocks are asynchronous to each other. The insertion delays below
 are the clock tree paths of the top's Liberty views (rise, earliest and
-latest register). Those views were last written from T6 and have not been
-written from T8, so these two columns are T6's. The top's port budgets
-count from the mean clock arrival at its port registers, which T8's
-sign-off measured.
+latest register). Those views were last written from T6, so these two
+columns are T6's. The top's port delays count from one reference register
+per clock, the one whose arrival lies nearest the mean of the top's flops,
+as the sign-off's ``at_mean_arrival`` picks it. Its arrival in T11's
+sign-off timing is in the last column. The clocks check also measured the
+mean at the port registers, but the run was stopped before it wrote those
+figures.
 
 ============  ======  =====  =============================  ======================
-Clock         Period  Pin    Insertion, earliest to latest  Mean at port registers
-                             (SS / TT / FF, ps), T6 views   (SS / TT / FF, ps), T8
+Clock         Period  Pin    Insertion, earliest to latest  Reference register
+                             (SS / TT / FF, ps), T6 views   (SS / TT / FF, ps), T11
 ============  ======  =====  =============================  ======================
-``core_clk``  889 ps  north  283-736 / 212-574 / 172-485    634.5 / 490.3 / 407.1
-``reg_clk``   5 ns    north  121-135 / 93-104 / 76-85       153.2 / 113.8 / 91.6
+``core_clk``  889 ps  north  283-736 / 212-574 / 172-485    615.0 / 472.4 / 390.5
+``reg_clk``   5 ns    north  121-135 / 93-104 / 76-85       157.1 / 116.9 / 94.3
 ============  ======  =====  =============================  ======================
 
-Flat timing on T8 and S7 found the rising ``core_clk`` at the top's own
-4,562 flops between 566.4 and 715.9 ps at SS and between 358.2 and 470.6
-ps at FF, and at the slices' registers between 522.4 and 671.4 ps at SS
-and between 318.7 and 451.3 ps at FF. Flat timing does not run the
+Flat timing on T11 and S8 found the rising ``core_clk`` at the top's own
+4,562 flops between 546.8 and 736.1 ps at SS and between 342.1 and 477.6
+ps at FF, and at the slices' registers between 534.6 and 701.4 ps at SS
+and between 321.9 and 478.6 ps at FF. Flat timing does not run the
 typical corner.
 
 In scan shift both clocks run at 10 ns.
@@ -114,6 +115,8 @@ Both resets are active low and asynchronous at the pins. Each is
 synchronized by two flops in its own domain and applied synchronously
 everywhere else, so its clock must run during reset. The pin is timed as a
 bound of one core period to its synchronizer, with a 310 ps input delay.
+In T11's sign-off that bound left 438.2 ps of setup slack for
+``core_rst_n`` and 466.1 ps for ``reg_rst_n`` at SS.
 
 ================  ============================  =====================================
 Reset             Minimum length                Clears
@@ -131,11 +134,10 @@ Port timing
 
 Budgets at the pins, as the top's SDCs give them (``flow/wbuf/wbuf.sdc``
 and ``wbuf_shift.sdc``). Every input is driven by a ``BUFx4_ASAP7_75t_L``
-and every output carries 10 fF. The delays count from the mean clock
-arrival at the top's port registers (table above), as the sign-off's
-``at_mean_arrival`` sets them. Counted from the clock edge at the block's
-clock pin instead, an input's delay grows by that mean and an output's
-shrinks by it.
+and every output carries 10 fF. The delays count from the clock arrival at
+the reference register (table above). Counted from the clock edge at the
+block's clock pin instead, an input's delay grows by that arrival and an
+output's shrinks by it.
 
 =====  ====================================  ========  =====  =====  ===========
 Edge   Ports                                 Clock     In     Out    Mode
@@ -161,21 +163,22 @@ All delays are in ps and are maximum delays. The minimum delays are 0. In
 shift, ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``reg_rst_n`` are
 held at 1.
 
-Sign-off of T8 on detailed routing measured these figures at the outputs,
-with the slices timed by their S7 abstracts. Inputs are judged together
-with the paths inside the top, whose worst is listed in the open items.
+T11's sign-off measured these figures at the outputs, with the slices
+timed by their S8 abstracts. Inputs are judged together with the paths
+inside the top, whose worst setup slack was +1.4 ps at SS and worst hold
+slack +7.3 ps at FF, so every slack check passed.
 
-==========================  ===================  ===================  ==================
+==========================  ===================  ===================  ===================
 Output check, mode func     SS                   TT                   FF
-==========================  ===================  ===================  ==================
-Setup, worst port           64.4 ps              170.8 ps             234.7 ps
-                            (``scan_out[9]``)    (``scan_out[9]``)    (``scan_out[10]``)
-Hold, worst port            98.1 ps              59.4 ps              34.5 ps
-                            (``wgt1_data[28]``)  (``wgt1_data[28]``)  (``wgt1_valid``)
-==========================  ===================  ===================  ==================
+==========================  ===================  ===================  ===================
+Setup, worst port           44.0 ps              128.5 ps             178.8 ps
+                            (``scan_out[10]``)   (``scan_out[10]``)   (``scan_out[10]``)
+Hold, worst port            135.9 ps             88.6 ps              60.6 ps
+                            (``wgt1_valid``)     (``wgt1_valid``)     (``wgt1_valid``)
+==========================  ===================  ===================  ===================
 
 The worst output of each check leaves ``u_slice1``. In mode shift the
-outputs meet setup by at least 6.48 ns, and hold as in func.
+outputs meet setup by at least 6.46 ns, and hold as in func.
 
 Power
 -----
@@ -195,12 +198,11 @@ M6     horizontal  0.288       4.32       VDD at y = 2.748, VSS at y = 2.364
 =====  ==========  ==========  =========  ====================================
 
 The pitch is that of each net, so straps of the two nets alternate. The
-positions are from the T8 database. Each layer crosses the one below it,
+positions are from the T11 database. Each layer crosses the one below it,
 down to the top's M5 straps and the slices' M5 supply pins. The M8 and M9
 straps cover the whole outline, the keep-out included, while M6 and M7
-stop at the keep-out's edge. The chip must not put signal
-routing on M8 or M9 over the block, and it needs no straps of its own
-there.
+stop at the keep-out's edge. The chip must not put signal routing on M8 or
+M9 over the block, and it needs no straps of its own there.
 
 Static drop from the sign-off runs of each level. Current is the power at
 TT over 0.7 V, and positions are in um from the block's origin.
@@ -208,23 +210,25 @@ TT over 0.7 V, and positions are in um from the block's origin.
 ==========  =====  ========  ========  ==============================  =====  =====
 Level       Rail   Power     Current   Worst drop                      Limit  Run
 ==========  =====  ========  ========  ==============================  =====  =====
-``wbuf``    VDD    290.4 mW  415 mA    9.31 mV (1.33%), in             2%     T8
+``wbuf``    VDD    290.5 mW  415 mA    9.31 mV (1.33%), in             2%     T11
                                        ``u_slice1`` at (361.2, 58.9)
-``wbuf``    VSS    290.4 mW  415 mA    11.4 mV (1.63%), in             2%     T8
+``wbuf``    VSS    290.5 mW  415 mA    11.4 mV (1.63%), in             2%     T11
                                        ``u_slice1`` at (361.0, 58.9)
-slice       VDD    65.8 mW   94 mA     4.50 mV (0.64%), at the         1%     S7
+slice       VDD    65.8 mW   94 mA     4.50 mV (0.64%), at the         1%     S8
                                        block table macro
-slice       VSS    65.8 mW   94 mA     4.89 mV (0.70%), at the         1%     S7
+slice       VSS    65.8 mW   94 mA     4.89 mV (0.70%), at the         1%     S8
                                        block table macro
 ==========  =====  ========  ========  ==============================  =====  =====
 
 The top's run was fed at the bumps, and its drop is that to the slices'
-pins. The top's power includes each slice at its own run's 65.78 mW. The
-slice's run was fed where the top's M6 straps cross its M5 straps, at
-1,403 points a rail (``plan.rst``, Power). Because the drops of the two
-levels add, the worst rail comes to 2.33% (VSS) against the
-specification's 3%. All these figures rest on the specification's SRAM
-powers and are estimates.
+pins. T11's sign-off passed its power check but was stopped before it
+wrote the figure, so the top's power and current are from the sign-off of
+T11's Vt swap database, the stage before the last ECO. The top's power
+includes each slice at its own run's 65.79 mW. The slice's run was fed
+where the top's M6 straps cross its M5 straps, at 1,403 points a rail
+(``plan.rst``, Power). Because the drops of the two levels add, the worst
+rail comes to 2.33% (VSS) against the specification's 3%. All these
+figures rest on the specification's SRAM powers and are estimates.
 
 Keep-out
 --------
@@ -232,10 +236,14 @@ Keep-out
 The cluster's thermal and process monitor gets the block's north-east
 corner, 30 x 30 um with a 2 um halo. The block keeps x = 421.06 to 453.06
 um and y = 196.15 to 228.15 um free of cells and of every shape on M1 to
-M7, and only its M8 and M9 mesh with their vias crosses it. The block's
+M7, and only its M8 and M9 mesh with their vias crosses it. In T11's
+final database and DEF the corner holds a placement blockage and an
+obstruction on each of M1 to M7, no cell and no signal wire. The block's
 LEF does not show the corner as free, because its obstructions cover each
 layer over the whole outline, so the chip's tools need the corner cut out
-of them before they place the monitor there (see the open items).
+of them before they place the monitor there (see the open items). That
+was seen on the LEF written from T6, and no LEF of the top has been
+written from T11.
 
 Two instances
 -------------
@@ -257,8 +265,8 @@ Scan shift runs at 100 MHz in mode ``shift``. With ``scan_mode`` high the
 reset synchronizers are bypassed and every clock gate is open, and with
 ``scan_en`` high every scanned flop shifts. Both reset pins stay high while
 the chains shift. Every flop is on a chain except the first stage of each
-synchronizer. Lengths are from the scan lists of T8 and of the slice's
-placement in S6, which S7 keeps.
+synchronizer. Lengths are from the scan lists of T11 and S8, which the
+flow writes when it stitches the chains after placement.
 
 ==============================  ========  ========  ===============  ==========
 Chain                           Clock     Flops     Inverts data     Ports
@@ -271,37 +279,40 @@ slice k, chain 3                core_clk  876       no               ``[6+4k]``
 
 That is 19 chains and 18,617 flops. The longest chain takes 2,280 shift
 cycles, 22.8 us per load at 100 MHz. ``make scan-sim`` last shifted every
-chain of both routed levels on S4 and T6, and it has not been run on S7
-and T8.
+chain of both routed levels on S4 and T6. It has not been run on S8 and
+T11.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/``. It builds
 both levels to their final databases first, so it runs from a clean
-checkout and takes hours. Nothing in that folder is committed. The folder
-was last made from T6 and S4 (``runs/views_top_abstract.rst``) and has not
-been made from T8. The slice's abstract in the build, which T8 and flat
-timing read, was written again from S7.
+checkout and takes hours. Nothing in that folder is committed.
+A release run of ``make signoff`` from a clean checkout was still
+building the top when these notes were written, so no views were made
+from S8 and T11. The folder was last made from T6 and S4
+(``runs/views_top_abstract.rst``). The slice's abstract in the build,
+which T11 and flat timing read, was written from S8.
 
 ========================================  =============================================================
 File                                      Content and how it is made
 ========================================  =============================================================
-``wbuf.gds``                              the top's layout with the slice's layout merged in, placed
-                                          four times (``flow/common/gds.sh``). The SRAMs are empty
-                                          cells, because the kit has abstract views of them only
-``wbuf_slice.gds``                        the slice's layout
-``wbuf.lef``, ``wbuf_slice.lef``          abstracts, ``write_abstract_lef -bloat_occupied_layers``.
-                                          The top's supply pins are its M9 straps, the slice's its
-                                          M5 straps
+``wbuf.gds``                              the top's final stage, which merges the slice's layout in,
+                                          placed four times (``flow/common/gds.sh``). The SRAMs are
+                                          empty cells, because the kit has abstract views of them only
+``wbuf_slice.gds``                        the slice's final stage
+``wbuf.lef``, ``wbuf_slice.lef``          abstracts, ``write_abstract_lef -bloat_occupied_layers`` in
+                                          each level's ``abstract.tcl``. The top's supply pins are its
+                                          M9 straps, the slice's its M5 straps
 ``wbuf_slow.lib``, ``wbuf_typical.lib``,  the top's timing views, ``flow/wbuf/abstract.tcl``, one
 ``wbuf_fast.lib``                         corner per session, with the slices by their own views
 ``wbuf_slice_slow.lib`` and so on         the slice's timing views, ``flow/wbuf_slice/abstract.tcl``
-``wbuf.v``, ``wbuf_slice.v``              final netlists with taps, fillers and decaps, for LVS
+``wbuf.v``, ``wbuf_slice.v``              each level's final netlist with taps, fillers and decaps,
+                                          for LVS
 ``wbuf_timing.v``,                        the same without those cells, for timing
 ``wbuf_slice_timing.v``                   (``scripts/timing_netlist.tcl``)
-``wbuf.spef``, ``wbuf_slice.spef``        extracted parasitics of each level. The top's stops at the
-                                          slice pins
+``wbuf.spef``, ``wbuf_slice.spef``        each level's final extraction. The top's stops at the slice
+                                          pins
 ``wbuf.sdc``, ``wbuf_shift.sdc``,         the constraints of each mode at both levels, as committed.
 ``wbuf_slice.sdc``,                       They source the sign-off tool's ``sdc.tcl`` for
 ``wbuf_slice_shift.sdc``                  ``at_mean_arrival``
@@ -317,11 +328,13 @@ into every arc. Each corner has a session of its own, since with several
 corners loaded the fast view would get the slow clock-to-output.
 
 How far the top's Liberty views can be trusted is measured by ``make
-check-abstract``, last run on the T6 views (``runs/views_top_abstract.rst``). They hold no OCV, so in
-a chip session with the 5% derates the inputs' setup and hold constraints
-read too much slack. The output views have one clock-to-output arc per
-port, the longest, so output hold also reads too much slack. Until this is
-solved the chip should keep these margins at the block's pins (T6):
+check-abstract``, last run on the T6 views (``runs/views_top_abstract.rst``).
+It has not been run on T11, since no views were written from it. The
+views hold no OCV, so in a chip session with the 5% derates the inputs'
+setup and hold constraints read too much slack. The output views have one
+clock-to-output arc per port, the longest, so output hold also reads too
+much slack. Until this is solved the chip should keep these margins at
+the block's pins (T6):
 
 =======  ========================  ====================
 Corner   Input setup and hold      Output hold
@@ -340,48 +353,74 @@ The top gives each slice port a budget, which the slice's SDC applies and
 which ``signoff/wbuf_slice.toml`` holds as its limits. They are derived in
 ``plan.rst``. ``make flat-timing`` times both levels flat with their
 extracted parasitics and measures each port in each of the four contexts.
-The table gives the margin, budget less measured, in ps, from its run in
-mode func on S7 and on T8 before its ECO
-(``build/flat_timing/func/slow`` and ``func/fast``).
+The tables give the margin, budget less measured, in ps, from the T11 and
+S8 final databases (``build/flat_timing/MODE/CORNER/summary.txt``).
+
+In mode func:
 
 =====================  ===  ======  =============  ===============  =============  ==============
 Slice ports            Dir  Budget  ``u_slice0``   ``u_slice1``     ``u_slice2``   ``u_slice3``
                                     SS / FF        SS / FF          SS / FF        SS / FF
 =====================  ===  ======  =============  ===============  =============  ==============
-``req_*``              in   450     -45.1 / 56.3   15.8 / 57.1      -87.8 / -1.3   -132.6 / -60.2
-``wgt_*``,             out  490     202.4 / 181.6  224.8 / 221.9    88.2 / 113.2   107.3 / 147.5
+``req_*``              in   450     -4.7 / 92.8    63.5 / 99.7      -37.5 / 44.9   -91.6 / -23.8
+``wgt_*``,             out  490     162.9 / 145.3  177.1 / 179.3    51.4 / 81.0    69.3 / 114.5
 ``req_ready``
-``fill_*``             in   400     27.3 / 217.1   -271.9 / -64.0   12.1 / 195.4   -12.3 / 122.2
-``fill_ready``,        out  600     231.0 / 359.6  93.2 / 246.7     266.7 / 412.7  20.5 / 251.3
+``fill_*``             in   400     51.7 / 246.5   -264.8 / 1.0     91.7 / 250.5   1.2 / 171.5
+``fill_ready``,        out  600     196.6 / 340.5  -9.9 / 193.8     234.2 / 382.8  6.0 / 218.0
 ``free_*``, ``error``
-``core_rst_n``         in   444     161.0 / 287.6  -28.3 / 111.5    210.9 / 312.8  98.0 / 216.1
-``scan_in``            in   444     -41.8 / 18.7   -280.0 / -165.3  5.6 / 63.2     -46.2 / -4.2
-``scan_out``           out  444     14.1 / 40.1    -168.1 / -82.2   137.4 / 129.1  -95.3 / -24.1
+``core_rst_n``         in   444     183.4 / 327.3  11.7 / 163.2     279.5 / 371.7  119.8 / 251.5
+``scan_in``            in   444     -10.8 / 46.2   -234.0 / -110.8  38.1 / 91.4    -42.6 / -6.2
+``scan_out``           out  444     -34.4 / -3.6   -151.8 / -99.2   95.1 / 93.4    -123.3 / -49.7
 ``scan_en``,           in   444     held at 0      held at 0        held at 0      held at 0
 ``scan_mode``
 =====================  ===  ======  =============  ===============  =============  ==============
 
-The worst context is ``u_slice1`` (SE) at both corners, at ``scan_in[0]``
-(280.0 ps over at SS, 165.3 ps at FF), and its ``fill_data[207]`` is
-271.9 ps over at SS. The requests miss their budget in three contexts at
-SS, by up to 132.6 ps in ``u_slice3``, and in the north contexts at FF. The fill data into
-``u_slice1`` was to be cured by a register stage for the east slices, which
-has not been built. The flat run had a worst setup slack of -86.0 ps (TNS
--5,904.7 ps, in ``u_slice1``) and a worst hold slack of +5.0 ps at SS, and
-+127.4 ps of setup and -7.5 ps of hold at FF. That hold miss is the path
-from ``u_slice2``'s ``error`` output into the top. The slices' registers
-see the clock 26 to 54 ps before the top's reference register at SS, and
-from 0.8 ps after to 50.5 ps before it at FF.
+The worst context for the budgets is ``u_slice1`` (SE) at both corners.
+Its ``fill_data[213]`` is 264.8 ps
+over its budget at SS, and its ``scan_in[0]`` 234.0 ps at SS and 110.8 ps
+at FF. The requests miss their budget in three contexts at SS, by up to
+91.6 ps in ``u_slice3``, and in ``u_slice3`` at FF. The fill data into
+``u_slice1`` was to be cured by a register stage for the east slices,
+which is not in this build. The flat run had a worst setup slack of
+-29.5 ps (TNS -1,191.8 ps, in ``u_slice3``) and a worst hold slack of
++18.0 ps at SS, and +173.0 ps of setup and +5.3 ps of hold at FF. The
+slices' registers see the clock from 17.4 ps before to 11.9 ps after the
+top's reference register at SS, and from 18.6 ps before to 35.8 ps after
+it at FF.
 
-Flat timing in mode shift was started on T8 and S7 but did not finish, so
-the table gives no shift margins.
+In mode shift every slice port has 4 ns outside it, and the top's pins
+3 ns:
 
-The same runs also timed the top with the slices on their S7 abstracts,
+=====================  ===  ======  ===============  ===============  ===============  ===============
+Slice ports            Dir  Budget  ``u_slice0``     ``u_slice1``     ``u_slice2``     ``u_slice3``
+                                    SS / FF          SS / FF          SS / FF          SS / FF
+=====================  ===  ======  ===============  ===============  ===============  ===============
+``req_*``              in   4000    845.0 / 936.0    913.1 / 942.7    812.0 / 887.9    757.9 / 819.2
+``wgt_*``,             out  4000    994.4 / 982.7    1007.8 / 1016.3  902.1 / 934.0    912.0 / 958.7
+``req_ready``
+``fill_*``             in   4000    3760.2 / 3906.6  3461.0 / 3672.3  3803.2 / 3911.2  3583.7 / 3752.6
+``fill_ready``,        out  4000    3613.9 / 3759.1  3407.7 / 3612.6  3651.7 / 3801.7  3423.5 / 3636.9
+``free_*``, ``error``
+``core_rst_n``         in   4000    held at 1        held at 1        held at 1        held at 1
+``scan_in``            in   4000    844.9 / 895.4    621.5 / 738.1    893.6 / 940.4    812.9 / 842.8
+``scan_out``           out  4000    untimed          untimed          untimed          untimed
+=====================  ===  ======  ===============  ===============  ===============  ===============
+
+Every shift path that was timed meets its budget, with at least 621.5 ps
+left (``u_slice1`` ``scan_in[0]`` at SS). The flat run in shift still
+fails, because in every context it finds no timed path through 256 of
+the ``fill_*`` inputs (``fill_data``), 257 of the weight outputs
+(``wgt_data`` and ``wgt_error``) and the four ``scan_out`` outputs, which
+all have a budget. So the margins above leave those ports out. The worst
+setup slack in shift was +748.2 ps at SS and +817.9 ps at FF, and the
+worst hold slack +32.1 ps and +7.3 ps.
+
+The same runs also timed the top with the slices on their S8 abstracts,
 as the top's sign-off does. At SS the abstract read a worst setup slack of
--48.6 ps against -86.0 ps flat, and up to 128.1 ps more setup slack at a
-slice input (``u_slice3`` ``req_op[1]``). At FF it read -3.7 ps of hold
-against -7.5 ps flat. The top's sign-off therefore reads the paths across
-the slice boundary as better than they are.
++1.4 ps against -29.5 ps flat, and up to 73.6 ps more setup slack at a
+slice input (``u_slice2`` ``fill_data[135]``). At FF it read +7.3 ps of
+hold against +5.3 ps flat. The top's sign-off therefore reads the paths
+across the slice boundary as better than they are.
 
 Estimates
 ---------
@@ -396,33 +435,36 @@ levels' Liberty views.
 Open items
 ----------
 
-The slice has no open item. The first six items below stand in
-``signoff/pending`` with their figures, and the last two do not. The
-top's figures are from T8's detailed routing, before the ECO that was
-running when these notes were written.
+The slice has no open item. The first two items below stand in
+``signoff/pending`` with their figures. The top's slew is not on that
+list, and the other items lie outside the sign-off command. The top's
+figures are T11's.
 
 ==========================  =====================================================
 Item                        State
 ==========================  =====================================================
-top setup and hold          -48.6 ps setup at SS, 37 endpoints, worst
-                            ``req3_op[1]`` into ``u_slice3``. -3.7 ps hold at FF,
-                            9 endpoints at scan inputs in ``u_stage1`` (T8)
-top slew                    85 pins over the 0.32 ns limit at SS (59 at TT, 102
-                            at FF), worst 0.4275 ns at ``_24827_/A`` (T8)
-top clock slew              95.3 ps against 60 ps at TT, at
-                            ``u_ingress.slice_fill_valid[3]`` (T8)
-top routing                 one M4 spacing marker between the macro of
-                            ``u_stage0`` and ``u_stage1.read_data[0]`` after ten
-                            passes (T8)
-flat timing                 fails in func at both corners, with -86.0 ps of setup
-                            at SS in ``u_slice1`` and -7.5 ps of hold at FF.
-                            ``fill_data[207]`` and ``scan_in[0]`` of ``u_slice1``
-                            are 271.9 and 280.0 ps over their budgets, and the
-                            requests 45.1 to 132.6 ps over in three contexts
-                            (S7, T8)
+flat timing                 fails in func at both corners, with -29.5 ps of setup
+                            at SS in ``u_slice3``. ``fill_data[213]`` and
+                            ``scan_in[0]`` of ``u_slice1`` are 264.8 and 234.0 ps
+                            over their budgets at SS, and the requests 4.7 to
+                            91.6 ps over in three contexts at SS and 23.8 ps in
+                            ``u_slice3`` at FF. It also fails in shift, where
+                            every timed port meets its 4 ns budget but
+                            ``fill_data``, ``wgt_data``, ``wgt_error`` and
+                            ``scan_out`` have no timed path in any context. For
+                            the weights the cause is a clock gate that
+                            ``scan_mode`` holds open, through which the timer
+                            passes no clock edge. The fill and scan ports were
+                            not traced (T11, S8)
 abstract check              the top's Liberty views read up to 52.2 ps more slack
                             than the full top (T6, S4)
+top slew                    33 pins over the 0.32 ns limit at FF in both modes,
+                            worst 0.3346 ns at ``_31046_/A`` (T11)
+top sign-off                DRC, the RTL comparison, mutants, levels and goals
+                            did not report before T11's sign-off was stopped
 keep-out in the LEF         the top's LEF obstructs the keep-out on every layer,
-                            which no check covers
-hand-off views              last made from T6 and S4, and not made from S7 and T8
+                            which no check covers (T6)
+hand-off views              last made from T6 and S4, and not made from S8 and
+                            T11
+scan shift simulation       last run on S4 and T6, and not run on S8 and T11
 ==========================  =====================================================

@@ -84,6 +84,13 @@ T12a   wbuf        clock tree                -33.6     -0.055    +8.6        not
 T12a   wbuf        global route, stopped     -1,609    -73.7     -330.3      19,730    not run              not kept  not recorded
 T12    wbuf        clock tree                -32.8     -0.053    +6.8        not run   not run              32,136    4,903 um2
 T12    wbuf        global route, repaired    -39.5     -0.096    +3.4        0         not run              not kept  not recorded
+T11    wbuf        clock tree                -40.2     -0.066    +7.7        not run   not run              27,776    4,098 um2
+T11    wbuf        global route, repaired    -56.1     -0.230    +10.0       0         not run              not kept  not recorded
+T11    wbuf        detailed route 10 passes  -65.0     -0.873    -1.8        0         0                    not kept  not recorded
+T11    wbuf        ECO round 1, extraction   -42.6     -0.303    -3.5        0         0                    not kept  not recorded
+T11    wbuf        Vt swap, sign-off         -10.0     -0.021    +7.2        0         0                    not kept  4,044 um2
+T11    wbuf        ECO fix 1, stopped run    +1.4      0         +7.3        0         0                    not kept  not recorded
+T11    wbuf        ECO fix 2, sign-off       -4.7      -0.007    not kept    0         0                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -94,7 +101,9 @@ and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7), ``s7_t8_slew_
 (S7 and T8), ``s8_t9_rebuild.rst`` (S8 and T9, both levels rebuilt by
 ``make`` on a new machine), ``t10_register_stages.rst`` (T10, the top with
 register stages, stopped at global routing), ``t12_register_stages.rst``
-(T12a and T12, the register stages again, routed globally in T12). S6a to
+(T12a and T12, the register stages again, routed globally in T12),
+``t11_staging_gap.rst`` (T11, the staging macros apart, the last ECO stage
+and the clean checkout). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

@@ -8,25 +8,21 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Slice after routing, run S8](runs/img/wbuf_slice_final.png)
+![Top after routing, run T11](runs/img/wbuf_final.png)
 
-**Status: the slice is signed off; the top is open on one routing
-marker.** Both levels were built again by `make` from the committed flow
-on a new machine (runs S8 and T9, `runs/s8_t9_rebuild.rst`). The slice
-(S8) reads SIGNOFF PASS with 28 checks passing: setup +4.6 ps and hold
-+0.05 ps in every mode and corner, no pin over the slew limit, routing,
-DRC, LVS, IR drop (0.70% against 1%), clocks, bench, coverage and
-mutants. The top (T9, after two ECO rounds and a Vt swap) reads SIGNOFF
-OPEN with 28 checks passing: setup +5.1 ps and hold +6.8 ps, no slew pin
-over, DRC, LVS, IR drop (1.63% against 2%), clocks, levels, bench,
-coverage, mutants and gatesim. Open is one M4 spacing marker between the
-two stacked staging macros, which every routing run has left. Flat
-timing across both levels still misses the slice budgets (below).
+**Status: the slice is signed off; the top is open on its last ECO stage.** Both levels are built by `make` from the
+committed flow. The slice (S8) reads SIGNOFF PASS with 28 checks passing:
+setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
+slew limit, routing, DRC, LVS, IR drop (0.70% against 1%), clocks, bench,
+coverage and mutants. The top (T11) has no routing marker left, since its two staging macros stand 2.16 um apart. Its sign-off after the Vt swap failed setup by 10.0 ps on 3 scan endpoints and the slew limit on one net at FF. A last ECO stage (`make top-eco-fix`) took three versions: the first passed slack and left that net at 0.335 ns against 0.32 ns, the second passed slew and missed setup by 4.7 ps through a chain of nine buffers, and the third, which splits the net behind buffers in parallel, is being judged (`runs/t11_staging_gap.rst`). Every other check of the top passed on each version that reported it. Flat timing across both levels still
+misses the slice budgets in mode func (below).
 
-A register stage on each request channel and at the east slices' fill
-ports, which flat timing asks for, was specified, written, reviewed and
-tested (run T10), but the top with it overflowed at global routing, so it
-is held back from the design (`runs/t10_register_stages.rst`).
+A register stage on
+each request channel and at the east slices' fill ports, which flat timing
+asks for, was specified, written, reviewed and tested. The top with it
+overflowed at global routing in T10 and routed globally with no overflow
+in T12 (`runs/t12_register_stages.rst`), but it has not been taken
+further, so it is held back from the design.
 
 ## Targets and results
 
@@ -34,11 +30,11 @@ is held back from the design (`runs/t10_register_stages.rst`).
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top +5.1 ps (after two ECO rounds, -30.5 and -28.5 ps, and the Vt swap) | S8 sign-off, T9 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +6.8 ps | S8 sign-off, T9 sign-off |
-| Global routing overflow | none | slice one congestion entry, top 0 (T10 with register stages 9,952) | S8, T9, T10 |
-| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages; top 1 M4 spacing marker at the staging macros, after detailed routing and after each ECO round | S8, T9 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps (T9) | S8 sign-off, T9 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top -4.7 ps on the ECO stage's second version (+1.4 ps in the first version's timing reports, whose sign-off stopped before its verdict; -10.0 ps after the Vt swap) | S8 sign-off, T11 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +7.3 ps at FF (first version of the last ECO stage) | S8 sign-off, T11 sign-off |
+| Global routing overflow | none | slice one congestion entry, top 0 (with register stages: T10 9,952, T12 0) | S8, T11, T10, T12 |
+| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages; top 0 after detailed routing and after each ECO stage (T9 left 1 marker between the stacked staging macros) | S8, T11 |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (first version of the last ECO stage) (worst rail) at the bumps | S8 sign-off, T11 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
@@ -46,17 +42,16 @@ is held back from the design (`runs/t10_register_stages.rst`).
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
 | SLVT share | at most 35% of cells | slice 8.4%, top 6.6% | S6, T7 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 27,397 after the clock tree (22,094 synthesized) | T9 |
-| Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 589.8 ps after the port at the tree stage | S8, T9 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T9 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off |
-| Flat timing across both levels | budgets met | fails: setup -18.7 ps at SS (u_slice3), hold -0.7 ps at FF, u_slice1 fill data 215.4 ps over its 400 ps budget, requests up to 100.3 ps over (u_slice3) | `make flat-timing` on S8 and T9 final |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF OPEN, 28 checks pass, open on the one routing marker (T9) | S8 sign-off, T9 sign-off |
+| Top cells of its own | about 14,000 | 27,776 after the clock tree (22,091 synthesized) | T11 |
+| Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
+| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, scan ports up to 234.0 ps over; hold +5.3 ps at FF. Shift meets every budget that it times by 621.5 ps or more, but fails on ports with no timed path | `make flat-timing` on S8 and T11 |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF FAIL after the Vt swap (setup -10.0 ps, slew) and after the second version of the last ECO stage (setup -4.7 ps); its third version not yet judged (T11) | S8 sign-off, T11 sign-off |
 
-The slice's sign-off figures come from `signoff run --record` on run S8 at
-the commit that records it, the top's from T9's sign-off, also recorded
-there, the
+The sign-off figures come from `signoff run --record` on S8 and on T11,
+each at the commit that records it in `runs/signoff.csv`, and the
 other layout figures from the runs in `runs/runs.rst` and from `make
 check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
@@ -74,16 +69,14 @@ Known weaknesses:
   is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
-- S8 and T9 are the first runs of the committed stages end to end by
-  `make`, on a build folder that began empty. T9's ECO routing was not:
-  its first child was stopped by hand by mistake, and the routing and the
-  retry after DRT-1231 were run by hand with the flow's own scripts, and
-  so were the second ECO round, the Vt swap and the final stage, whose
-  make targets were written during the run (`runs/s8_t9_rebuild.rst`).
-  `make signoff` has not been run from a clean checkout, and release 1.0
-  is not made.
+- T11 ran every stage by `make` with its stamps, and the last ECO stage
+  (`eco_fix.tcl`) was written and run three times during it
+  (`runs/t11_staging_gap.rst`). `make signoff` from a clean checkout took the slice to S8 again, which `signoff run --release` passed, but its top did not repeat T11 and was stopped, so release 1.0 is not made.
+- Detailed routing is not repeatable across runs of the same stage. The
+  clean checkout's first top ECO round stopped on DRT-1231 and retried,
+  where T11's had not, so its top may differ from T11's.
 - An ECO's detailed routing can stop with DRT-1231 on an untouched cell
-  beside the changed ones (S8, T8, T9). The ECOs now route in a child
+  beside the changed ones (S8, T8, T9, T11). The ECOs now route in a child
   session and retry on a wider neighbourhood, which served S8. Why the
   router loses the pin's access is not known.
 - The top's fill inputs need about 30 ps of hold delay each: their budget
@@ -91,15 +84,22 @@ Known weaknesses:
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
   clock latency count in full. T8 meets it with 757 HB4xp67 at the fill
   pins, which route (T7's 1,865 BUFx2 there did not).
-- Flat timing ran on S8 and T9 (func, slow corner read here); the abstract
-  check last ran on T6 and S4 (`runs/flat_timing_abstract.rst`,
+- Flat timing in mode shift fails on ports with a budget and no timed
+  path. The weight outputs' registers sit behind a clock gate that
+  `scan_mode` holds open, and OpenSTA passes no clock edge through a gate
+  whose SE is held at 1. The check is right to fail on what it cannot
+  time, and the shift paths of those ports are not timed flat.
+- Flat timing in mode func finds the scan ports over their 444 ps budgets,
+  since the scan paths are timed in that mode and no budget or exception
+  separates them.
+- The abstract check last ran on T6 and S4 (`runs/flat_timing_abstract.rst`,
   `runs/views_top_abstract.rst`). On those the slice's abstract was
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because a view's input constraint assumes an ideal edge while the top
   delivers slews up to 266 ps.
 - The register stages that flat timing asks for are in the history
-  (merge 798058c) but not in the design, because the top with them did
-  not route (T10).
+  (merges 798058c and 2cfc8ca) but not in the design. T12 routed them
+  globally with no overflow and was not taken further.
 - Two drawn mutants survive, the top's 98 and the slice's 29. Copies of
   the RTL with each built in by hand gave outputs equal to the design's in
   all 12 bench runs: 98 only widens the enable of a hold register whose
@@ -162,7 +162,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make top-eco`, `make top-eco2` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps; each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
+| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps; each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
