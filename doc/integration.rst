@@ -17,14 +17,12 @@ flow with the two staging macros 2.16 um apart and a last ECO stage
 or S8 gave no figure, the older run that did is named.
 
 The slice reads SIGNOFF PASS on S8 with 28 checks, in a release run from
-a clean checkout, and its figures are in ``runs/signoff.csv``. The top is
-not signed off. T11's sign-off was stopped before its verdict, after 27 of
-its checks had reported. Slack, clocks, routing, LVS, IR drop, power and
-17 more passed, and electrical failed on the slew limit at FF. DRC, the
-RTL comparison, mutants, levels and goals did not report. The last ECO
-stage has since been changed for the slew, and the top was being built
-again with it when these notes were written. None of those builds'
-figures appear here. The open items are listed at the end.
+a clean checkout, and the top reads SIGNOFF PASS on T11 with 29 checks,
+after the third version of its last ECO stage (setup +1.3 ps, hold +5.6
+ps, IR drop 1.63%). Both runs' figures are in ``runs/signoff.csv``. Where
+a table below gives figures from T11's earlier sign-off runs, after the Vt
+swap or the stage's first version, it says so. They differ from the final
+views by a few ps at most. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -88,9 +86,9 @@ latest register). Those views were last written from T6, so these two
 columns are T6's. The top's port delays count from one reference register
 per clock, the one whose arrival lies nearest the mean of the top's flops,
 as the sign-off's ``at_mean_arrival`` picks it. Its arrival in T11's
-sign-off timing is in the last column. The clocks check also measured the
-mean at the port registers, but the run was stopped before it wrote those
-figures.
+sign-off timing is in the last column. The clocks check of T11's final
+sign-off also measures the mean at the port registers, and those figures
+are not carried into this table.
 
 ============  ======  =====  =============================  ======================
 Clock         Period  Pin    Insertion, earliest to latest  Reference register
@@ -221,9 +219,8 @@ slice       VSS    65.8 mW   94 mA     4.89 mV (0.70%), at the         1%     S8
 ==========  =====  ========  ========  ==============================  =====  =====
 
 The top's run was fed at the bumps, and its drop is that to the slices'
-pins. T11's sign-off passed its power check but was stopped before it
-wrote the figure, so the top's power and current are from the sign-off of
-T11's Vt swap database, the stage before the last ECO. The top's power
+pins. The top's power is 290.46 mW in T11's final sign-off, as
+in the sign-off of its Vt swap database. The top's power
 includes each slice at its own run's 65.79 mW. The slice's run was fed
 where the top's M6 straps cross its M5 straps, at 1,403 points a rail
 (``plan.rst``, Power). Because the drops of the two levels add, the worst
@@ -435,10 +432,9 @@ levels' Liberty views.
 Open items
 ----------
 
-The slice has no open item. The first two items below stand in
-``signoff/pending`` with their figures. The top's slew is not on that
-list, and the other items lie outside the sign-off command. The top's
-figures are T11's.
+Neither level has an open item in its sign-off. The first two items
+below stand in ``signoff/pending`` with their figures, and the others lie
+outside the sign-off command. The top's figures are T11's.
 
 ==========================  =====================================================
 Item                        State
@@ -458,10 +454,6 @@ flat timing                 fails in func at both corners, with -29.5 ps of setu
                             not traced (T11, S8)
 abstract check              the top's Liberty views read up to 52.2 ps more slack
                             than the full top (T6, S4)
-top slew                    33 pins over the 0.32 ns limit at FF in both modes,
-                            worst 0.3346 ns at ``_31046_/A`` (T11)
-top sign-off                DRC, the RTL comparison, mutants, levels and goals
-                            did not report before T11's sign-off was stopped
 keep-out in the LEF         the top's LEF obstructs the keep-out on every layer,
                             which no check covers (T6)
 hand-off views              last made from T6 and S4, and not made from S8 and

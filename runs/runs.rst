@@ -91,6 +91,7 @@ T11    wbuf        ECO round 1, extraction   -42.6     -0.303    -3.5        0  
 T11    wbuf        Vt swap, sign-off         -10.0     -0.021    +7.2        0         0                    not kept  4,044 um2
 T11    wbuf        ECO fix 1, stopped run    +1.4      0         +7.3        0         0                    not kept  not recorded
 T11    wbuf        ECO fix 2, sign-off       -4.7      -0.007    not kept    0         0                    not kept  not recorded
+T11    wbuf        ECO fix 3, sign-off       +1.3      0         +5.6        0         0                    not kept  4,048 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

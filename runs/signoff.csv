@@ -1,19 +1,19 @@
 name,figure,value
 wbuf,bench_fit_rows_per_kcycle,1000
 wbuf,bench_latency_cycles,10
-wbuf,cell_area_um2,4014.03
+wbuf,cell_area_um2,4047.67
 wbuf,core_area_um2,103121
 wbuf,die_area_um2,103366
 wbuf,excepted_endpoints,208
 wbuf,exceptions,16
-wbuf,hold_slack_ns,0.006761
+wbuf,hold_slack_ns,0.005552
 wbuf,max_delays_ns,0.889
 wbuf,period_ns,0.889
-wbuf,power_mw,290.432
-wbuf,setup_slack_ns,0.005101
+wbuf,power_mw,290.459
+wbuf,setup_slack_ns,0.00134
 wbuf,synth_cells,22091
 wbuf,timed_endpoints,24176
-wbuf,wire_length_um,493426
+wbuf,wire_length_um,497086
 wbuf_slice,bench_fit_rows_per_kcycle,1000
 wbuf_slice,bench_latency_cycles,10
 wbuf_slice,cell_area_um2,3354.49

@@ -76,7 +76,25 @@ checkout's top routed beside it and a slice sign-off ran (both routers
 held about 20 GB of the machine's 47). The clean checkout's router was
 killed too. The stage was started again alone at 21:21.
 
-Its sign-off had not reported when this record was written.
+Alone on the machine it routed to 0 violations, and its sign-off reads
+SIGNOFF PASS with 29 checks::
+
+    figures: ... cell_area_um2=4047.7 wire_length_um=4.9709e+05 power_mw=290.46 period_ns=0.889 setup_slack_ns=0.00134 hold_slack_ns=0.005552 timed_endpoints=24176 ...
+    PASS  ir           drop/VSS 1.6319 % (at most 2), 11.4 mV at u_slice1 (360.996, 58.855)
+    SIGNOFF PASS wbuf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================================  ===============  ================
+T11 sign-off                             setup            hold
+=======================================  ===============  ================
+after the Vt swap                        -10.0 ps         +7.2 ps
+last ECO stage, first version (stopped)  +1.4 ps          +7.3 ps
+last ECO stage, second version           -4.7 ps          not kept
+last ECO stage, third version            +1.3 ps          +5.6 ps
+=======================================  ===============  ================
+
+Setup is met by 1.3 ps in sign-off's view, where the final stage's own
+view read +15.7 ps, so the margin of 15 ps in the stage's swaps was about
+what the two views differ by.
 
 Shift budgets
 -------------
@@ -90,27 +108,26 @@ own paths (``doc/plan.rst``, Budgets). The slice's sign-off passes with
 them, and S8's layout is unchanged, since only the fast-corner ECO reads
 the shift SDC and it inserts the same cells.
 
-Flat timing on S8 and the first fix of T11 (``make flat-timing``):
+Flat timing on S8 and T11's final views (``make flat-timing``; the first version of the last ECO stage read the same within 0.4 ps):
 
 =================================  ==========================  ==========================
-Figure                             T9                          T11, first fix
+Figure                             T9                          T11 final     
 =================================  ==========================  ==========================
 func SS setup                      -18.7 ps (``u_slice3``)     -29.5 ps (``u_slice3``)
 func FF hold                       -0.7 ps                     +5.3 ps
 ``u_slice1`` fill data, func SS    215.4 ps over 400 ps        264.8 ps over
 requests, func SS                  up to 100.3 ps over         up to 91.6 ps over
-shift, worst timed port            322.5 ps over 3 ns          621.5 ps left of 4 ns
+shift, worst timed port            322.5 ps over 3 ns          621.9 ps left of 4 ns
 =================================  ==========================  ==========================
 
-Shift now meets every budget that it times, with setup +748.2 ps and hold
+Shift now meets every budget that it times, with setup +748.1 ps and hold
 +32.1 ps (SS) and +7.3 ps (FF), but the run still fails: in every context
 the fill, weight and scan outputs have a budget and no timed path. The
 weight outputs' registers sit behind a clock gate that ``scan_mode`` holds
 open in shift, and OpenSTA passes no edge through a gate whose SE is held
 at 1. The fill and scan outputs were not traced. In mode func the scan
-ports miss their 444 ps budgets by up to 234.0 ps, since nothing separates
-the scan paths there. The fix and the second and third fix were not timed
-flat.
+ports miss their 444 ps budgets by up to 233.6 ps, since nothing separates
+the scan paths there. The second version of the last ECO stage was not timed flat.
 
 Clean checkout
 --------------

@@ -10,11 +10,16 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after routing, run T11](runs/img/wbuf_final.png)
 
-**Status: the slice is signed off; the top is open on its last ECO stage.** Both levels are built by `make` from the
+**Status: both levels are signed off; flat timing across them is open.** Both levels are built by `make` from the
 committed flow. The slice (S8) reads SIGNOFF PASS with 28 checks passing:
 setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
 slew limit, routing, DRC, LVS, IR drop (0.70% against 1%), clocks, bench,
-coverage and mutants. The top (T11) has no routing marker left, since its two staging macros stand 2.16 um apart. Its sign-off after the Vt swap failed setup by 10.0 ps on 3 scan endpoints and the slew limit on one net at FF. A last ECO stage (`make top-eco-fix`) took three versions: the first passed slack and left that net at 0.335 ns against 0.32 ns, the second passed slew and missed setup by 4.7 ps through a chain of nine buffers, and the third, which splits the net behind buffers in parallel, is being judged (`runs/t11_staging_gap.rst`). Every other check of the top passed on each version that reported it. Flat timing across both levels still
+coverage and mutants. The top (T11) reads SIGNOFF PASS with 29 checks passing: setup +1.3 ps
+and hold +5.6 ps, no slew pin over, routing and DRC with no marker (the two
+staging macros now stand 2.16 um apart), LVS, IR drop (1.63% against 2%),
+clocks, levels on S8's passing run, bench, coverage, mutants and gatesim.
+It took a last ECO stage (`make top-eco-fix`) in its third version
+(`runs/t11_staging_gap.rst`). Flat timing across both levels still
 misses the slice budgets in mode func (below).
 
 A register stage on
@@ -30,11 +35,11 @@ further, so it is held back from the design.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top -4.7 ps on the ECO stage's second version (+1.4 ps in the first version's timing reports, whose sign-off stopped before its verdict; -10.0 ps after the Vt swap) | S8 sign-off, T11 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +7.3 ps at FF (first version of the last ECO stage) | S8 sign-off, T11 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top +1.3 ps (after the Vt swap -10.0 ps, and -4.7 ps on the last ECO stage's second version) | S8 sign-off, T11 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +5.6 ps | S8 sign-off, T11 sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 (with register stages: T10 9,952, T12 0) | S8, T11, T10, T12 |
 | Detailed routing violations | none | slice 0 after 10 passes and the ECO stages; top 0 after detailed routing and after each ECO stage (T9 left 1 marker between the stacked staging macros) | S8, T11 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (first version of the last ECO stage) (worst rail) at the bumps | S8 sign-off, T11 sign-off |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps | S8 sign-off, T11 sign-off |
 | Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
@@ -44,11 +49,11 @@ further, so it is held back from the design.
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
 | Top cells of its own | about 14,000 | 27,776 after the clock tree (22,091 synthesized) | T11 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T9 sign-off (T11's passed on the same RTL and bench) |
-| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, scan ports up to 234.0 ps over; hold +5.3 ps at FF. Shift meets every budget that it times by 621.5 ps or more, but fails on ports with no timed path | `make flat-timing` on S8 and T11 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF FAIL after the Vt swap (setup -10.0 ps, slew) and after the second version of the last ECO stage (setup -4.7 ps); its third version not yet judged (T11) | S8 sign-off, T11 sign-off |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T11 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T11 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T11 sign-off |
+| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, scan ports up to 233.6 ps over; hold +5.3 ps at FF. Shift meets every budget that it times by 621.9 ps or more, but fails on ports with no timed path | `make flat-timing` on S8 and T11 |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF PASS, 29 checks pass (T11) | S8 sign-off, T11 sign-off |
 
 The sign-off figures come from `signoff run --record` on S8 and on T11,
 each at the commit that records it in `runs/signoff.csv`, and the
