@@ -77,9 +77,15 @@ Known weaknesses:
 - T11 ran every stage by `make` with its stamps, and the last ECO stage
   (`eco_fix.tcl`) was written and run three times during it
   (`runs/t11_staging_gap.rst`). `make signoff` from a clean checkout took the slice to S8 again, which `signoff run --release` passed, but its top did not repeat T11 and was stopped, so release 1.0 is not made.
-- Detailed routing is not repeatable across runs of the same stage. The
-  clean checkout's first top ECO round stopped on DRT-1231 and retried,
-  where T11's had not, so its top may differ from T11's.
+- The top's flow is not repeatable at its pinned eight threads on this
+  machine. On a clean checkout its global placement already differed from
+  T11's (another solver residual in the first iteration), it read -24.9 ps
+  after the tree where T11 read -40.2 ps, and its first ECO round stopped
+  on DRT-1231 where T11's did not. The slice repeated S8 exactly. The
+  top's figures here are T11's, from the working build.
+- The top's setup is met by 1.3 ps at sign-off where the final stage's own
+  view reads +15.7 ps. On the one path traced in T11 the two views took
+  their port delay from different reference registers (12 ps apart).
 - An ECO's detailed routing can stop with DRT-1231 on an untouched cell
   beside the changed ones (S8, T8, T9, T11). The ECOs now route in a child
   session and retry on a wider neighbourhood, which served S8. Why the
