@@ -83,16 +83,34 @@ check-targets:
 
 # Sign-off of every level from a clean checkout: both levels to GDS, the
 # command on each, then the project's own checks. Every step runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. Steps that need no result of each
+# other run side by side (the slice's sign-off beside the top's flow, the
+# checks of the final views beside each other), each with its log in
+# build/signoff_steps.
 SIGNOFF_STEPS := slice-final slice-abstract top-final views signoff-slice signoff-top \
   scan-sim four-state flat-timing check-abstract check-targets
-.PHONY: signoff signoff-slice signoff-top
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+.PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	echo "failed steps:$${failed:- none}"; [ -z "$$failed" ]
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@failed="$$(sort $(SIGNOFF_LOGS)/failed | tr '\n' ' ')"; \
+	echo "failed steps: $${failed:-none}"; [ -z "$$failed" ]
 
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+step-slice-abstract step-signoff-slice: step-slice-final
+step-top-final: step-slice-abstract
+step-views step-scan-sim step-four-state step-flat-timing step-check-targets: step-top-final
+step-signoff-top: step-top-final step-signoff-slice
+step-check-abstract: step-views
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@echo "=== $* started $$(date -u +%H:%M:%S)"
+	@if set -o pipefail; $(MAKE) --no-print-directory $* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log >/dev/null; \
+	then echo "=== $* passed $$(date -u +%H:%M:%S)"; \
+	else echo $* >> $(SIGNOFF_LOGS)/failed; echo "=== $* FAILED $$(date -u +%H:%M:%S), see $(SIGNOFF_LOGS)/$*.log"; fi
+
+.PHONY: signoff signoff-slice signoff-top
 signoff-slice:
 	signoff run signoff/wbuf_slice.toml -j $(THREADS) --out build/signoff/wbuf_slice
 

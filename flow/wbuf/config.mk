@@ -12,6 +12,10 @@ export SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/wbuf_slice/abstract
 # Liberty cell lacks.
 export VERILOG_FILES = $(filter-out %/wbuf_slice.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+# Source paths stay out of the netlist. With them, a checkout at another path
+# gave equal nets other names (credit counters of slice 0 against slice 3),
+# a scan order and a placement of its own.
+export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_BLACKBOXES = wbuf_slice
 export SDC_FILE = $(PROJECT_DIR)/flow/wbuf/wbuf.sdc
 
