@@ -39,12 +39,14 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-eco-vt top-eco-fix top-final
 
 # Synthesis keeps the slice as a black box and reads only its ports from the
-# abstract, so a new abstract of the same RTL needs no new synthesis.
+# abstract, so a new abstract of the same RTL needs no new synthesis. Buffers
+# that share an input get one order of outputs (scripts/canonical_netlist.py),
+# since Yosys hands them out differently from run to run.
 top-synth:
 	test -f $(TOP_SLICE_LEF) -a -f $(TOP_SLICE_LIB)
 	$(TOP_STAGE) $(TOP_BUILD)/synth.stamp $(TOP_RTL) $(TOP_FLOW)/config.mk \
-	  $(TOP_FLOW)/wbuf.sdc -- \
-	  sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth'
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_DIR)/scripts/canonical_netlist.py -- \
+	  sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && python3 $(TOP_DIR)/scripts/canonical_netlist.py $(TOP_NETLIST)'
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_BUILD)/floorplan.stamp $(TOP_NETLIST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/settings.tcl \
