@@ -268,6 +268,80 @@ puts -nonewline $stream [string map {{[at_mean_arrival } {[top_reference }} $tex
 close $stream
 read_sdc $out/wbuf.sdc
 
+# Exceptions of this analysis, in both sessions
+# func: the SDC holds scan_en at 0, so no scan flop captures its SI pin, but
+# the Liberty check of SDFH on SI has no condition on SE, and OpenSTA times
+# the scan paths in func too. They are false paths here through the slices'
+# scan ports; the bench asserts scan_en low at every clock edge of every run
+# (tb/wbuf_tb.sv), and mode shift times these ports against their budgets.
+# shift: scan_mode at 1 holds every clock gate open, and OpenSTA passes no
+# clock edge through an ICG whose SE is held at 1, which left the registers
+# behind the gates untimed. Here the constant goes to every load of
+# scan_mode's buffer tree but the gates' SE pins, which stay free, so that
+# the clock passes as it does in silicon. SE is static in shift, so the
+# checks at those pins are false paths.
+set exception_note ""
+if {$mode eq "func"} {
+  set scan_pins [get_pins -quiet [lmap instance $instances {string cat $instance/scan_*}]]
+  if {![llength $scan_pins]} {
+    error "flat_timing: no scan pins on the slices"
+  }
+  set_false_path -through $scan_pins
+  set exception_note "Scan paths through the slices' [llength $scan_pins] scan pins are false paths in func (scan_en held at 0)"
+} else {
+  proc buffer_tree_loads {port} {
+    set loads {}
+    set seen {}
+    set queue [list [sta::get_port_pin [get_ports $port]]]
+    while {[llength $queue]} {
+      set queue [lassign $queue driver]
+      set connected [$driver connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {![$other is_leaf] || ![$other is_load] || [$other is_top_level_port]} continue
+        set name [get_full_name $other]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set instance [$other instance]
+        if {[string match BUF* [get_property $instance ref_name]]} {
+          set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+          if {[llength $outputs] != 1} {
+            error "flat_timing: buffer [get_full_name $instance] on scan_mode has [llength $outputs] outputs"
+          }
+          lappend queue {*}$outputs
+        } else {
+          lappend loads $other
+        }
+      }
+      $connected finish
+    }
+    return $loads
+  }
+  if {![regexp {set_case_analysis 1 \[get_ports scan_mode\]} $text]} {
+    error "flat_timing: $top_sdc does not hold scan_mode at 1 in shift"
+  }
+  set free {}
+  set held 0
+  set loads [buffer_tree_loads scan_mode]
+  unset_case_analysis [get_ports scan_mode]
+  foreach pin $loads {
+    if {[string match ICG* [get_property [$pin instance] ref_name]] && [$pin port_name] eq "SE"} {
+      lappend free $pin
+    } else {
+      set_case_analysis 1 $pin
+      incr held
+    }
+  }
+  if {!$held} {
+    error "flat_timing: scan_mode reaches no load but clock gates"
+  }
+  if {[llength $free]} {
+    set_false_path -to $free
+  }
+  set exception_note "scan_mode is held at 1 at $held loads and left free at [llength $free] clock gates' SE pins, which are false-path endpoints"
+}
+puts "flat_timing: $exception_note"
+
 # The top's SDC gives 10% only to its own two SRAM types. The slice's SDC
 # gives it to every fakeram, so the slice's SRAMs get it here as well.
 if {$view eq "flat"} {
@@ -653,7 +727,13 @@ foreach instance $instances {
 
     set figure {}
     set note {}
-    if {[llength $budget]} {
+    if {$mode eq "func" && $class eq "scan"} {
+      # A pin's slack property mixes the excepted paths' arrivals into
+      # it, so no slack is read through these ports.
+      set note "false path in func"
+      set setup ""
+      set hold ""
+    } elseif {[llength $budget]} {
       set mean [dict get $level_mean $instance]
       foreach other $inside {
         lassign [data_times $other $clock] arrival required
@@ -671,7 +751,7 @@ foreach instance $instances {
         }
       }
     }
-    if {$figure eq ""} {
+    if {$figure eq "" && $note eq ""} {
       set values [lsort -unique [lmap other $inside {sta::pin_sim_logic_value $other}]]
       if {[llength $inside] && [llength $values] == 1 && $values in {0 1}} {
         set note "held at $values"
@@ -957,6 +1037,7 @@ dict for {clock reference} $references {
   puts $stream "Top port delays on $clock count from $name at [format %.1f $midpoint] ps, nearest the mean of the top's $count flops ([format %.1f $mean] ps)"
 }
 puts $stream ""
+puts $stream "Exceptions of this analysis: $exception_note"
 puts $stream "Worst setup slack $setup_slack ps, TNS $setup_tns ps"
 puts $stream "Worst hold slack $hold_slack ps"
 puts $stream "Unannotated drivers with a load [llength $loaded], partially annotated $partial_count (limit $unannotated_limit), without a load [llength $dangling]"

@@ -52,7 +52,7 @@ further, so it is held back from the design.
 | Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T11 sign-off |
 | Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T11 sign-off |
 | Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T11 sign-off |
-| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, scan ports up to 233.6 ps over; hold +5.3 ps at FF. Shift meets every budget that it times by 621.9 ps or more, but fails on ports with no timed path | `make flat-timing` on S8 and T11 |
+| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, fill_ready 10.2 ps over; requests 24.0 ps over and hold +5.3 ps at FF. Shift passes at both corners, every port 468.6 ps or more within its budget | `make flat-timing` on S8 and T11 at commit with the scan and clock-gate exceptions |
 | Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF PASS, 29 checks pass (T11) | S8 sign-off, T11 sign-off |
 
 The sign-off figures come from `signoff run --record` on S8 and on T11,
@@ -95,14 +95,15 @@ Known weaknesses:
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
   clock latency count in full. T8 meets it with 757 HB4xp67 at the fill
   pins, which route (T7's 1,865 BUFx2 there did not).
-- Flat timing in mode shift fails on ports with a budget and no timed
-  path. The weight outputs' registers sit behind a clock gate that
-  `scan_mode` holds open, and OpenSTA passes no clock edge through a gate
-  whose SE is held at 1. The check is right to fail on what it cannot
-  time, and the shift paths of those ports are not timed flat.
-- Flat timing in mode func finds the scan ports over their 444 ps budgets,
-  since the scan paths are timed in that mode and no budget or exception
-  separates them.
+- Flat timing holds two exceptions of its own, each written in
+  `scripts/flat_timing.tcl`. In mode func the scan paths through the
+  slices' scan ports are false paths: the SDC holds `scan_en` at 0, the
+  scan flop's Liberty check on SI has no condition on SE, and the bench
+  asserts `scan_en` low at every clock edge of every run. In mode shift the
+  clock gates' SE pins are left free of `scan_mode`'s constant, since
+  OpenSTA passes no clock edge through a gate whose SE is held at 1, which
+  had left the weight registers untimed. With both, shift passes at both
+  corners on T11 and S8.
 - The abstract check last ran on T6 and S4 (`runs/flat_timing_abstract.rst`,
   `runs/views_top_abstract.rst`). On those the slice's abstract was
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
