@@ -25,6 +25,7 @@
     "rtl/block_directory.sv",
     "rtl/reg_frontend.sv",
     "rtl/reg_port.sv",
+    "rtl/register_stage.sv",
     "rtl/wbuf.sv"
   ],
   "inc": [],

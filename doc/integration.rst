@@ -373,17 +373,18 @@ Slice ports            Dir  Budget  ``u_slice0``   ``u_slice1``     ``u_slice2``
 =====================  ===  ======  =============  ===============  =============  ==============
 
 The worst context for the budgets is ``u_slice1`` (SE) at both corners.
-Its ``fill_data[213]`` is 264.8 ps
-over its budget at SS, and its ``scan_in[0]`` 234.0 ps at SS and 110.8 ps
-at FF. The requests miss their budget in three contexts at SS, by up to
-91.6 ps in ``u_slice3``, and in ``u_slice3`` at FF. The fill data into
-``u_slice1`` was to be cured by a register stage for the east slices,
-which is not in this build. The flat run had a worst setup slack of
--29.5 ps (TNS -1,191.8 ps, in ``u_slice3``) and a worst hold slack of
-+18.0 ps at SS, and +173.0 ps of setup and +5.3 ps of hold at FF. The
-slices' registers see the clock from 17.4 ps before to 11.9 ps after the
-top's reference register at SS, and from 18.6 ps before to 35.8 ps after
-it at FF.
+Its ``fill_data[213]`` is 264.8 ps over its budget at SS, and its
+``scan_in[0]`` 234.0 ps at SS and 110.8 ps at FF. The requests miss their
+budget in three contexts at SS, by up to 91.6 ps in ``u_slice3``, and in
+``u_slice3`` at FF. The RTL now registers the requests at the south pins
+and the east slices' fill beside those slices (``plan.rst``, Budgets), but
+no routed layout has been built from it, so these figures are still those
+of T11 without the stages. The flat run had a worst setup slack of -29.5
+ps (TNS -1,191.8 ps, in ``u_slice3``) and a worst hold slack of +18.0 ps
+at SS, and +173.0 ps of setup and +5.3 ps of hold at FF. The slices'
+registers see the clock from 17.4 ps before to 11.9 ps after the top's
+reference register at SS, and from 18.6 ps before to 35.8 ps after it at
+FF.
 
 In mode shift every slice port has 4 ns outside it, and the top's pins
 3 ns:

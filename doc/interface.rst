@@ -195,7 +195,14 @@ Reads and frees
 
 Each channel is a valid/ready handshake. A request transfers when
 ``reqN_valid`` and ``reqN_ready`` are high at a rising edge, the accepting
-edge. Results leave in the order of acceptance.
+edge. The top keeps accepted requests in a two-entry register stage in front
+of the slice, and the slice takes them from there in the order of
+acceptance. The edge at which the slice takes a request is its slice edge.
+It comes at least one edge after the accepting edge. In a quiet channel, one
+in which no earlier request still waits for the slice's lookup, it comes
+exactly one edge after it. A channel whose earlier reads have all left and
+whose earlier frees have all retired is quiet. Results leave in the order of
+acceptance.
 
 ==  ==============  =====================================================
 Op  Name            Result
@@ -208,34 +215,57 @@ Op  Name            Result
 
 A free always frees the oldest block that the slice holds and that no
 earlier free has marked (the head slot), whatever ``reqN_slot`` says. The
-head slot moves at the free's accepting edge, so a second free accepted
-before the first retires frees the next block. A slot is complete from the edge at which the
-slice writes the block's last data word and tables, which is the same edge at
-which ``wgtN_blocks`` counts it.
+head slot moves at the free's slice edge, so a second free accepted
+before the first retires frees the next block. A slot is complete from the
+edge at which the slice writes the block's last data word and tables, which
+is the same edge at which ``wgtN_blocks`` counts it.
 
-A read sees the slot as it was just before its accepting edge:
+A read sees the slot as it was just before its slice edge:
 
 - complete and not freed, and not a bad slot: row ``reqN_row`` of the block,
   with ``wgtN_error`` low;
 - anything else (never filled, still filling, freed, or a bad slot): a row of
   zeros with ``wgtN_error`` high, and ``STATUS.error[N]`` set.
 
-A free accepted at edge t marks the head slot freed at t, so a read of that
-slot accepted after t gets an error row, and every read accepted before it
-gets its data. The free's bytes and credit are returned when it retires,
-after every earlier read of the channel has read its data. A free when the
-head slot is not complete (an empty slice, or a head block still filling)
+A free marks the head slot freed at its slice edge. Requests reach the
+slice in the order of acceptance, so a read of that slot accepted after the
+free gets an error row, and every read accepted before it gets its data. The
+free's bytes and credit are returned when it retires, after every earlier
+read of the channel has read its data. A free when the head slot is not
+complete at its slice edge (an empty slice, or a head block still filling)
 does nothing but set ``STATUS.error[N]``.
 
+A block completing in slice N and a read or free of it meet only through
+``wgtN_blocks``, which counts the block at edge c:
+
+- a request accepted at edge c or later sees the block complete, since its
+  slice edge comes after c. The MAC array may therefore read a block as
+  soon as it sees ``wgtN_blocks`` count it;
+- a request whose slice edge is c or earlier sees the block still filling.
+  In a quiet channel that is every request accepted before c;
+- any other request accepted before c has waited in the channel, and its
+  slice edge may fall on either side of c, so either outcome is correct.
+  The slice edge is not visible at the pins, but a read's row leaves no
+  earlier than edge ``7 + windows`` after it (see Timing below), which
+  bounds it.
+
+For example, in a quiet channel a read accepted at edge 99 of a block that
+``wgtN_blocks`` counts at edge 100 is taken at edge 100 and returns an error
+row, and a read of it accepted at edge 100 returns the block's row.
+
 A read of a slot whose block is being filled, freed and refilled in the
-same cycles sees the slot by the rule above. In particular, a read of an
+same cycles sees the slot by the rules above. In particular, a read of an
 empty or freed slot followed, with no read of another slot in between, by a
-read of the same slot after a new block has completed there returns the new
-block's rows. The slice keeps the last slot's table outputs, and reads the
-tables again whenever a table write has hit the kept slot since they were
-read, not only when the slot number changes. A block completing in slice N
-and a read of it meet only through ``wgtN_blocks``. The MAC array may read a
-block from the cycle after the one in which ``wgtN_blocks`` counts it.
+read of the same slot accepted once a new block has been counted there
+returns the new block's rows. The slice keeps the last slot's table
+outputs, and reads the tables again whenever a table write has hit the kept
+slot since they were read, not only when the slot number changes.
+
+The fill of slices 1 and 3 passes one more register stage in the top than
+that of slices 0 and 2, because they stand farthest from the fill pins, so
+their beats take one cycle more from the pins to the slice. Every rule above
+counts from the edge at which ``wgtN_blocks`` counts the block, so the rules
+are the same in all four slices.
 
 Timing
 ~~~~~~
@@ -243,11 +273,16 @@ Timing
 A row whose encoded length is at most ``WINDOW_BYTES`` is read in one cycle,
 so a channel accepts one such read per cycle. A longer row takes
 ``ceil(len / WINDOW_BYTES)`` cycles (3 at most with a 16-byte window), and
-the channel accepts the next request after those cycles.
+the requests behind it wait, up to two in the slice and two in the top's
+register stage. ``reqN_ready`` is a register, low in every cycle that
+begins with two requests waiting in the top's stage, so a run of longer rows
+is accepted at the rate at which the slice reads them.
 
-From the accepting edge (edge 0), the row is on ``wgtN_*`` after edge 8 when
-it fits the window, and after edge ``7 + windows`` otherwise, so the longest
-row leaves after edge 10. That is the latency without contention. Two events
+From the accepting edge (edge 0), the row is on ``wgtN_*`` after edge 9 when
+it fits the window, and after edge ``8 + windows`` otherwise, so the longest
+row leaves after edge 11. That is the latency without contention. Counted
+from the slice edge, a row leaves after edge ``7 + windows`` at the
+earliest, and later when it waits behind earlier rows. Two events
 can hold a read for one cycle, each at most once in every nine cycles: a
 fill data word that has waited eight cycles for a bank, and a table write
 that has waited eight cycles for the block table or the row-offset table.
@@ -331,11 +366,15 @@ Reset            Minimum length                  What it clears
 ===============  ==============================  ======================================
 
 While ``core_rst_n`` is in effect, ``fill_tready`` and every ``reqN_ready`` are
-low, every ``wgtN_valid`` is low, ``wgtN_blocks`` is 0 and ``fill_creditN``
-shows 16,384. They take their normal values within 4 ``core_clk`` cycles after
+low from the edge at which the assertion takes effect. A request accepted at
+that edge is lost with the rest. The stages and slices behind the ready
+enter reset one edge later, so no request or beat is accepted while they are
+in reset. While the reset is in effect every ``wgtN_valid`` is low,
+``wgtN_blocks`` is 0 and ``fill_creditN`` shows 16,384. They take their normal values within 4 ``core_clk`` cycles after
 the pin rises, and a request or beat offered in the first cycle after the
 reset ends is accepted as soon as its ready rises. Blocks that were in the
-slices or in staging are lost. A stream that was in the middle of a block
+slices, in staging or on their way to a slice are lost, and so are accepted
+requests whose rows have not left. A stream that was in the middle of a block
 continues after the reset with beats that are in header position, so each
 is dropped unless it is a good header, up to its ``fill_tlast``.
 
@@ -373,7 +412,10 @@ The slice boundary
 
 ``wbuf_slice`` is hardened once and placed four times. The top drives its
 inputs from registers and takes its outputs, which are registered in the
-slice, straight to the south pins or into top registers.
+slice, straight to the south pins or into top registers. The request port of
+every slice is driven by the channel's register stage at the south edge.
+The fill port of slices 0 and 2 is driven by the ingress, and that of slices
+1 and 3 by a two-entry register stage beside the slice.
 
 =================  ====  =====  ==============================================
 Port               Dir   Width  Meaning
@@ -390,8 +432,8 @@ Port               Dir   Width  Meaning
 ``fill_last``      in    1      the beat closes the block
 ``fill_bad``       in    1      with ``fill_last``: close the slot as a bad slot
 ``fill_data``      in    256    the beat
-``req_valid``      in    1      as ``reqN_valid``
-``req_ready``      out   1      as ``reqN_ready``
+``req_valid``      in    1      a request is offered by the channel's stage
+``req_ready``      out   1      the slice takes a request (registered)
 ``req_op``         in    2      as ``reqN_op``
 ``req_slot``       in    6      as ``reqN_slot``
 ``req_row``        in    4      as ``reqN_row``

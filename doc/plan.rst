@@ -26,11 +26,20 @@ Unit                   Job
 ``credit_counter``     resident charge and credit of each slice, ``fill_creditN``
 ``block_directory``    256 x 32 directory with its valid bits in flops
 ``reg_port``           register crossing, control and status registers
+``register_stage``     two-entry stage with a registered ready, one per request
+                       channel at the south pins and one at the fill port of
+                       each east slice
 ``wbuf_slice``         four instances, one per channel
 =====================  =========================================================
 
-Inside the slice the read pipeline counts edges from the accepting edge of
-the request.
+The request stages and the east slices' fill stages were added after the
+RTL freeze, because flat timing of S7 and T8 found the request and fill
+inputs of the slices over their budgets (see Budgets). Each stage holds two
+entries, so that its ready can come from a flop and the port still moves
+one transfer per cycle.
+
+Inside the slice the read pipeline counts edges from the slice edge, the
+edge at which the slice takes the request from the top's request stage.
 
 ====  ==================================================  ======================
 Edge  Stage                                               Unit
@@ -78,13 +87,18 @@ across the end of the circular buffer.
 Latency
 -------
 
-A row that fits the 16-byte window leaves the slice after edge 8, and the
-slice's request and weight pins connect to the top's pins through buffers
-only, so the latency from the south pins is 8 cycles. A row of ``n``
-windows leaves after edge ``7 + n``. The longest legal row is 48 bytes, so 3
-windows and 10 cycles at a 16-byte window, and 4 windows and 11 cycles at a
-12-byte one. The specification allows 12. Each age-guard hold adds one
-cycle to the reads behind it, at most once in nine cycles.
+A row that fits the 16-byte window leaves the slice after edge 8 of the
+slice's own count. The request stage adds one edge in front of it, and the
+weight pins connect to the top's pins through buffers only, so the latency
+from the south pins is 9 cycles. A row of ``n`` windows leaves after edge
+``8 + n`` from the pins. The longest legal row is 48 bytes, so 3 windows and
+11 cycles at a 16-byte window, and 4 windows and 12 cycles at a 12-byte one.
+The specification allows 12, so a 12-byte window would now leave no cycle
+to spare. Each age-guard hold adds one cycle to the reads behind it, at most
+once in nine cycles. Both holds, a fill word waiting for a bank and a table
+write waiting for a table, come from fill traffic in the same slice, so
+they are contention. A longest row that meets both leaves after 13 cycles.
+Without fill traffic in its slice a read never meets either.
 
 Clocks and resets
 -----------------
@@ -114,6 +128,16 @@ buffer at the clock port, early feeds get more buffers in front of their
 pins, and a chain of buffers in front of the top's own tree brings the top's
 flops to the slices' registers. Runs S3 and S4 in ``runs/`` show what the
 tree builder's own macro tree did.
+
+The register stages stay off the top's tree as well. Each stage takes the
+clock from the feed of the slice that it serves, at the slice's clock pin,
+through a root buffer, repeaters to a buffer in the middle of the stage,
+one BUFx12 behind each clock gate and one BUFx8 for every 20 flops. Delay
+buffers at the root bring the stage's latest flop to the mean of the top's
+flops. The tree builder therefore sees the same registers as without the
+stages, and a path from a stage into its slice shares the slice's whole
+feed. In T12 the stage flops that are port registers stood from -0.9 to
++9.2 ps of the mean after the tree.
 
 The insertion delay of each level is budgeted at the slow corner, so that
 the top's flops and the slices' registers see the clock at the same time:
@@ -150,7 +174,12 @@ Each reset pin is synchronized in its own domain and then applied
 synchronously to every flop, because ASAP7's scan flop has no reset pin.
 The minimum lengths in ``interface.rst`` cover the synchronizer, the
 longest register access and the handshake in each direction. The slices
-take the top's synchronized core reset as a synchronous input.
+take the top's synchronized core reset as a synchronous input, each from a
+copy flop of its own. Each request stage has its own copy too, so that
+placement can put it beside the stage, and each east slice's fill stage
+shares its slice's copy. A stage therefore leaves reset in the same cycle
+as the slice behind it, and its ready rises one cycle later, as the slice's
+did before.
 
 Setup is checked at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 25
 ps of uncertainty, and hold also at FF with 8 ps. The fakeram macros have
@@ -187,7 +216,20 @@ buffers stand south of them, stacked 2.16 um apart and flipped so that
 their pins face east, and the directory stands north of them. The gap keeps
 the upper macro's lowest pin one M4 spacing clear of the lower macro. The register port sits at the
 north-west corner under its pins. Fill reaches the west slices directly and
-the east slices over the west slices on M6. The NW and NE weight outputs
+the east slices over the west slices on M6, to the fill stage of each east
+slice. That stage stands in the vertical channel beside the slice, so the
+377 um from the ingress to the SE slice take a whole cycle and the slice's
+fill inputs start at a register in the channel. Its flops keep the order of
+the slice's fill pins but are spread over the channel's height, because
+packed beside the 25 um of pins they filled the channel to 75% and the
+stage's own nets overflowed onto the slices' M6 and M7 (run T12). The NE
+channel keeps its north 12 um for the ``core_clk`` pin and the tree's
+root. Its 522 scan
+flops and 261 input multiplexers take about 224 um2, a fifth of the 1,086
+um2 of channel beside the slice, before its two clock gates and their
+tree. The request stages stand in the south strip under the
+request pins of their channel. The stages' cells belong to the channels
+and the strip, not to the west column. The NW and NE weight outputs
 leave their slices' south edges into the horizontal channel and cross the
 south slices on M7.
 
@@ -249,32 +291,55 @@ Budgets
 -------
 
 The top owns the slice's port budgets. Every top pin on the south edge has
-310 ps outside, so with 25 ps of uncertainty a request must reach its
-register within 554 ps of the clock edge, and a weight must leave the top
-pin within 554 ps of it. The NW and NE slices are the far contexts: their
-south pins face the horizontal channel, and their signals cross a south
-slice on M7 to reach the top's pins.
+310 ps outside, so with 25 ps of uncertainty a request must reach the
+channel's request stage within 554 ps of the clock edge, and a weight must
+leave the top pin within 554 ps of it. The NW and NE slices are the far
+contexts: their south pins face the horizontal channel, and their signals
+cross a south slice on M7 to reach the top's pins.
 
 The wire lengths and delays below come from the placed top (run T3 in
 ``runs/``), with placement parasitics from the platform's average wire RC,
-which is pessimistic for M7.
+which is pessimistic for M7. The clock-to-output figure of 99 ps is the
+kit's SDFHx1 at SS (94 ps at a 40 ps clock slew and 5.76 fF) with the 5%
+derate.
+
+The request and fill budgets were first derived for requests that came
+straight from the pins through buffers (310, 47 and 88 ps, 445 ps in all)
+and for fill data from the ingress queues in the west column (at most 371 ps
+at the SE slice, 377 um away). Flat timing of S7 and T8 (before its ECO)
+found the slices' registers clocked 26 to 54 ps before the top's reference
+register at SS, which neither derivation counted, and routed crossings
+slower than the placement estimate. The requests arrived at 495.1 to 582.6
+ps in three contexts (worst ``u_slice3``, 132.6 ps over), and the fill data
+at 671.9 ps in ``u_slice1`` and 412.3 ps in ``u_slice3``. Both inputs now
+start at a top register near the slice.
 
 ===================  =========  =====================================================
 Slice port           Budget     Derivation
 ===================  =========  =====================================================
-``req_*`` in         450 ps     310 ps outside, 47 ps for the port buffer and 88 ps
-                                for a channel repeater and the 124 um to the NE
-                                slice, 446 ps in all
+``req_*`` in         450 ps     from the request stage at the south pins. T8's
+                                route from the pin to ``u_slice3`` took 582.6 ps with
+                                310 ps outside and 47 ps of port buffer. From a stage
+                                register, 99 ps from the clock and a driver of the
+                                port buffer's 47 ps for the 124 um crossing, the
+                                same route gives about 372 ps, clock offset
+                                included
 ``wgt_*``,           490 ps     310 ps outside, 150 ps for the channel repeater, the
 ``req_ready`` out               124 um crossing and the port buffer, and 30 ps of port
-                                skew. The NW and NE contexts are equal within 1 ps
-``fill_*`` in        400 ps     from the top's registers in the west column, at most
-                                371 ps at the SE slice, 377 um away
+                                skew. The NW and NE contexts are equal within 1 ps.
+                                ``req_ready`` now ends at the request stage and
+                                saves the port buffer and the 310 ps outside
+``fill_*`` in        400 ps     west slices from the ingress queues, 372.7 and
+                                387.9 ps in T8. East slices from their fill stage in
+                                the channel beside the pins: 99 ps from the clock,
+                                up to 61 um of wire and 54 ps for the clock, about
+                                175 ps
 ``core_rst_n`` in    444 ps     half a period, 428 ps at the SE slice
 status out           600 ps     ``fill_ready``, ``free_*`` and ``error`` leave slice
                                 flops and must reach the pin within 264 ps, because
                                 the wire back from the SE slice takes about 200 ps and
-                                the top needs the rest of the period
+                                the top needs the rest of the period. The east
+                                slices' ``fill_ready`` now ends at their fill stage
 ===================  =========  =====================================================
 
 In mode ``shift`` (10 ns) the top puts 3 ns outside each of its own pins,
@@ -286,6 +351,27 @@ found every shift port over its budget by up to 322.5 ps.
 The first estimate for the weights was 435 ps, with 95 ps for the crossing.
 The placed top measured 150 ps, so the slice takes the difference, which
 its output registers at the south edge can afford.
+
+By these derivations the stages meet both budgets with room, about 78 ps
+for the requests and 225 ps for the east slices' fill, so the slice keeps
+the budgets with which S7 was signed off, and its abstract stays valid.
+Flat timing has not been run on the stages yet. The paths that the stages
+take over are the top's own:
+
+- A request has 310 ps outside and 47 ps for the port buffer before the
+  request stage, 357 ps of the 554 ps to its register. ``reqN_ready`` leaves
+  a stage register for the pin, 99 ps and the port buffer's 47 ps against
+  554 ps.
+- A fill beat for an east slice crosses the 377 um from the ingress queue
+  to its fill stage between two top registers. T8 measured 671.9 ps from
+  the reference to ``u_slice1``'s fill pins, which leaves about 190 ps of
+  the 864 ps (period less uncertainty) for the stage's input multiplexer and
+  setup. The stage's two clock gates leave less, because their enables
+  take the incoming valid and are checked against the gates' earlier clock.
+- The fill stage's ready returns to the ingress queue over the same
+  distance, from a register beside the slice, where the slice's
+  ``fill_ready`` left a slice flop at up to 264 ps before. The ingress queue
+  still takes it only as the select between two precomputed next states.
 
 Static IR drop is shared out as 2% at the top and 1% in a slice, because
 the two drops add. The specification's macro powers (3 mW for a 256x64, 4 mW
@@ -336,3 +422,10 @@ die follows from the column, two slices, a 10.5 um channel, the 32.4 um
 shift of the north row and the 6.5 um south strip. The top has more cells
 than planned, mostly in the two-entry queues at the four slice fill ports
 and the registered header checks, which its timing needed.
+
+The register stages add 1,160 flops and 12 clock gates to the top, counted
+on a generic Yosys mapping of the RTL: 28 flops in each request stage and
+one reset copy per channel, and 522 flops in the fill stage of each east
+slice. Their scan flops alone take about 420 um2, 15% of the cell area
+above. They stand in the channels and the south strip, so the west
+column's area leaves them out.

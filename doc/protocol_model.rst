@@ -33,6 +33,19 @@ at any time, including when the slice is empty. It issues op 1 for the head
 slot. Reads and frees pass through an in-order queue of two requests before
 they retire.
 
+The ingress and a draining buffer write each header and beat into the slice
+in the same rule that passes it on, so the hop from the top to the slice is
+not a step of the model. The requester's rule is the slice edge, where a
+read samples its slot and a free moves the head slot, because the
+requester may offer any request at any time and the queue stands for the
+slice's own pipeline. The top's register stages (the request stage of every
+channel and the fill stage in front of slices 1 and 3) are therefore not in
+the model. Each passes its transfers in order and only delays them. Room in
+the slice is taken only by the beats that arrive there and given back only
+by frees, so a beat that reaches the slice a cycle late finds at least the
+room that the ingress counted for it. The bench covers the stages cycle by
+cycle in its bank, framing, frees and resets runs.
+
 Slice 1 is kept as accounting only (credit, resident charges and its blocks
 in staging), so that a buffer can be bound to either slice. Its blocks have
 one payload beat and may be freed at any time once they are resident.
@@ -105,9 +118,11 @@ a table write that has waited ``GUARD`` cycles holds the whole read pipeline
 for one cycle, and ``reqN_ready`` is low in that cycle. Fill ready is taken
 from the state at the start of the cycle.
 
-A read samples the slot's valid bit at its accepting edge. A free clears
-the head slot's valid bit at its accepting edge and returns the space when
-it leaves the store stage. A new block goes to a slot only after the free
+The model starts at the slice's request register and leaves out the top's
+request stage, so its accepting edge is the slice edge of the interface
+specification. A read samples the slot's valid bit at its accepting edge.
+A free clears the head slot's valid bit at its accepting edge and returns
+the space when it leaves the store stage. A new block goes to a slot only after the free
 of the slot's previous block has retired, and it sets the valid bit at the
 edge at which its last word and its table entry are both written.
 
@@ -143,12 +158,14 @@ fill progress check holds for them because of the table guard.
 Results
 -------
 
-Each model was run with two threads by ``make model``.
+Each model was run with two threads by ``make model``. Neither model
+changed with the register stages, and the run after them, whose figures
+are given here, found the same state counts as before.
 
 ===================  ============  ==============  =========  ========
 Model                States        Rules fired     Time       Result
 ===================  ============  ==============  =========  ========
-``fill_protocol``    10,557,294    45,045,942      218 s      no error
+``fill_protocol``    10,557,294    45,045,942      222 s      no error
 ``slice_pipeline``   5,284         63,408          below 1 s  no error
 ===================  ============  ==============  =========  ========
 
@@ -229,9 +246,12 @@ What is left out
 
 The message model leaves out the cycle timing of the ports, the credit
 shown in bytes and its saturation at zero, ``CONTROL.fill_hold``, the
-directory and the register port, the write queue inside the slice, and
-resets. It does not model the reads and data of slice 1. Blocks of more than
-two payload beats are left out, so every block has the least charge, and
+directory and the register port, the write queue inside the slice, the
+top's register stages, and resets. Because its requester acts at the slice
+edge, it does not follow a read or free that waits in a request stage while
+a block completes, which the specification lets see the block either way.
+It does not model the reads and data of slice 1. Blocks of more than two
+payload beats are left out, so every block has the least charge, and
 the store is kept relative to the head block, so the wrap of the ring at the
 end of the store is not exercised. A bad header always ends on its own beat.
 

@@ -281,7 +281,8 @@ if {$level eq "wbuf"} {
 
 # Utilization
 # Cell and macro area of the synthesized netlist, over the core of a slice or
-# over the west column of the top. Hardened slices do not count at the top.
+# over the west column of the top. Hardened slices do not count at the top,
+# nor do the register stages, which stand in the channels and the south strip.
 # The outline is rounded to whole rows and sites, so the starting
 # utilization must come within one point of the target.
 if {$level eq "wbuf"} {
@@ -305,6 +306,7 @@ if {![file exists $synth_db]} {
   foreach inst [$synth_block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [$master getName] eq "wbuf_slice"} continue
+    if {$level eq "wbuf" && [regexp {^g_(fill|request)\[} [string map {\\ ""} [$inst getName]]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $synth_dbu / $synth_dbu}]
   }
   set utilization [expr {100 * $area / $region}]

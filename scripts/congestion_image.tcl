@@ -1,5 +1,5 @@
 # Placement picture with the global routing overflow of a report marked
-# DB=... REPORT=... IMAGE=... openroad -no_init -exit scripts/congestion_image.tcl
+# DB=... REPORT=... IMAGE=... [MACROS=...] openroad -no_init -exit scripts/congestion_image.tcl
 read_db $::env(DB)
 foreach path [list $::env(REPORT)] {
   if {![file readable $path]} {
@@ -11,8 +11,13 @@ set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
 foreach flavour {L R SL} {
   lappend lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
-  lappend lefs $lef_dir/$macro.lef
+# MACROS names the level's macros, by master or by LEF path
+set macros {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+if {[info exists ::env(MACROS)]} {
+  set macros $::env(MACROS)
+}
+foreach macro $macros {
+  lappend lefs [expr {[file exists $macro] ? $macro : "$lef_dir/$macro.lef"}]
 }
 set def [file rootname $::env(IMAGE)]_image.def
 write_def $def

@@ -19,9 +19,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_BLACKBOXES = wbuf_slice
 export SDC_FILE = $(PROJECT_DIR)/flow/wbuf/wbuf.sdc
 
-# Each slice's reset copy stays a flop of its own, so that placement can put
-# it beside its slice. The reader names each instance's module apart.
-export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,reset_copy$$wbuf.g_reset_copy[$(slice)].u_copy)
+# Each reset copy of a slice or a request stage stays a flop of its own, so
+# that placement can put it beside its slice or stage. The reader names each
+# instance's module apart.
+export SYNTH_KEEP_MODULES = $(foreach slice,0 1 2 3,reset_copy$$wbuf.g_reset_copy[$(slice)].u_copy \
+                              reset_copy$$wbuf.g_request[$(slice)].u_copy)
 
 # Slow corner, LVT first for flops and clock buffers
 export CORNER = WC

@@ -21,6 +21,47 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # The slices come off the clock net for the tree, and are fed afterwards.
 set_wire_rc -clock -layer M5
 set slice_clocks [detach_macro_clocks wbuf_slice core_clk]
+
+# Register stages
+# Each stage's clock pins move to a root buffer of their own beside the
+# clock pin of the slice that the stage serves. The root is fed from that
+# slice's feed after the top's tree is built. In T10 the stages hung on
+# the top's tree, which then reached 1,160 more flops in the channels and
+# the south strip, and the top's own flops took one more delay buffer.
+# The roots are not named clkbuf, so that the far sinks of the top's tree
+# are never moved onto a stage root, nor a stage's flops onto the top's tree.
+set block [ord::get_db_block]
+set stage_roots {}
+set stage_pins {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]
+  if {![regexp {^g_(fill|request)\[([0-3])\]\.} $name -> kind slice]} continue
+  set root [$block findInst stage_clock_${kind}_$slice]
+  if {$root eq "NULL"} {
+    set pin [[$block findInst u_slice$slice] findITerm core_clk]
+    lassign [outside_blocks {*}[pin_center $pin]] x y
+    set root [make_buffer stage_clock_${kind}_$slice BUFx12_ASAP7_75t_L $x $y]
+    lappend stage_roots $root $slice
+  }
+  $iterm disconnect
+  $iterm connect [[$root findITerm Y] getNet]
+
+  # The flops behind a stage's clock gates are timed for its delay
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[$gated getMTerm] getName] eq "CLK"} {
+        dict lappend stage_pins [$root getName] $gated {}
+      }
+    }
+  } else {
+    dict lappend stage_pins [$root getName] $iterm {}
+  }
+}
+dict for {name pins} $stage_pins {
+  puts "Clock: [expr {[llength $pins] / 2}] flops of a register stage moved to $name"
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
@@ -42,6 +83,95 @@ set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
 feed_block_clocks $slice_clocks core_clk 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
+
+# Stage trees
+# Each stage root takes its slice's feed at the slice pin. The tree
+# builder stops with CTS-0065 when it runs a second time in one session
+# (T12), so the stage trees are built here. Every clock gate drives a
+# BUFx12, and that drives one BUFx8 for each 20 flops in order of y, at
+# their mean. The ungated flops get a BUFx12 and a BUFx8 too, which puts
+# them about as late as the gated ones. Delay buffers at the root then
+# bring the stage's latest flop to the top's mean.
+proc stage_leaves {name net flops} {
+  set flops [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+  }}} $flops]
+  set index 0
+  for {set first 0} {$first < [llength $flops]} {incr first 20} {
+    set group [lrange $flops $first [expr {$first + 19}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set leaf [make_buffer ${name}_leaf_$index BUFx8_ASAP7_75t_L \
+      [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    [$leaf findITerm A] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    incr index
+  }
+}
+
+estimate_parasitics -placement
+set stage_target [mean_clock_arrival core_clk slow]
+foreach {root slice} $stage_roots {
+  set name [$root getName]
+  set ungated {}
+  set gates {}
+  set sum_x 0
+  set sum_y 0
+  set loads [lsearch -all -inline -not -exact [[[$root findITerm Y] getNet] getITerms] [$root findITerm Y]]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend ungated $iterm
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+
+  # A hub at the stage's middle takes its gates and ungated flops. A
+  # request stage can stand 200 um from its slice's clock pin, so the hub
+  # is fed from the root through repeaters like a slice feed.
+  set hub_x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
+  set hub_y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
+  set hub [make_buffer ${name}_hub BUFx12_ASAP7_75t_L $hub_x $hub_y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$hub findITerm Y] getNet]
+  }
+  set gate_index 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set trunk [make_buffer ${name}_gate_$gate_index BUFx12_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set flops [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+    [$trunk findITerm A] connect $gated_net
+    stage_leaves ${name}_gate_$gate_index [[$trunk findITerm Y] getNet] $flops
+    incr gate_index
+  }
+  if {[llength $ungated] > 0} {
+    set trunk [make_buffer ${name}_ungated BUFx12_ASAP7_75t_L $hub_x $hub_y]
+    foreach iterm $ungated {
+      $iterm disconnect
+    }
+    [$trunk findITerm A] connect [[$hub findITerm Y] getNet]
+    stage_leaves ${name}_ungated [[$trunk findITerm Y] getNet] $ungated
+  }
+
+  [$root findITerm A] connect [[[$block findInst u_slice$slice] findITerm core_clk] getNet]
+  feed_block_clocks [list [$hub findITerm A] {}] core_clk 90.0 $root
+  delay_feed_root $root [dict get $stage_pins $name] core_clk $stage_target
+}
+
 advance_input_gates core_clk -35.0
 # Registers that only capture inputs may stand up to 35 ps ahead of the
 # mean (sign-off holds port registers within 44.45 ps of it), so that the

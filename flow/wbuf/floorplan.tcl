@@ -46,12 +46,19 @@ set slice_master [[$block findInst u_slice0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
+# The register stages' flops and clock gates stand in the channels and the
+# south strip (place.tcl), so the west column is sized without them.
+proc stage_cell {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr {[string match {g_fill\[*} $name] || [string match {g_request\[*} $name]}]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {$master eq $slice_master} {
+  if {$master eq $slice_master || [stage_cell $inst]} {
     continue
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -155,8 +162,24 @@ set_io_pin_constraint -region top:1-$register_high -pin_names $register_ports
 set clock_x [expr {$north_x + $slice_width + $channel_x / 2}]
 set_io_pin_constraint -region top:[expr {$clock_x - 1}]-[expr {$clock_x + 1}] -pin_names [get_ports core_clk]
 
-set south_ports [get_ports {req* wgt*}]
-set_io_pin_constraint -region bottom:$north_x-$die_width -pin_names $south_ports
+set weight_ports [get_ports {wgt*}]
+set_io_pin_constraint -region bottom:$north_x-$die_width -pin_names $weight_ports
+
+# Each request channel's pins stand below the request pins of its slice.
+# With a register stage between them, the pins had no placed cell to
+# follow, and all 56 gathered at x = 225 to 230 um (T12's first placement).
+foreach slice {0 1 2 3} {
+  set low ""
+  set high ""
+  foreach iterm [[$block findInst u_slice$slice] getITerms] {
+    if {![string match {req_*} [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set low [expr {$low eq "" ? $x : min($low, $x)}]
+    set high [expr {$high eq "" ? $x : max($high, $x)}]
+  }
+  set_io_pin_constraint -region bottom:[expr {[microns $low] - 1}]-[expr {[microns $high] + 1}] \
+    -pin_names [get_ports req${slice}_*]
+}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
