@@ -231,13 +231,14 @@ Register stages after the RTL freeze
 
 The request stages and the east slices' fill stages change the top's
 structure and its latency after the RTL freeze. The change and its reason
-stand below as G1. The stages are not in the design yet, because the top
-with them did not route (run T10, ``runs/t10_register_stages.rst``). Their
-specification, RTL, bench and flow stand in the history at the merge
-commit of the stages and are held back by the commit that follows it. A reader who had no part in it then reviewed the
-change with only the specification, the plan, the port specification and
-the changed RTL in hand, and simulated the stage on its own. G2 to G7 are
-the faults that the review showed.
+stand below as G1. The stages were held back from the design twice, after
+T10, whose top did not route (``runs/t10_register_stages.rst``), and after
+T12, whose top routed globally but went no further
+(``runs/t12_register_stages.rst``). They are now in the design again. A
+reader who had no part in the change reviewed it with only the
+specification, the plan, the port specification and the changed RTL in
+hand, and simulated the stage on its own. G2 to G7 are the faults that the
+review showed.
 
 .. list-table::
    :header-rows: 1

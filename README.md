@@ -10,7 +10,7 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after routing, run T11](runs/img/wbuf_final.png)
 
-**Status: both levels are signed off; flat timing across them is open.** Both levels are built by `make` from the
+**Status: both levels are signed off without the register stages, the top with them is not yet routed, and flat timing across the levels is open.** Both levels are built by `make` from the
 committed flow. The slice (S8) reads SIGNOFF PASS with 28 checks passing:
 setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
 slew limit, routing, DRC, LVS, IR drop (0.70% against 1%), clocks, bench,
@@ -22,19 +22,20 @@ It took a last ECO stage (`make top-eco-fix`) in its third version
 (`runs/t11_staging_gap.rst`). Flat timing across both levels still
 misses the slice budgets in mode func (below).
 
-A register stage on
-each request channel and at the east slices' fill ports, which flat timing
-asks for, was specified, written, reviewed and tested. The top with it
-overflowed at global routing in T10 and routed globally with no overflow
-in T12 (`runs/t12_register_stages.rst`), but it has not been taken
-further, so it is held back from the design.
+The RTL now holds a register stage on each request channel and at the
+east slices' fill ports, which flat timing asks for. The stages were
+specified, written, reviewed and tested, and the bench passes with them.
+The top with them overflowed at global routing in T10 and routed globally
+with no overflow in T12 (`runs/t12_register_stages.rst`), but no top with
+the stages has been routed in detail or signed off. The layout and
+sign-off figures below are T11's, which has no stages.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
-| Latency, request to weights, no contention | at most 12 cycles | 10 (longest row), 8 (fitting row) | bench `workload` |
+| Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
 | Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top +1.3 ps (after the Vt swap -10.0 ps, and -4.7 ps on the last ECO stage's second version) | S8 sign-off, T11 sign-off |
 | Hold, every corner and mode, extracted | met | slice +0.05 ps, top +5.6 ps | S8 sign-off, T11 sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 (with register stages: T10 9,952, T12 0) | S8, T11, T10, T12 |
@@ -109,9 +110,10 @@ Known weaknesses:
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because a view's input constraint assumes an ideal edge while the top
   delivers slews up to 266 ps.
-- The register stages that flat timing asks for are in the history
-  (merges 798058c and 2cfc8ca) but not in the design. T12 routed them
-  globally with no overflow and was not taken further.
+- The register stages that flat timing asks for are in the RTL, but no
+  top with them has gone beyond global routing (T12). Their clock trees,
+  spread fill stages and request pins have not yet met detailed routing,
+  the ECO stages or flat timing.
 - Two drawn mutants survive, the top's 98 and the slice's 29. Copies of
   the RTL with each built in by hand gave outputs equal to the design's in
   all 12 bench runs: 98 only widens the enable of a hold register whose
