@@ -92,6 +92,9 @@ T11    wbuf        Vt swap, sign-off         -10.0     -0.021    +7.2        0  
 T11    wbuf        ECO fix 1, stopped run    +1.4      0         +7.3        0         0                    not kept  not recorded
 T11    wbuf        ECO fix 2, sign-off       -4.7      -0.007    not kept    0         0                    not kept  not recorded
 T11    wbuf        ECO fix 3, sign-off       +1.3      0         +5.6        0         0                    not kept  4,048 um2
+T14    wbuf        clock tree                -27.2     -0.046    +4.2        not run   not run              32,040    4,839 um2
+T14    wbuf        global route, repaired    +8.1      0         +7.9        0         not run              not kept  not recorded
+T14    wbuf        detailed route 8 passes   -45.4     -0.492    -8.6        0         0                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -104,7 +107,8 @@ and checked against it), ``s6_t7_routable_slice.rst`` (S6 and T7), ``s7_t8_slew_
 register stages, stopped at global routing), ``t12_register_stages.rst``
 (T12a and T12, the register stages again, routed globally in T12),
 ``t11_staging_gap.rst`` (T11, the staging macros apart, the last ECO stage
-and the clean checkout). S6a to
+and the clean checkout), ``t14_register_stages.rst`` (T14, the register
+stages through detailed routing). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.
