@@ -78,6 +78,15 @@ set_input_delay {*}$reg -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$reg -max 310 [get_ports {scan_out[0]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[0]}]
 
+# The chains carry data in shift only. Here scan_en is held at 0, and the
+# bench asserts it low at every clock edge of every run, but the scan
+# flops' Liberty checks on SI have no condition on SE, so the scan ports'
+# paths would still be timed against these budgets (T13: -18.2 ps from
+# scan_in[8] into u_slice1 after the last ECO stage). Their setup is false
+# here and timed in mode shift. Their hold checks stay.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # The reset pins are asynchronous and, in functional mode, reach only the
 # first stage of their synchronizer. We bound that path to one period and
 # drop its hold check. The bound keeps the clock latency at both ends, since
