@@ -159,7 +159,8 @@ all    every port but the clocks             both      3000   3000   shift
 
 All delays are in ps and are maximum delays. The minimum delays are 0. In
 shift, ``scan_en``, ``scan_mode``, ``core_rst_n`` and ``reg_rst_n`` are
-held at 1.
+held at 1. In func the setup checks of the scan ports are false paths,
+because the chains carry data in shift only, and their hold checks stay.
 
 T11's sign-off measured these figures at the outputs, with the slices
 timed by their S8 abstracts. Inputs are judged together with the paths

@@ -95,6 +95,14 @@ T11    wbuf        ECO fix 3, sign-off       +1.3      0         +5.6        0  
 T14    wbuf        clock tree                -27.2     -0.046    +4.2        not run   not run              32,040    4,839 um2
 T14    wbuf        global route, repaired    +8.1      0         +7.9        0         not run              not kept  not recorded
 T14    wbuf        detailed route 8 passes   -45.4     -0.492    -8.6        0         0                    not kept  not recorded
+T13    wbuf        clock tree                -33.7     -0.046    +8.7        not run   not run              27,439    4,066 um2
+T13    wbuf        global route, repaired    -67.8     -0.791    +9.1        0         not run              not kept  not recorded
+T13    wbuf        detailed route 7 passes   -60.3     -0.406    -20.6       0         0                    not kept  not recorded
+T13    wbuf        ECO round 1, extraction   -100.9    -0.306    -3.8        0         0                    not kept  not recorded
+T13    wbuf        Vt swap, stopped          -18.2     -0.030    +19.1       0         0                    not kept  not recorded
+T15    wbuf        clock tree                -5.4      -0.005    +9.2        not run   not run              27,306    4,050 um2
+T15    wbuf        global route, repaired    -25.5     -0.026    +0.4        0         not run              not kept  not recorded
+T15    wbuf        detailed route 7 passes   -49.8     -0.174    -5.6        0         0                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -108,7 +116,8 @@ register stages, stopped at global routing), ``t12_register_stages.rst``
 (T12a and T12, the register stages again, routed globally in T12),
 ``t11_staging_gap.rst`` (T11, the staging macros apart, the last ECO stage
 and the clean checkout), ``t14_register_stages.rst`` (T14, the register
-stages through detailed routing). S6a to
+stages through detailed routing), ``t13_t15_release.rst`` (T13 and T15, the
+release run's tops from a clean checkout). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

@@ -10,24 +10,33 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after routing, run T11](runs/img/wbuf_final.png)
 
-**Status: both levels are signed off; flat timing across them is open.** Both levels are built by `make` from the
-committed flow. The slice (S8) reads SIGNOFF PASS with 28 checks passing:
+**Status: both levels have been signed off (S8 and T11); flat timing across them and release 1.0 are open.** The slice (S8) reads SIGNOFF PASS with 28 checks passing:
 setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
 slew limit, routing, DRC, LVS, IR drop (0.70% against 1%), clocks, bench,
-coverage and mutants. The top (T11) reads SIGNOFF PASS with 29 checks passing: setup +1.3 ps
+coverage and mutants. The top (T11) read SIGNOFF PASS with 29 checks passing: setup +1.3 ps
 and hold +5.6 ps, no slew pin over, routing and DRC with no marker (the two
 staging macros now stand 2.16 um apart), LVS, IR drop (1.63% against 2%),
-clocks, levels on S8's passing run, bench, coverage, mutants and gatesim.
-It took a last ECO stage (`make top-eco-fix`) in its third version
-(`runs/t11_staging_gap.rst`). Flat timing across both levels still
-misses the slice budgets in mode func (below).
+clocks, levels on S8's passing run, bench, coverage, mutants and gatesim
+(`runs/t11_staging_gap.rst`).
+
+The committed flow no longer rebuilds T11. The top's synthesis now gives
+one netlist from run to run (`scripts/canonical_netlist.py`), and its
+functional SDC makes the scan ports' setup a false path, which T13, the
+first top of the release run, missed by 18.2 ps after its last ECO stage
+(`runs/t13_t15_release.rst`). T15, the same clean checkout's top with that
+SDC, was still in its ECO rounds when this was written, so release 1.0 is
+not made. Flat timing across both levels still misses the slice budgets
+in mode func (below).
 
 A register stage on
 each request channel and at the east slices' fill ports, which flat timing
 asks for, was specified, written, reviewed and tested. The top with it
 overflowed at global routing in T10 and routed globally with no overflow
-in T12 (`runs/t12_register_stages.rst`), but it has not been taken
-further, so it is held back from the design.
+in T12 (`runs/t12_register_stages.rst`). T14 took it on top of the
+current flow through detailed routing with 0 violations, at -45.4 ps of
+setup before the ECO rounds (T11: -65.0 ps at the same point,
+`runs/t14_register_stages.rst`). It is still held back from the design,
+on branch `register-stages-3`, until a top with it is signed off.
 
 ## Targets and results
 
@@ -76,20 +85,22 @@ Known weaknesses:
   chains buffers by script on the nets over 290 ps at SS (run S7).
 - T11 ran every stage by `make` with its stamps, and the last ECO stage
   (`eco_fix.tcl`) was written and run three times during it
-  (`runs/t11_staging_gap.rst`). `make signoff` from a clean checkout took the slice to S8 again, which `signoff run --release` passed, but its top did not repeat T11 and was stopped, so release 1.0 is not made.
-- The top's flow is not repeatable at its pinned eight threads on this
-  machine. On a clean checkout its global placement already differed from
-  T11's (another solver residual in the first iteration), it read -24.9 ps
-  after the tree where T11 read -40.2 ps, and its first ECO round stopped
-  on DRT-1231 where T11's did not. The slice repeated S8 exactly. The
-  top's figures here are T11's, from the working build.
+  (`runs/t11_staging_gap.rst`). T11's figures rest on the working build.
+- The top's synthesis gave a different order of equal buffers from run to
+  run, so a clean checkout's top did not repeat T11. The netlist is now
+  put into one order after synthesis, and four syntheses gave the same
+  file. The slice repeated S8 exactly in the release run's clean
+  checkout. A second full build of the top, to show that it repeats, has
+  not been run.
+- The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
+  cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
+  route in a child session again on a wider neighbourhood, which served
+  in every earlier run, but each retry costs about 25 minutes at the top
+  (T15's first round stopped twice and went on to a third attempt). Why
+  the router loses the pin's access is not known.
 - The top's setup is met by 1.3 ps at sign-off where the final stage's own
   view reads +15.7 ps. On the one path traced in T11 the two views took
   their port delay from different reference registers (12 ps apart).
-- An ECO's detailed routing can stop with DRT-1231 on an untouched cell
-  beside the changed ones (S8, T8, T9, T11). The ECOs now route in a child
-  session and retry on a wider neighbourhood, which served S8. Why the
-  router loses the pin's access is not known.
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
@@ -121,12 +132,13 @@ Known weaknesses:
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
 - The Liberty views of both levels come from `write_timing_model`, which
-  leaves the derates out and keeps one clock-to-output arc per port. On T6
-  the top's views read up to 52.2 ps more slack at the inputs and 22.1 ps
-  more output hold than the full top at the slow corner
-  (`runs/views_top_abstract.rst`). The top's sign-off times the slices by
-  such views, so it is optimistic in the same way at the slice inputs, by
-  an amount not measured. Flat timing is not affected.
+  leaves the derates out and keeps one clock-to-output arc per port. On
+  T11 the top's views read up to 42.7 ps more input setup slack, 41.6 ps
+  more input hold slack and 25.5 ps more output hold slack than the full
+  top at the slow corner (`make check-abstract`, pending row
+  `abstract_check`). The top's sign-off times the slices by such views,
+  so it is optimistic in the same way at the slice inputs, by an amount
+  not measured. Flat timing is not affected.
 
 ## Layout of the repository
 
