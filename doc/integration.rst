@@ -237,11 +237,9 @@ um and y = 196.15 to 228.15 um free of cells and of every shape on M1 to
 M7, and only its M8 and M9 mesh with their vias crosses it. In T11's
 final database and DEF the corner holds a placement blockage and an
 obstruction on each of M1 to M7, no cell and no signal wire. The block's
-LEF does not show the corner as free, because its obstructions cover each
-layer over the whole outline, so the chip's tools need the corner cut out
-of them before they place the monitor there (see the open items). That
-was seen on the LEF written from T6, and no LEF of the top has been
-written from T11.
+LEF shows the corner free on every layer below M8: its abstract script
+cuts the corner out of the obstructions that ``write_abstract_lef`` lays
+over the whole outline, and stops if any of M1 to M7 has none to cut.
 
 Two instances
 -------------
@@ -276,9 +274,10 @@ slice k, chain 3                core_clk  876       no               ``[6+4k]``
 ==============================  ========  ========  ===============  ==========
 
 That is 19 chains and 18,617 flops. The longest chain takes 2,280 shift
-cycles, 22.8 us per load at 100 MHz. ``make scan-sim`` last shifted every
-chain of both routed levels on S4 and T6. It has not been run on S8 and
-T11.
+cycles, 22.8 us per load at 100 MHz. ``make scan-sim`` shifted every chain
+of both routed levels on S8 and T11, each with the listed length and
+inversion, and failed as it must on its case with a skipped flop. The
+simulation has no delays.
 
 Views
 -----
@@ -286,11 +285,10 @@ Views
 ``make views`` writes the hand-off views into ``build/views/``. It builds
 both levels to their final databases first, so it runs from a clean
 checkout and takes hours. Nothing in that folder is committed.
-A release run of ``make signoff`` from a clean checkout was still
-building the top when these notes were written, so no views were made
-from S8 and T11. The folder was last made from T6 and S4
-(``runs/views_top_abstract.rst``). The slice's abstract in the build,
-which T11 and flat timing read, was written from S8.
+The folder was made from S8 and T11 by the recipes of ``make
+top-abstract`` and ``make views`` in the working build. A release run of
+``make signoff`` from a clean checkout was still building the top when
+these notes were written.
 
 ========================================  =============================================================
 File                                      Content and how it is made
@@ -326,23 +324,24 @@ into every arc. Each corner has a session of its own, since with several
 corners loaded the fast view would get the slow clock-to-output.
 
 How far the top's Liberty views can be trusted is measured by ``make
-check-abstract``, last run on the T6 views (``runs/views_top_abstract.rst``).
-It has not been run on T11, since no views were written from it. The
-views hold no OCV, so in a chip session with the 5% derates the inputs'
+check-abstract``, run on the T11 views. The check fails at every corner,
+and its case with a fast view written from slow cells failed as it must.
+The views hold no OCV, so in a chip session with the 5% derates the inputs'
 setup and hold constraints read too much slack. The output views have one
 clock-to-output arc per port, the longest, so output hold also reads too
 much slack. Until this is solved the chip should keep these margins at
-the block's pins (T6):
+the block's pins (T11):
 
-=======  ========================  ====================
-Corner   Input setup and hold      Output hold
-=======  ========================  ====================
-SS       52.2 ps                   22.1 ps
-TT       39.5 ps                   15.4 ps
-FF       31.6 ps                   11.3 ps
-=======  ========================  ====================
+=======  ============  ===========  ============
+Corner   Input setup   Input hold   Output hold
+=======  ============  ===========  ============
+SS       42.7 ps       41.6 ps      25.5 ps
+TT       31.9 ps       31.4 ps      17.2 ps
+FF       25.8 ps       25.7 ps      12.9 ps
+=======  ============  ===========  ============
 
-Output setup agrees within 1.7 ps at every corner.
+Output setup agrees within 2.7 ps at every corner. The largest input
+difference is at ``scan_in[1]`` and the fill data.
 
 Slice budgets
 -------------
@@ -360,31 +359,38 @@ In mode func:
 Slice ports            Dir  Budget  ``u_slice0``   ``u_slice1``     ``u_slice2``   ``u_slice3``
                                     SS / FF        SS / FF          SS / FF        SS / FF
 =====================  ===  ======  =============  ===============  =============  ==============
-``req_*``              in   450     -4.7 / 92.8    63.5 / 99.7      -37.5 / 44.9   -91.6 / -23.8
-``wgt_*``,             out  490     162.9 / 145.3  177.1 / 179.3    51.4 / 81.0    69.3 / 114.5
+``req_*``              in   450     -4.7 / 92.5    63.5 / 99.4      -37.6 / 44.6   -91.6 / -24.0
+``wgt_*``,             out  490     162.9 / 145.5  177.1 / 179.5    51.5 / 81.3    69.3 / 114.8
 ``req_ready``
-``fill_*``             in   400     51.7 / 246.5   -264.8 / 1.0     91.7 / 250.5   1.2 / 171.5
-``fill_ready``,        out  600     196.6 / 340.5  -9.9 / 193.8     234.2 / 382.8  6.0 / 218.0
+``fill_*``             in   400     51.7 / 246.5   -264.8 / 1.0     91.4 / 250.5   1.2 / 171.5
+``fill_ready``,        out  600     196.6 / 340.5  -10.2 / 193.5    234.2 / 382.8  -4.4 / 209.9
 ``free_*``, ``error``
-``core_rst_n``         in   444     183.4 / 327.3  11.7 / 163.2     279.5 / 371.7  119.8 / 251.5
-``scan_in``            in   444     -10.8 / 46.2   -234.0 / -110.8  38.1 / 91.4    -42.6 / -6.2
-``scan_out``           out  444     -34.4 / -3.6   -151.8 / -99.2   95.1 / 93.4    -123.3 / -49.7
+``core_rst_n``         in   444     183.3 / 327.3  3.0 / 155.0      279.4 / 371.7  120.0 / 251.5
+``scan_in``,           i/o  444     false path     false path       false path     false path
+``scan_out``
 ``scan_en``,           in   444     held at 0      held at 0        held at 0      held at 0
 ``scan_mode``
 =====================  ===  ======  =============  ===============  =============  ==============
 
-The worst context for the budgets is ``u_slice1`` (SE) at both corners.
-Its ``fill_data[213]`` is 264.8 ps
-over its budget at SS, and its ``scan_in[0]`` 234.0 ps at SS and 110.8 ps
-at FF. The requests miss their budget in three contexts at SS, by up to
-91.6 ps in ``u_slice3``, and in ``u_slice3`` at FF. The fill data into
-``u_slice1`` was to be cured by a register stage for the east slices,
-which is not in this build. The flat run had a worst setup slack of
--29.5 ps (TNS -1,191.8 ps, in ``u_slice3``) and a worst hold slack of
-+18.0 ps at SS, and +173.0 ps of setup and +5.3 ps of hold at FF. The
-slices' registers see the clock from 17.4 ps before to 11.9 ps after the
+The worst context for the budgets is ``u_slice1`` (SE) at SS, whose
+``fill_data[213]`` is 264.8 ps over its budget, and ``u_slice3`` at FF,
+whose ``req_slot[0]`` is 24.0 ps over. The requests miss their budget in
+three contexts at SS, by up to 91.6 ps in ``u_slice3``, and ``fill_ready``
+by 10.2 ps in ``u_slice1`` and 4.4 ps in ``u_slice3``. The register
+stages for the requests and the east fill ports would cure these, and
+they are not in this build. The flat run had a worst setup slack of
+-29.5 ps (TNS -1,188.7 ps, in ``u_slice3``) and a worst hold slack of
++17.9 ps at SS, and +172.7 ps of setup and +5.3 ps of hold at FF. The
+slices' registers see the clock from 17.4 ps before to 11.8 ps after the
 top's reference register at SS, and from 18.6 ps before to 35.8 ps after
 it at FF.
+
+Flat timing holds two exceptions of its own. In func the scan paths
+through the slices' scan ports are false paths, for the reason that the
+top's SDC gives. In shift the clock gates' SE pins are left free of
+``scan_mode``'s constant, because the timer passes no clock edge through a
+gate whose SE is held at 1, and the registers behind the gates would
+otherwise go untimed.
 
 In mode shift every slice port has 4 ns outside it, and the top's pins
 3 ns:
@@ -393,30 +399,28 @@ In mode shift every slice port has 4 ns outside it, and the top's pins
 Slice ports            Dir  Budget  ``u_slice0``     ``u_slice1``     ``u_slice2``     ``u_slice3``
                                     SS / FF          SS / FF          SS / FF          SS / FF
 =====================  ===  ======  ===============  ===============  ===============  ===============
-``req_*``              in   4000    845.0 / 936.0    913.1 / 942.7    812.0 / 887.9    757.9 / 819.2
-``wgt_*``,             out  4000    994.4 / 982.7    1007.8 / 1016.3  902.1 / 934.0    912.0 / 958.7
+``req_*``              in   4000    862.3 / 954.7    930.5 / 961.6    829.5 / 906.8    775.4 / 838.1
+``wgt_*``,             out  4000    975.9 / 963.4    990.1 / 997.4    864.5 / 899.2    882.3 / 932.7
 ``req_ready``
-``fill_*``             in   4000    3760.2 / 3906.6  3461.0 / 3672.3  3803.2 / 3911.2  3583.7 / 3752.6
-``fill_ready``,        out  4000    3613.9 / 3759.1  3407.7 / 3612.6  3651.7 / 3801.7  3423.5 / 3636.9
+``fill_*``             in   4000    3651.7 / 3846.5  3335.2 / 3601.0  3691.4 / 3850.5  3601.2 / 3771.5
+``fill_ready``,        out  4000    3596.6 / 3740.5  3389.8 / 3593.5  3634.2 / 3782.8  3395.6 / 3609.9
 ``free_*``, ``error``
 ``core_rst_n``         in   4000    held at 1        held at 1        held at 1        held at 1
-``scan_in``            in   4000    844.9 / 895.4    621.5 / 738.1    893.6 / 940.4    812.9 / 842.8
-``scan_out``           out  4000    untimed          untimed          untimed          untimed
+``scan_in``,           in   4000    578.2 / 773.3    468.6 / 674.3    890.7 / 947.5    574.6 / 724.3
+``scan_en``,
+``scan_mode``
+``scan_out``           out  4000    824.6 / 860.6    707.2 / 765.0    954.1 / 957.6    735.7 / 814.4
 =====================  ===  ======  ===============  ===============  ===============  ===============
 
-Every shift path that was timed meets its budget, with at least 621.5 ps
-left (``u_slice1`` ``scan_in[0]`` at SS). The flat run in shift still
-fails, because in every context it finds no timed path through 256 of
-the ``fill_*`` inputs (``fill_data``), 257 of the weight outputs
-(``wgt_data`` and ``wgt_error``) and the four ``scan_out`` outputs, which
-all have a budget. So the margins above leave those ports out. The worst
-setup slack in shift was +748.2 ps at SS and +817.9 ps at FF, and the
-worst hold slack +32.1 ps and +7.3 ps.
+Flat timing passes in shift at both corners. The least margin is 468.6 ps,
+at ``scan_mode`` of ``u_slice1`` at SS. The worst setup slack in shift was
++684.4 ps at SS and +792.6 ps at FF, and the worst hold slack +17.9 ps and
++5.3 ps.
 
 The same runs also timed the top with the slices on their S8 abstracts,
 as the top's sign-off does. At SS the abstract read a worst setup slack of
-+1.4 ps against -29.5 ps flat, and up to 73.6 ps more setup slack at a
-slice input (``u_slice2`` ``fill_data[135]``). At FF it read +7.3 ps of
++1.3 ps against -29.5 ps flat, and up to 73.6 ps more setup slack at a
+slice input (``u_slice2`` ``fill_data[135]``). At FF it read +5.6 ps of
 hold against +5.3 ps flat. The top's sign-off therefore reads the paths
 across the slice boundary as better than they are.
 
@@ -441,23 +445,15 @@ outside the sign-off command. The top's figures are T11's.
 Item                        State
 ==========================  =====================================================
 flat timing                 fails in func at both corners, with -29.5 ps of setup
-                            at SS in ``u_slice3``. ``fill_data[213]`` and
-                            ``scan_in[0]`` of ``u_slice1`` are 264.8 and 234.0 ps
-                            over their budgets at SS, and the requests 4.7 to
-                            91.6 ps over in three contexts at SS and 23.8 ps in
-                            ``u_slice3`` at FF. It also fails in shift, where
-                            every timed port meets its 4 ns budget but
-                            ``fill_data``, ``wgt_data``, ``wgt_error`` and
-                            ``scan_out`` have no timed path in any context. For
-                            the weights the cause is a clock gate that
-                            ``scan_mode`` holds open, through which the timer
-                            passes no clock edge. The fill and scan ports were
-                            not traced (T11, S8)
-abstract check              the top's Liberty views read up to 52.2 ps more slack
-                            than the full top (T6, S4)
-keep-out in the LEF         the top's LEF obstructs the keep-out on every layer,
-                            which no check covers (T6)
-hand-off views              last made from T6 and S4, and not made from S8 and
-                            T11
-scan shift simulation       last run on S4 and T6, and not run on S8 and T11
+                            at SS in ``u_slice3``. ``fill_data[213]`` of
+                            ``u_slice1`` is 264.8 ps over its budget at SS, the
+                            requests 4.7 to 91.6 ps over in three contexts at SS
+                            and 24.0 ps in ``u_slice3`` at FF, and
+                            ``fill_ready`` up to 10.2 ps over at SS. Shift
+                            passes at both corners (T11, S8)
+abstract check              the top's Liberty views read up to 42.7 ps more slack
+                            than the full top (T11)
+release 1.0                 not made. Its clean checkout's top, T15, was in its
+                            ECO rounds when these notes were written, and the
+                            views above are T11's from the working build
 ==========================  =====================================================

@@ -60,3 +60,49 @@ foreach name {VDD VSS} {
   puts "Abstract: $name pin on $straps M9 straps"
 }
 write_abstract_lef -bloat_occupied_layers $out/wbuf.lef
+
+# Keep-out in the LEF
+# write_abstract_lef obstructs each layer over the whole outline. The
+# monitor's corner, 32 um square with its halo, is cut out of every layer
+# below M8, as the floorplan leaves it free.
+proc cut_keepout {path die_width die_height} {
+  set keep_x [expr {$die_width - 32.0}]
+  set keep_y [expr {$die_height - 32.0}]
+  set stream [open $path]
+  set lines [split [read $stream] \n]
+  close $stream
+  set result {}
+  set layer ""
+  set obstructions 0
+  set cut {}
+  foreach line $lines {
+    set word [string trim $line]
+    if {$word eq "OBS"} {
+      set obstructions 1
+    } elseif {$obstructions && $word eq "END"} {
+      set obstructions 0
+    } elseif {$obstructions && [regexp {^LAYER (\S+) ;$} $word -> layer]} {
+    } elseif {$obstructions && $layer ni {M8 M9}
+              && [regexp {^(\s*)RECT\s+0 0 ([\d.]+) ([\d.]+) ;$} $line -> indent width height]
+              && abs($width - $die_width) < 1e-3 && abs($height - $die_height) < 1e-3} {
+      lappend result [format "%sRECT 0 0 %.3f %.3f ;" $indent $width $keep_y]
+      lappend result [format "%sRECT 0 %.3f %.3f %.3f ;" $indent $keep_y $keep_x $height]
+      lappend cut $layer
+      continue
+    }
+    lappend result $line
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $cut} {
+      error "Abstract: $layer has no obstruction over the whole outline to cut the keep-out from"
+    }
+  }
+  set stream [open $path w]
+  puts -nonewline $stream [join $result \n]
+  close $stream
+  puts "Abstract: keep-out cut from the obstructions on [join $cut {, }]"
+}
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+cut_keepout $out/wbuf.lef [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]
