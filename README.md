@@ -174,9 +174,9 @@ matches nothing, an illegal macro or an unconnected supply, and then holds
 the placed slice to the floorplan and scan targets), writes the slice's
 abstract, synthesizes the top, and runs `signoff --early` on both levels.
 Independent steps run side by side, each with its log in `build/ci/`, and
-a table of steps with their times closes the run. It took 5 minutes 13
-seconds on a clean clone of this machine at commit 2d8a379, with every
-step passing.
+a table of steps with their times closes the run. It took 5 minutes 41
+seconds on a clean clone of this machine at commit e0614de, with every
+step passing, while a top flow ran beside it.
 
 Other targets:
 
