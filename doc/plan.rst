@@ -164,7 +164,10 @@ stay in one clock domain and one level: four in each slice, one on
 ``reg_clk`` and two on ``core_clk`` at the top. ``scan_mode`` bypasses the
 reset synchronizers and opens every clock gate. The flow swaps flops for
 ``SDFH`` cells by script and stitches the chains by placement. Scan shift
-runs at 100 MHz in mode ``shift``.
+runs at 100 MHz in mode ``shift``. In mode func the top's scan ports keep
+their hold checks, but their setup is a false path. ``scan_en`` is held
+low there, and the bench asserts so at every clock edge, while the scan
+flop's setup check on SI does not depend on SE.
 
 Floorplan
 ---------
