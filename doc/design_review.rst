@@ -310,3 +310,32 @@ the faults that the review showed.
      - minor
      - Corrected.
      - doc
+
+Constraints after the release run
+---------------------------------
+
+The first top of the release run, T13, ended its last ECO stage with the
+scan ports as its only misses. The functional SDC then changed as H1
+shows. Like every exception it carries its reason in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - T13 after its last ECO stage: -18.2 ps from ``scan_in[8]`` into
+       ``u_slice1`` in mode func, through a slew chain across the die.
+       The chains carry data in shift only, but SDFH's setup check on SI
+       has no condition on SE, so the paths were timed against the
+       functional budgets.
+     - minor
+     - The setup of the scan ports is a false path in the top's
+       functional SDC, and their hold checks stay. Flat timing treats the
+       slices' scan ports the same way in func.
+     - bench assertion on ``scan_en`` at every edge; mode shift in
+       sign-off and flat timing; run T15
