@@ -86,7 +86,8 @@ check-targets:
 # target fails if any of them failed. Steps that need no result of each
 # other run side by side (the slice's sign-off beside the top's flow, the
 # checks of the final views beside each other), each with its log in
-# build/signoff_steps.
+# build/signoff_steps. A step whose prerequisite failed is not run and
+# counts as failed, since the views would otherwise build the top again.
 SIGNOFF_STEPS := slice-final slice-abstract top-final views signoff-slice signoff-top \
   scan-sim four-state flat-timing check-abstract check-targets
 SIGNOFF_JOBS ?= 3
@@ -105,10 +106,13 @@ step-views step-scan-sim step-four-state step-flat-timing step-check-targets: st
 step-signoff-top: step-top-final step-signoff-slice
 step-check-abstract: step-views
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
-	@echo "=== $* started $$(date -u +%H:%M:%S)"
-	@if set -o pipefail; $(MAKE) --no-print-directory $* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log >/dev/null; \
-	then echo "=== $* passed $$(date -u +%H:%M:%S)"; \
-	else echo $* >> $(SIGNOFF_LOGS)/failed; echo "=== $* FAILED $$(date -u +%H:%M:%S), see $(SIGNOFF_LOGS)/$*.log"; fi
+	@needs=""; for step in $(patsubst step-%,%,$^); do grep -qx $$step $(SIGNOFF_LOGS)/failed && needs="$$needs $$step"; done; \
+	if [ -n "$$needs" ]; then echo $* >> $(SIGNOFF_LOGS)/failed; echo "=== $* NOT RUN, it needs$$needs"; \
+	else echo "=== $* started $$(date -u +%H:%M:%S)"; \
+	  if set -o pipefail; $(MAKE) --no-print-directory $* 2>&1 | tee $(SIGNOFF_LOGS)/$*.log >/dev/null; \
+	  then echo "=== $* passed $$(date -u +%H:%M:%S)"; \
+	  else echo $* >> $(SIGNOFF_LOGS)/failed; echo "=== $* FAILED $$(date -u +%H:%M:%S), see $(SIGNOFF_LOGS)/$*.log"; fi; \
+	fi
 
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice:

@@ -51,8 +51,11 @@ proc eco_reroute_nets {changed {margin_um 0.5} {row_span 1}} {
 # one's broken state (S8: 8,180 violations through fifteen passes). So
 # this session writes the unrouted database, and a child routes, fills and
 # writes the result. When the child stops on DRT-1231, the named pin's cell
-# and a widening neighbourhood are rerouted globally here, and the child
-# runs again, up to twice.
+# and its neighbourhood are rerouted globally here, and the child runs
+# again. At a second stop every signal wire goes and the child routes the
+# whole block from its guides, since T15's first round stopped three times
+# on scan flops whose neighbourhood had not changed, each time in another
+# place.
 proc eco_route_and_fill {changed report output} {
   set block [ord::get_db_block]
   set attempt 0
@@ -72,6 +75,16 @@ proc eco_route_and_fill {changed report output} {
     close $stream
     if {![string match {*DRT-1231*} $text] || [incr attempt] > 2} {
       error "ECO: detailed routing in the child failed, see $log"
+    }
+    if {$attempt == 2} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+      puts "ECO: detailed routing stopped on a pin without access point again, so the wires of all $count routed nets are removed"
+      continue
     }
     set blocked {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
