@@ -103,6 +103,7 @@ T13    wbuf        Vt swap, stopped          -18.2     -0.030    +19.1       0  
 T15    wbuf        clock tree                -5.4      -0.005    +9.2        not run   not run              27,306    4,050 um2
 T15    wbuf        global route, repaired    -25.5     -0.026    +0.4        0         not run              not kept  not recorded
 T15    wbuf        detailed route 7 passes   -49.8     -0.174    -5.6        0         0                    not kept  not recorded
+T15    wbuf        ECO round 1, failed       not run   not run   not run     0         DRT-1231, 3 tries    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

@@ -108,3 +108,34 @@ untouched scan flops beside the changed cells::
 
 and went on to a third attempt with the wires of 5,466 nets removed
 around 11,891 neighbouring cells. Each attempt took about 25 minutes.
+
+The third attempt stopped the same way, at
+``u_ingress.g_feed[0].spare_data[24]/SI``, so the round failed and ``make
+signoff`` marked ``top-final`` failed at 04:05, 2 hours 8 minutes after it
+started. The three flops that lost their pin access have the same
+neighbours in the routed database and in the round's unrouted one (an
+SDFHx1 beside a NAND2, an OA21 or a hold buffer), so no new cell stood
+beside them. Each attempt removed more wires around them, and each time
+another flop's SI pin failed.
+
+Two faults of the flow showed here, and both are fixed at 3ee6633, after
+this run:
+
+- ``make signoff`` ran every step after a failed one. The views step then
+  started the top's ECO again through its own prerequisites, and was
+  stopped. A step whose prerequisite failed is now not run and counts as
+  failed.
+- The ECO routing now removes every signal wire at a second DRT-1231 stop
+  and routes the whole block from its guides. That path has not run
+  inside a stage yet. A standalone full reroute of T15's first round,
+  with every one of its 25,055 routed nets stripped, was started to try
+  it.
+
+Results
+-------
+
+Release 1.0 is not made. The slice repeated S8 and passed its sign-off
+again in the clean clone (``signoff-slice`` in both runs). No top of the
+release run reached its final views, so no top sign-off, views, flat
+timing or abstract check ran on it. The figures in the README stay S8's
+and T11's.

@@ -24,9 +24,11 @@ one netlist from run to run (`scripts/canonical_netlist.py`), and its
 functional SDC makes the scan ports' setup a false path, which T13, the
 first top of the release run, missed by 18.2 ps after its last ECO stage
 (`runs/t13_t15_release.rst`). T15, the same clean checkout's top with that
-SDC, was still in its ECO rounds when this was written, so release 1.0 is
-not made. Flat timing across both levels still misses the slice budgets
-in mode func (below).
+SDC, read better than T13 through detailed routing, but its first ECO
+round stopped three times on DRT-1231 and failed, so release 1.0 is not
+made. The ECO routing now reroutes the whole block at a second such stop,
+which has not yet run inside a stage. Flat timing across both levels
+still misses the slice budgets in mode func (below).
 
 A register stage on
 each request channel and at the east slices' fill ports, which flat timing
@@ -95,9 +97,11 @@ Known weaknesses:
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
-  in every earlier run, but each retry costs about 25 minutes at the top
-  (T15's first round stopped twice and went on to a third attempt). Why
-  the router loses the pin's access is not known.
+  in every earlier run. T15's first round stopped three times, each time
+  on another scan flop whose neighbours had not changed, and failed. At a
+  second stop the rounds now remove every signal wire and route the whole
+  block from its guides, which has not run inside a stage yet. Why the
+  router loses the pin's access is not known.
 - The top's setup is met by 1.3 ps at sign-off where the final stage's own
   view reads +15.7 ps. On the one path traced in T11 the two views took
   their port delay from different reference registers (12 ps apart).
