@@ -127,9 +127,28 @@ this run:
   failed.
 - The ECO routing now removes every signal wire at a second DRT-1231 stop
   and routes the whole block from its guides. That path has not run
-  inside a stage yet. A standalone full reroute of T15's first round,
-  with every one of its 25,055 routed nets stripped, was started to try
-  it.
+  inside a stage yet.
+
+To try the second fix, the first round's unrouted database was stripped
+of the wires of all its 25,055 routed nets and routed by the round's own
+child script, outside the flow. Each failed attempt had stopped at the
+start of the third pass, and this one went through::
+
+    [INFO DRT-0199]   Number of violations = 13397.
+    [INFO DRT-0199]   Number of violations = 2375.
+    [INFO DRT-0199]   Number of violations = 2220.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:54:43, elapsed time = 00:32:33
+
+Fill, placement and supply checks passed after it. Extracted and timed as
+the next round times it, the database read -31.4 ps of setup (TNS -0.137
+ns) and -37.3 ps of hold (TNS -0.052 ns). The worst hold path is a scan
+path in ``u_ingress`` from ``g_feed[3].head_data[122]`` (clock at 378.3
+ps) through one hold buffer to ``slice_fill_valid[3]`` (clock at 500.6
+ps), so the rerouted clock nets moved the skew there, and the next
+round's hold repair would have to mend it. The rounds after the first
+were not run.
 
 Results
 -------
