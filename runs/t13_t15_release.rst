@@ -150,6 +150,11 @@ ps), so the rerouted clock nets moved the skew there, and the next
 round's hold repair would have to mend it. The rounds after the first
 were not run.
 
+The child routes without the flow's ``set_routing_layers``. Run again on
+the first attempt's unrouted database with the layers set as the main
+detailed routing sets them, it stopped on the same pin at the start of
+the third pass, so the layer range is not the cause.
+
 Results
 -------
 

@@ -100,8 +100,11 @@ Known weaknesses:
   in every earlier run. T15's first round stopped three times, each time
   on another scan flop whose neighbours had not changed, and failed. At a
   second stop the rounds now remove every signal wire and route the whole
-  block from its guides, which has not run inside a stage yet. Why the
-  router loses the pin's access is not known.
+  block from its guides. That has not run inside a stage yet; outside the
+  flow it routed T15's first round to 0 violations in 33 minutes, with
+  -37.3 ps of hold left on a scan path for the next round. Why the router
+  loses the pin's access is not known (the routing layer range is not
+  the cause).
 - The top's setup is met by 1.3 ps at sign-off where the final stage's own
   view reads +15.7 ps. On the one path traced in T11 the two views took
   their port delay from different reference registers (12 ps apart).
