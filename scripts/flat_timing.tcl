@@ -370,13 +370,6 @@ if {![regexp {worst slack max (-?[\d.]+)} $slack_text -> setup_slack]
     || ![regexp {tns max (-?[\d.]+)} $slack_text -> setup_tns]} {
   error "flat_timing: unparsed slack report:\n$slack_text"
 }
-if {$setup_slack < 0} {
-  lappend failures "setup slack $setup_slack ps"
-}
-if {$hold_slack < 0} {
-  lappend failures "hold slack $hold_slack ps"
-}
-
 # Slack through a set of pins, or nothing where no path is timed
 proc slack {pins side} {
   set worst ""
@@ -421,6 +414,20 @@ proc ps {value} {
     return -
   }
   return [format %.1f $value]
+}
+
+# Misses by level
+# A top before its ECO rounds misses on its own paths, so each failure
+# names the levels whose endpoints miss, to keep those apart from the slices.
+foreach side {max min} name {setup hold} value [list $setup_slack $hold_slack] {
+  if {$value >= 0} continue
+  set levels {}
+  foreach level [concat $instances wbuf] {
+    if {[dict exists $endpoint_slack $level $side] && [dict get $endpoint_slack $level $side] < 0} {
+      lappend levels "$level ([ps [dict get $endpoint_slack $level $side]] ps)"
+    }
+  }
+  lappend failures "$name slack $value ps[expr {[llength $levels] ? ", below 0 at the endpoints of [join $levels {, }]" : ""}]"
 }
 
 # Port classes, in the order of the reports
@@ -1139,6 +1146,11 @@ foreach key $keys {
     set setup [expr {[info exists slack_worst($key,$instance,setup)] ? [lindex $slack_worst($key,$instance,setup) 0] : ""}]
     set hold [expr {[info exists slack_worst($key,$instance,hold)] ? [lindex $slack_worst($key,$instance,hold) 0] : ""}]
     lappend cells "[ps $setup] ([ps $hold])"
+    foreach name {setup hold} value [list $setup $hold] {
+      if {$value ne "" && $value < 0} {
+        lappend failures "$instance/[lindex $slack_worst($key,$instance,$name) 1] ($class): $name slack [ps $value] ps through the port"
+      }
+    }
     if {$hold ne "" && ($class_worst eq "" || $hold < [lindex $class_worst 1])} {
       set class_worst [list $instance $hold [lindex $slack_worst($key,$instance,hold) 1]]
     }
@@ -1165,14 +1177,14 @@ if {[dict exists $references core_clk]} {
 puts $stream ""
 
 puts $stream "Clock arrival at the port registers, ps (slice side against the top side; clock.rpt has min and max)"
-puts $stream [format "%-9s %-6s %-9s %10s %10s %8s" class dir instance slice top skew]
+puts $stream "A class can end partly at top registers and partly at the top's pins, which are counted apart."
+puts $stream [format "%-9s %-6s %-9s %10s %10s %8s %9s" class dir instance slice top skew "top pins"]
 foreach row $clock_rows {
   lassign $row class direction instance slice_summary top_summary top_ports
   set slice_mean [lindex $slice_summary 3]
   set top_mean [lindex $top_summary 3]
   set skew [expr {$slice_mean ne "" && $top_mean ne "" ? $top_mean - $slice_mean : ""}]
-  set top_text [expr {$top_mean eq "" && $top_ports ? "ports" : [ps $top_mean]}]
-  puts $stream [format "%-9s %-6s %-9s %10s %10s %8s" $class $direction $instance [ps $slice_mean] $top_text [ps $skew]]
+  puts $stream [format "%-9s %-6s %-9s %10s %10s %8s %9d" $class $direction $instance [ps $slice_mean] [ps $top_mean] [ps $skew] $top_ports]
 }
 puts $stream ""
 puts $stream "The abstract against flat timing is in abstract.rpt[expr {$abstract_note eq "" ? "" : " ($abstract_note)"}]."
