@@ -1,6 +1,7 @@
 # wbuf abstract for the chip, one corner per session
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
+source $::env(TOP_DIR)/flow/common/view_derates.tcl
 suppress_message STA 1212
 
 # With several corners loaded, every view would get the slow clock-to-output
@@ -32,6 +33,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_spef $::env(TOP_BUILD)/6_final.spef
 
 write_timing_model -library_name wbuf_$corner $out/wbuf_$corner.lib
+carry_derates $out/wbuf_$corner.lib $out/wbuf_${corner}_min.lib $out/wbuf_$corner.derates
 if {$corner ne "slow"} {
   exit
 }

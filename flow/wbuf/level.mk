@@ -135,7 +135,7 @@ TOP_ABSTRACT_DIR ?= $(TOP_BUILD)/abstract
 .PHONY: top-abstract do-top-abstract
 top-abstract: slice-abstract top-final
 	$(TOP_STAGE) $(TOP_ABSTRACT_DIR)/abstract.stamp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
-	  $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/view_derates.tcl \
 	  $(addprefix $(TOP_SLICE_ABSTRACT)/,wbuf_slice_slow.lib wbuf_slice_typical.lib wbuf_slice_fast.lib) -- \
 	  $(MAKE) --no-print-directory -C $(TOP_DIR) do-top-abstract
 

@@ -1,6 +1,7 @@
 # wbuf_slice abstract for the top, one corner per session
 source flow/wbuf_slice/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/view_derates.tcl
 
 # With several corners loaded, every view would get the slow clock-to-output
 set corner $::env(SLICE_CORNER)
@@ -43,6 +44,10 @@ write_timing_model -library_name wbuf_slice_$corner $out/wbuf_slice_$corner.lib
 set insertion [open $out/wbuf_slice_$corner.insertion w]
 puts $insertion [format %.1f [mean_clock_arrival core_clk]]
 close $insertion
+
+# Derates last, since carrying them leaves the session without them
+carry_derates $out/wbuf_slice_$corner.lib $out/wbuf_slice_${corner}_min.lib $out/wbuf_slice_$corner.derates
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/wbuf_slice.lef
 }

@@ -59,7 +59,7 @@ SLICE_ABSTRACT_INPUTS := $(SLICE_BUILD)/$(SLICE_ABSTRACT_FROM).odb $(if $(filter
 
 slice-abstract: $(if $(filter 6_final,$(SLICE_ABSTRACT_FROM)),slice-final,slice-place)
 	scripts/stage.sh $(SLICE_ABSTRACT_DIR)/abstract.stamp $(SLICE_ABSTRACT_INPUTS) \
-	  $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOW)/level.mk $(SLICE_COMMON) \
+	  $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FLOW)/level.mk $(SLICE_COMMON) flow/common/view_derates.tcl \
 	  -- $(MAKE) --no-print-directory do-slice-abstract
 
 do-slice-abstract:
