@@ -144,29 +144,31 @@ do-views:
 	  DB=$$source/6_final.odb NETLIST=$(VIEWS_DIR)/$${level}_timing.v \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/timing_netlist.tcl || exit 1; \
 	done
-	cp $(VIEWS_SLICE_ABSTRACT)/wbuf_slice.lef $(addprefix $(VIEWS_SLICE_ABSTRACT)/wbuf_slice_,slow.lib typical.lib fast.lib) $(VIEWS_DIR)/
-	cp $(VIEWS_TOP_ABSTRACT)/wbuf.lef $(addprefix $(VIEWS_TOP_ABSTRACT)/wbuf_,slow.lib typical.lib fast.lib) $(VIEWS_DIR)/
+	cp $(VIEWS_SLICE_ABSTRACT)/wbuf_slice.lef $(VIEWS_SLICE_ABSTRACT)/wbuf_slice_*.lib $(VIEWS_DIR)/
+	cp $(VIEWS_TOP_ABSTRACT)/wbuf.lef $(VIEWS_TOP_ABSTRACT)/wbuf_*.lib $(VIEWS_DIR)/
 	cp $(VIEWS_SLICE_ABSTRACT)/wbuf_slice_view.sdc $(VIEWS_TOP_ABSTRACT)/wbuf_view.sdc $(VIEWS_DIR)/
 	cp flow/wbuf_slice/wbuf_slice.sdc flow/wbuf_slice/wbuf_slice_shift.sdc flow/wbuf/wbuf.sdc flow/wbuf/wbuf_shift.sdc $(VIEWS_DIR)/
 	python3 scripts/slice_budgets.py --lef $(VIEWS_DIR)/wbuf_slice.lef --mode func --output $(VIEWS_DIR)/wbuf_slice_budgets.sdc
 	python3 scripts/slice_budgets.py --lef $(VIEWS_DIR)/wbuf_slice.lef --mode shift --output $(VIEWS_DIR)/wbuf_slice_shift_budgets.sdc
 	ls -l $(VIEWS_DIR)
 
-# The top's abstract against the full top, one corner per session: worst
-# setup and hold slack at every port, within 5 ps. The bad case, a
-# fast view written from slow cells (tests/cases), must then fail on its
-# outputs. It reuses the full top's fast slacks, and runs even when a
-# corner has failed.
+# Each level's Liberty views against the full level, one corner per
+# session: worst setup and hold slack at every port, within 5 ps. The top
+# is timed with the slices by their views. The bad case, a fast top view
+# written from slow cells (tests/cases), must then fail on its outputs. It
+# reuses the full top's fast slacks, and runs even when a corner has failed.
 ABSTRACT_CHECK_DIR := $(VIEWS_DIR)/abstract_check
-ABSTRACT_CHECK := TOP_DB=$(VIEWS_TOP)/6_final.odb TOP_SPEF=$(VIEWS_TOP)/6_final.spef VIEWS=$(VIEWS_DIR)
 .PHONY: check-abstract
 check-abstract: views
 	failed=""; \
-	for corner in slow typical fast; do \
-	  export $(ABSTRACT_CHECK) CORNER=$$corner SLICE_LIB=$(VIEWS_SLICE_ABSTRACT)/wbuf_slice_$$corner.lib \
-	    CHECK_OUT=$(ABSTRACT_CHECK_DIR)/$$corner; \
-	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/check_abstract.tcl \
-	    && sta -no_init -no_splash -exit scripts/check_abstract.tcl || failed="$$failed $$corner"; \
+	for level in wbuf_slice wbuf; do \
+	  source=$$([ $$level = wbuf ] && echo $(VIEWS_TOP) || echo $(VIEWS_SLICE)); \
+	  for corner in slow typical fast; do \
+	    export LEVEL=$$level CORNER=$$corner DB=$$source/6_final.odb SPEF=$$source/6_final.spef VIEWS=$(VIEWS_DIR) \
+	      SLICE_LIB=$(VIEWS_SLICE_ABSTRACT)/wbuf_slice_$$corner.lib CHECK_OUT=$(ABSTRACT_CHECK_DIR)/$$level/$$corner; \
+	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit scripts/check_abstract.tcl \
+	      && sta -no_init -no_splash -exit scripts/check_abstract.tcl || failed="$$failed $$level-$$corner"; \
+	  done; \
 	done; \
 	rm -rf $(ABSTRACT_CHECK_DIR)/bad && mkdir -p $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf $(ABSTRACT_CHECK_DIR)/bad/fast && \
 	cp flow/wbuf/abstract.tcl $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf/ && \
@@ -174,9 +176,10 @@ check-abstract: views
 	TOP_DIR=$(CURDIR) TOP_BUILD=$(VIEWS_TOP) TOP_SLICE_ABSTRACT=$(VIEWS_SLICE_ABSTRACT) TOP_CORNER=fast \
 	  TOP_ABSTRACT_DIR=$(ABSTRACT_CHECK_DIR)/bad/views \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf/abstract.tcl && \
-	cp $(ABSTRACT_CHECK_DIR)/fast/full.txt $(ABSTRACT_CHECK_DIR)/bad/fast/ && \
-	! $(ABSTRACT_CHECK) CORNER=fast VIEW_LIB=$(ABSTRACT_CHECK_DIR)/bad/views/wbuf_fast.lib \
-	  CHECK_OUT=$(ABSTRACT_CHECK_DIR)/bad/fast sta -no_init -no_splash -exit scripts/check_abstract.tcl && \
+	cp $(ABSTRACT_CHECK_DIR)/wbuf/fast/full.txt $(ABSTRACT_CHECK_DIR)/bad/fast/ && \
+	! LEVEL=wbuf CORNER=fast DB=$(VIEWS_TOP)/6_final.odb SPEF=$(VIEWS_TOP)/6_final.spef VIEWS=$(VIEWS_DIR) \
+	  VIEW_LIB=$(ABSTRACT_CHECK_DIR)/bad/views/wbuf_fast.lib CHECK_OUT=$(ABSTRACT_CHECK_DIR)/bad/fast \
+	  sta -no_init -no_splash -exit scripts/check_abstract.tcl && \
 	grep -E '^setup output .* from -[0-9]{3}' $(ABSTRACT_CHECK_DIR)/bad/fast/summary.txt \
 	  || failed="$$failed bad-case"; \
 	echo "abstract check failed at:$${failed:- none}"; [ -z "$$failed" ]

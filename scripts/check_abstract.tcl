@@ -1,6 +1,6 @@
-# Boundary slacks of the top's abstract against the full top, one corner per session
-# openroad -no_init -exit scripts/check_abstract.tcl   (the full top, first)
-# sta -no_init -exit scripts/check_abstract.tcl        (the abstract, compared with the first)
+# Boundary slacks of a level's Liberty views against the full level, one corner per session
+# openroad -no_init -exit scripts/check_abstract.tcl   (the full level, first)
+# sta -no_init -exit scripts/check_abstract.tcl        (the views, compared with the first)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -9,20 +9,32 @@ proc setting {name default} {
   return $default
 }
 
+set level [setting LEVEL wbuf]
 set corner [setting CORNER slow]
 set views [setting VIEWS build/views]
-set view_lib [setting VIEW_LIB $views/wbuf_$corner.lib]
-set view_sdc [setting VIEW_SDC $views/wbuf_view.sdc]
-set top_db [setting TOP_DB build/wbuf/6_final.odb]
-set top_spef [setting TOP_SPEF build/wbuf/6_final.spef]
+set view_lib [setting VIEW_LIB $views/${level}_$corner.lib]
+set view_min_lib [setting VIEW_MIN_LIB [file rootname $view_lib]_min.lib]
+set view_sdc [setting VIEW_SDC $views/${level}_view.sdc]
+set level_db [setting DB build/$level/6_final.odb]
+set level_spef [setting SPEF build/$level/6_final.spef]
 set slice_lib [setting SLICE_LIB build/wbuf_slice/abstract/wbuf_slice_$corner.lib]
-set out [setting CHECK_OUT $views/abstract_check/$corner]
+set out [setting CHECK_OUT $views/abstract_check/$level/$corner]
 set tolerance [setting TOLERANCE 5.0]
 set full_table $out/full.txt
 
 if {$corner ni {slow typical fast}} {
   error "check_abstract: CORNER must be slow, typical or fast, not $corner"
 }
+if {$level ni {wbuf wbuf_slice}} {
+  error "check_abstract: LEVEL must be wbuf or wbuf_slice, not $level"
+}
+
+# SRAM masters and clocks of each level
+set macros [dict get {
+  wbuf {fakeram7_64x256 fakeram7_256x32}
+  wbuf_slice {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+} $level]
+set clocks [dict get {wbuf {core_clk reg_clk} wbuf_slice {core_clk}} $level]
 file mkdir $out
 if {[info commands suppress_message] ne ""} {
   suppress_message STA 1212
@@ -77,23 +89,29 @@ proc port_slacks {} {
   return [lsort -dictionary -index 0 $rows]
 }
 
-# Full top
-# The top as its sign-off times it, with the slices by their abstracts and
-# the extracted parasitics. The SDC is read before the clocks propagate,
-# so that port delays count from the clock edge here and in the abstract's
-# session alike. The top's sign-off counts them from the registers' mean
+# Full level
+# The level as its sign-off times it, with the extracted parasitics and, at
+# the top, the slices by their abstracts. The SDC is read before the clocks
+# propagate, so that port delays count from the clock edge here and in the
+# views' session alike. The sign-off counts them from the registers' mean
 # arrival, which is printed for the record.
 if {[info commands ord::get_db] ne ""} {
   file delete $full_table
-  foreach path [list $top_db $top_spef $slice_lib $view_sdc] {
+  set inputs [list $level_db $level_spef $view_sdc]
+  if {$level eq "wbuf"} {
+    lappend inputs $slice_lib
+  }
+  foreach path $inputs {
     if {![file readable $path]} {
       error "check_abstract: can't read $path"
     }
   }
   source flow/common/libraries.tcl
-  read_asap7_liberty $corner {fakeram7_64x256 fakeram7_256x32}
-  read_liberty $slice_lib
-  read_db $top_db
+  read_asap7_liberty $corner $macros
+  if {$level eq "wbuf"} {
+    read_liberty $slice_lib
+  }
+  read_db $level_db
   with_output_to_variable units { report_units }
   if {![regexp {time 1ps} $units]} {
     error "check_abstract: the session's time unit is not 1ps:\n$units"
@@ -102,7 +120,7 @@ if {[info commands ord::get_db] ne ""} {
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  read_spef $top_spef
+  read_spef $level_spef
 
   set rows [port_slacks]
   set stream [open $full_table w]
@@ -111,16 +129,16 @@ if {[info commands ord::get_db] ne ""} {
   }
   close $stream
   set means {}
-  foreach clock {core_clk reg_clk} {
+  foreach clock $clocks {
     lappend means "$clock [format %.1f [mean_clock_arrival $clock]] ps"
   }
-  puts "check_abstract: full top at $corner, [llength $rows] ports written to $full_table"
-  puts "check_abstract: mean register clock arrival of the full top at $corner: [join $means {, }]"
+  puts "check_abstract: full $level at $corner, [llength $rows] ports written to $full_table"
+  puts "check_abstract: mean register clock arrival of the full $level at $corner: [join $means {, }]"
   exit 0
 }
 
-# Abstract
-foreach path [list $view_lib $view_sdc $full_table] {
+# Views
+foreach path [list $view_lib $view_min_lib $view_sdc $full_table] {
   if {![file readable $path]} {
     error "check_abstract: can't read $path"
   }
@@ -138,14 +156,15 @@ if {![dict size $full]} {
   error "check_abstract: $full_table lists no port"
 }
 
-# A context that holds the abstract and takes each of its ports to a port
-# of the same name and width. Names and widths come from the full top, so a
-# port that the abstract lacks stops the link. One that it adds is listed
-# below.
+# A context that holds the view and takes each of its ports to a port of
+# the same name and width. Names and widths come from the full level, so a
+# port that the view lacks stops the link. One that it adds is listed
+# below. The min view gives the hold checks and the earliest output arcs.
 read_liberty $view_lib
-if {[llength [get_lib_cells -quiet */wbuf]] != 1} {
-  error "check_abstract: $view_lib has no cell wbuf"
+if {[llength [get_lib_cells -quiet */$level]] != 1} {
+  error "check_abstract: $view_lib has no cell $level"
 }
+read_liberty -min $view_min_lib
 set buses {}
 set directions {}
 dict for {name details} $full {
@@ -157,7 +176,7 @@ dict for {name details} $full {
   }
   dict set directions $name [lindex $details 0]
 }
-foreach clock {core_clk reg_clk} {
+foreach clock $clocks {
   dict set buses $clock {}
   dict set directions $clock input
 }
@@ -169,22 +188,22 @@ dict for {name indices} $buses {
   lappend connections "    .$name\($name\)"
 }
 set stream [open $out/context.v w]
-puts $stream "module wbuf_context ([join [dict keys $buses] {, }]);"
+puts $stream "module ${level}_context ([join [dict keys $buses] {, }]);"
 puts $stream [join $declarations \n]
-puts $stream "  wbuf u_wbuf (\n[join $connections ,\n]\n  );"
+puts $stream "  $level u_view (\n[join $connections ,\n]\n  );"
 puts $stream "endmodule"
 close $stream
 read_verilog $out/context.v
-link_design wbuf_context
+link_design ${level}_context
 with_output_to_variable units { report_units }
 if {![regexp {time 1ps} $units]} {
   error "check_abstract: the session's time unit is not 1ps:\n$units"
 }
 
-# The same SDC, with two changes. The derates of the top's SRAMs go,
-# because the SRAMs are inside the abstract, and a derate on an empty list
-# of cells would set it on every cell. The reset bounds end at synchronizer
-# pins inside the top, so here they end at any pin of the abstract.
+# The same SDC, with two changes. The derates of the SRAMs go, because the
+# SRAMs are inside the view, and a derate on an empty list of cells would
+# set it on every cell. The top's reset bounds end at synchronizer pins
+# inside it, so here they end at any pin of the view.
 set stream [open $view_sdc]
 set text [read $stream]
 close $stream
@@ -204,22 +223,22 @@ set_propagated_clock [all_clocks]
 set rows {}
 set failures {}
 set worst {}
-foreach pin [get_pins u_wbuf/*] {
-  set name [string range [get_full_name $pin] [string length u_wbuf/] end]
-  if {![dict exists $full $name] && $name ni {core_clk reg_clk VDD VSS}} {
-    lappend failures "$name is a port of the abstract only"
+foreach pin [get_pins u_view/*] {
+  set name [string range [get_full_name $pin] [string length u_view/] end]
+  if {![dict exists $full $name] && $name ni [concat $clocks VDD VSS]} {
+    lappend failures "$name is a port of the view only"
   }
 }
 foreach row [port_slacks] {
   lassign $row name direction setup hold
   if {![dict exists $full $name]} {
-    lappend failures "$name is a port of the abstract only"
+    lappend failures "$name is a port of the view only"
     continue
   }
   lassign [dict get $full $name] full_direction full_setup full_hold
   dict unset full $name
   if {$direction ne $full_direction} {
-    lappend failures "$name is an $direction of the abstract and an $full_direction of the top"
+    lappend failures "$name is an $direction of the view and an $full_direction of the full level"
   }
   foreach check {setup hold} view_slack [list $setup $hold] full_slack [list $full_setup $full_hold] {
     set finite [expr {($view_slack ni {INF -INF}) + ($full_slack ni {INF -INF})}]
@@ -227,7 +246,7 @@ foreach row [port_slacks] {
       set difference untimed
     } elseif {$finite == 1} {
       set difference "timed in one only"
-      lappend failures "$name $check is [ps $full_slack] ps in the top and [ps $view_slack] ps in the abstract"
+      lappend failures "$name $check is [ps $full_slack] ps in the full level and [ps $view_slack] ps in the view"
     } else {
       set difference [expr {$view_slack - $full_slack}]
       lappend worst [list $difference $name $check $full_slack $view_slack]
@@ -239,11 +258,11 @@ foreach row [port_slacks] {
   }
 }
 dict for {name details} $full {
-  lappend failures "$name is a port of the top only"
+  lappend failures "$name is a port of the full level only"
 }
 
 set stream [open $out/ports.rpt w]
-puts $stream [format "%-18s %-6s %-5s %10s %10s %10s" port dir check top abstract difference]
+puts $stream [format "%-18s %-6s %-5s %10s %10s %10s" port dir check full view difference]
 foreach row $rows {
   lassign $row name direction check full_slack view_slack difference
   if {[string is double -strict $difference]} {
@@ -257,9 +276,9 @@ close $stream
 set compared [llength $worst]
 set worst [lsort -real -decreasing -index 0 [lmap item $worst {lreplace $item 0 0 [expr {abs([lindex $item 0])}] [lindex $item 0]}]]
 set stream [open $out/summary.txt w]
-puts $stream "wbuf abstract against the full top, corner $corner"
-puts $stream "Abstract: $view_lib"
-puts $stream "Top: $top_db, $top_spef, slices by $slice_lib"
+puts $stream "$level views against the full level, corner $corner"
+puts $stream "Views: $view_lib, $view_min_lib (min)"
+puts $stream "Full level: $level_db, $level_spef[expr {$level eq "wbuf" ? ", slices by $slice_lib" : ""}]"
 puts $stream "Constraints: $view_sdc, port delays from the clock edge"
 puts $stream ""
 puts $stream "Slacks compared: $compared at [expr {[llength $rows] / 2}] ports, tolerance $tolerance ps"
@@ -284,8 +303,8 @@ if {[llength $worst]} {
   puts $stream [format "Largest difference: %+.1f ps, %s %s" $difference $name $check]
 }
 puts $stream ""
-puts $stream "Largest differences (abstract less top), ps"
-puts $stream [format "%-18s %-5s %10s %10s %10s" port check top abstract difference]
+puts $stream "Largest differences (view less full level), ps"
+puts $stream [format "%-18s %-5s %10s %10s %10s" port check full view difference]
 foreach item [lrange $worst 0 9] {
   lassign $item size difference name check full_slack view_slack
   puts $stream [format "%-18s %-5s %10s %10s %+10.1f" $name $check [ps $full_slack] [ps $view_slack] $difference]
