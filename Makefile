@@ -178,6 +178,7 @@ check-abstract: views
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(ABSTRACT_CHECK_DIR)/bad/flow/wbuf/abstract.tcl && \
 	cp $(ABSTRACT_CHECK_DIR)/wbuf/fast/full.txt $(ABSTRACT_CHECK_DIR)/bad/fast/ && \
 	! LEVEL=wbuf CORNER=fast DB=$(VIEWS_TOP)/6_final.odb SPEF=$(VIEWS_TOP)/6_final.spef VIEWS=$(VIEWS_DIR) \
+	  SLICE_LIB=$(VIEWS_SLICE_ABSTRACT)/wbuf_slice_fast.lib \
 	  VIEW_LIB=$(ABSTRACT_CHECK_DIR)/bad/views/wbuf_fast.lib CHECK_OUT=$(ABSTRACT_CHECK_DIR)/bad/fast \
 	  sta -no_init -no_splash -exit scripts/check_abstract.tcl && \
 	grep -E '^setup output .* from -[0-9]{3}' $(ABSTRACT_CHECK_DIR)/bad/fast/summary.txt \
