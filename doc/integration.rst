@@ -286,7 +286,10 @@ Views
 both levels to their final databases first, so it runs from a clean
 checkout and takes hours. Nothing in that folder is committed.
 The folder was made from S8 and T11 by the recipes of ``make
-top-abstract`` and ``make views`` in the working build. A release run of
+top-abstract`` and ``make views`` in the working build. Its Liberty views
+predate the derates below. Views with the derates and the min views were
+written from the same databases into a separate build folder
+(``runs/abstract_derates.rst``). A release run of
 ``make signoff`` from a clean checkout was still building the top when
 these notes were written.
 
@@ -302,7 +305,10 @@ File                                      Content and how it is made
                                           M9 straps, the slice's its M5 straps
 ``wbuf_slow.lib``, ``wbuf_typical.lib``,  the top's timing views, ``flow/wbuf/abstract.tcl``, one
 ``wbuf_fast.lib``                         corner per session, with the slices by their own views
-``wbuf_slice_slow.lib`` and so on         the slice's timing views, ``flow/wbuf_slice/abstract.tcl``
+``wbuf_slow_min.lib`` and so on           the top's min views, with the output arcs of the shortest
+                                          paths, read with ``read_liberty -min``
+``wbuf_slice_slow.lib``,                  the slice's timing views and min views,
+``wbuf_slice_slow_min.lib`` and so on     ``flow/wbuf_slice/abstract.tcl``
 ``wbuf.v``, ``wbuf_slice.v``              each level's final netlist with taps, fillers and decaps,
                                           for LVS
 ``wbuf_timing.v``,                        the same without those cells, for timing
@@ -323,25 +329,22 @@ The views are written from an SDC without ``set_driving_cell``, because
 into every arc. Each corner has a session of its own, since with several
 corners loaded the fast view would get the slow clock-to-output.
 
-How far the top's Liberty views can be trusted is measured by ``make
-check-abstract``, run on the T11 views. The check fails at every corner,
-and its case with a fast view written from slow cells failed as it must.
-The views hold no OCV, so in a chip session with the 5% derates the inputs'
-setup and hold constraints read too much slack. The output views have one
-clock-to-output arc per port, the longest, so output hold also reads too
-much slack. Until this is solved the chip should keep these margins at
-the block's pins (T11):
+The views carry the OCV derates of each level's SDC. ``write_timing_model``
+leaves them out, so each input's setup and hold constraint is raised by
+what the derates take from its worst path. The output arcs stay without
+derates, because the chip derates them as it derates any cell. Each corner
+also has a min view whose clock-to-output arcs come from the shortest
+paths. The chip should read it for hold, with ``read_liberty -min`` in
+OpenSTA or as the min library elsewhere. With the main view alone, output
+hold reads up to 25.5 ps too much slack at SS.
 
-=======  ============  ===========  ============
-Corner   Input setup   Input hold   Output hold
-=======  ============  ===========  ============
-SS       42.7 ps       41.6 ps      25.5 ps
-TT       31.9 ps       31.4 ps      17.2 ps
-FF       25.8 ps       25.7 ps      12.9 ps
-=======  ============  ===========  ============
-
-Output setup agrees within 2.7 ps at every corner. The largest input
-difference is at ``scan_in[1]`` and the fill data.
+``make check-abstract`` compares each level's views with the full level
+at every port. On the T11 and S8 views every corner agrees within 2.7 ps
+(``runs/abstract_derates.rst``), where the views before the derates were
+carried read up to 42.5 ps more input slack. Note that the comparison uses
+the same full-level timing that the corrections come from. The views also
+assume an ideal edge at each input, so a slow slew from the chip is not
+counted inside the block.
 
 Slice budgets
 -------------
@@ -438,8 +441,8 @@ levels' Liberty views.
 Open items
 ----------
 
-Neither level has an open item in its sign-off. The first two items
-below stand in ``signoff/pending`` with their figures, and the others lie
+Neither level has an open item in its sign-off. The first item below
+stands in ``signoff/pending`` with its figures, and the others lie
 outside the sign-off command. The top's figures are T11's.
 
 ==========================  =====================================================
@@ -452,8 +455,6 @@ flat timing                 fails in func at both corners, with -29.5 ps of setu
                             and 24.0 ps in ``u_slice3`` at FF, and
                             ``fill_ready`` up to 10.2 ps over at SS. Shift
                             passes at both corners (T11, S8)
-abstract check              the top's Liberty views read up to 42.7 ps more slack
-                            than the full top (T11)
 release 1.0                 not made. Its clean checkout's top, T15, was in its
                             ECO rounds when these notes were written, and the
                             views above are T11's from the working build

@@ -118,7 +118,8 @@ register stages, stopped at global routing), ``t12_register_stages.rst``
 ``t11_staging_gap.rst`` (T11, the staging macros apart, the last ECO stage
 and the clean checkout), ``t14_register_stages.rst`` (T14, the register
 stages through detailed routing), ``t13_t15_release.rst`` (T13 and T15, the
-release run's tops from a clean checkout). S6a to
+release run's tops from a clean checkout), ``abstract_derates.rst`` (the
+derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

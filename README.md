@@ -122,11 +122,11 @@ Known weaknesses:
   OpenSTA passes no clock edge through a gate whose SE is held at 1, which
   had left the weight registers untimed. With both, shift passes at both
   corners on T11 and S8.
-- The abstract check last ran on T6 and S4 (`runs/flat_timing_abstract.rst`,
-  `runs/views_top_abstract.rst`). On those the slice's abstract was
+- A view's input constraint assumes an ideal edge. Flat timing on T6 and
+  S4 (`runs/flat_timing_abstract.rst`) found the slice's abstract
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
-  because a view's input constraint assumes an ideal edge while the top
-  delivers slews up to 266 ps.
+  because the top delivers slews up to 266 ps there. The abstract check
+  drives the ports with ideal edges and does not see this.
 - The register stages that flat timing asks for are in the RTL, but no
   top with them has gone beyond global routing (T12). Their clock trees,
   spread fill stages and request pins have not yet met detailed routing,
@@ -139,14 +139,15 @@ Known weaknesses:
   test-mode bench run catches the top's 12 and 23.
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
-- The Liberty views of both levels come from `write_timing_model`, which
-  leaves the derates out and keeps one clock-to-output arc per port. On
-  T11 the top's views read up to 42.7 ps more input setup slack, 41.6 ps
-  more input hold slack and 25.5 ps more output hold slack than the full
-  top at the slow corner (`make check-abstract`, pending row
-  `abstract_check`). The top's sign-off times the slices by such views,
-  so it is optimistic in the same way at the slice inputs, by an amount
-  not measured. Flat timing is not affected.
+- The Liberty views of both levels now carry the SDC's derates, and each
+  corner has a min view with the shortest clock-to-output paths. On T11
+  and S8 they agree with the full level within 2.7 ps at every port and
+  corner (`runs/abstract_derates.rst`), against the same full-level timing
+  that their corrections come from. They were written outside a build,
+  and T11 itself was signed off on the slice's earlier views, which read
+  up to 30.5 ps more input slack at SS. The top's flow and sign-off read
+  no min view, so hold from the slice outputs rests on the longest arc
+  (up to 22.2 ps optimistic at SS).
 
 ## Layout of the repository
 
@@ -202,11 +203,11 @@ Other targets:
 | `make signoff` | every level to GDS, `signoff run` on both, and the checks above |
 | `make top-abstract` | the top's own LEF and Liberty views at three corners, for the chip |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, the slice's budgets) in `build/views/`, described in `doc/integration.rst` |
-| `make check-abstract` | the top's Liberty views against the full top at every port and corner, and its failing case |
+| `make check-abstract` | each level's Liberty views against the full level at every port and corner, and the top's failing case |
 
 `signoff run` is the sign-off. The project's own scripts cover what it does
-not: the scan shift and four-state simulations, flat timing, the top's
-abstract against the full top, and the floorplan targets. Each of them was
+not: the scan shift and four-state simulations, flat timing, each level's
+views against the full level, and the floorplan targets. Each of them was
 seen to fail on its case in `tests/cases/`.
 
 A stage reruns only when the content of its inputs changes. `build/` may be
