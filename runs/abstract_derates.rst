@@ -105,8 +105,10 @@ Not run
 
 ``make top-abstract``, ``make views`` and ``make check-abstract`` were not
 run, since they rebuild both levels. Their recipes ran with their folders
-pointed at the T11 and S8 databases. The CI's slice abstract, written from
-placement, has not run with the new step.
+pointed at the T11 and S8 databases. The slice's abstracts of the
+floorplan and of placement, which CI writes for synthesis and the early
+checks, skip the new step. On S8's placed database it had taken a slow
+session from 15 to 69 seconds, for views that nothing there reads.
 
 The top's views were written with the slices by their S8 views, as T11 was
 signed off. The top's flow and its sign-off read one view of the slice per

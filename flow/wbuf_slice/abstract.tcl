@@ -45,8 +45,12 @@ set insertion [open $out/wbuf_slice_$corner.insertion w]
 puts $insertion [format %.1f [mean_clock_arrival core_clk]]
 close $insertion
 
-# Derates last, since carrying them leaves the session without them
-carry_derates $out/wbuf_slice_$corner.lib $out/wbuf_slice_${corner}_min.lib $out/wbuf_slice_$corner.derates
+# Derates last, since carrying them leaves the session without them. The
+# floorplan's and placement's abstracts feed only synthesis and the early
+# checks in CI, so they skip the minute per corner that this takes.
+if {$stage eq "6_final"} {
+  carry_derates $out/wbuf_slice_$corner.lib $out/wbuf_slice_${corner}_min.lib $out/wbuf_slice_$corner.derates
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/wbuf_slice.lef
