@@ -35,10 +35,11 @@ reconvergence credit is switched off for the same reason. For
 
 For output hold we first added a second timing group from the shortest
 path to the same pin. Read in the check's context, OpenSTA used only the
-first group between the two pins, so the added arc changed nothing. Each corner therefore gets a min view
-(``wbuf_slow_min.lib`` and so on) whose output arcs are moved by the
-difference between the earliest and the latest arrival at the port
-(-22.0 ps rise and -22.6 ps fall on ``fill_credit0[14]`` at SS). The parent
+first group between the two pins, so the added arc changed nothing. Each
+corner therefore gets a min view (``wbuf_slow_min.lib`` and so on) whose
+output arcs are moved by the difference between the earliest and the
+latest arrival at the port (-22.0 ps rise and -22.6 ps fall on
+``fill_credit0[14]`` at SS). The parent
 reads it with ``read_liberty -min``. Both files are ordinary Liberty, and
 the corrections are listed beside them in ``wbuf_slow.derates`` and so on.
 
