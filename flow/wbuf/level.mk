@@ -18,8 +18,10 @@ TOP_CTS_COMMON := $(TOP_COMMON) $(addprefix $(TOP_DIR)/flow/common/,clock.tcl bl
 TOP_FINAL_COMMON := $(TOP_CTS_COMMON) $(addprefix $(TOP_DIR)/flow/common/,image.tcl layout_image.py gds.sh)
 
 # DFFHQx4 has no scan twin, so it stays out of synthesis. The platform
-# overwrites DONT_USE_CELLS, hence the full list on the command line.
-TOP_ORFS := $(MAKE) -C $(FLOW_HOME) \
+# overwrites DONT_USE_CELLS, hence the full list on the command line. The
+# platform's synthesis rule names two targets, which a parallel make builds
+# as two Yosys runs on the same files, so ORFS runs serially (-j1).
+TOP_ORFS := $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_BUILD)/orfs \
   PROJECT_DIR=$(TOP_DIR) \

@@ -6,8 +6,10 @@ SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/wbuf_slice/base
 SLICE_OPENROAD := openroad -no_init -exit -threads 6
 
 # The platform sets DONT_USE_CELLS itself, so only make's command line reaches
-# it. DFFHQx4 has no scan twin, and Yosys would map every flop to it.
-SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# it. DFFHQx4 has no scan twin, and Yosys would map every flop to it. ORFS
+# runs serially (-j1), since under a parallel make its synthesis rule with
+# two targets starts two Yosys runs on the same files.
+SLICE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs \
   NUM_CORES=6 \
