@@ -195,7 +195,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps; each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
+| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps (the last, after the slew chains, off the port paths so that the abstract stays the same); each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
