@@ -104,6 +104,14 @@ T15    wbuf        clock tree                -5.4      -0.005    +9.2        not
 T15    wbuf        global route, repaired    -25.5     -0.026    +0.4        0         not run              not kept  not recorded
 T15    wbuf        detailed route 7 passes   -49.8     -0.174    -5.6        0         0                    not kept  not recorded
 T15    wbuf        ECO round 1, failed       not run   not run   not run     0         DRT-1231, 3 tries    not kept  not recorded
+S9     wbuf_slice  ECO stages, after slew    -30.1     -0.074    +5.9        1 entry   0                    not kept  not recorded
+S9     wbuf_slice  setup ECO, final views    +6.7      0         +5.9        1 entry   0                    not kept  not recorded
+S9     wbuf_slice  sign-off, record groups   +6.7      0         +0.8        1 entry   0                    not kept  3,355 um2
+T16    wbuf        clock tree                +8.8      0         +8.8        not run   not run              31,936    4,826 um2
+T16    wbuf        global route, repaired    -25.0     -0.025    +4.4        0         not run              not kept  not recorded
+T16    wbuf        detailed route            -27.9     -0.298    -6.3        0         0                    not kept  not recorded
+T16    wbuf        ECO round 1, extraction   -43.2     -0.066    -87.7       0         0                    not kept  not recorded
+T16    wbuf        ECO round 2, failed       not run   not run   not run     0         RSZ-0074             not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -119,7 +127,8 @@ register stages, stopped at global routing), ``t12_register_stages.rst``
 and the clean checkout), ``t14_register_stages.rst`` (T14, the register
 stages through detailed routing), ``t14_flat_timing.rst`` (flat timing of
 T14 before its ECO rounds, with S8), ``t13_t15_release.rst`` (T13 and T15,
-the release run's tops from a clean checkout), ``abstract_derates.rst`` (the
+the release run's tops from a clean checkout), ``s9_t16_release.rst`` (S9
+and T16, the release run with the register stages), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
