@@ -139,6 +139,14 @@ ECO stage by 18.2 ps, T15 at its first ECO round on DRT-1231, T16 here).
 The release is made from T16's detailed routing, its best routed database,
 with ``make signoff TOP_FINAL_FROM=droute``.
 
+Pictures
+--------
+
+``runs/img/wbuf_place.png`` and ``runs/img/wbuf_final.png`` show T16 after
+placement and after detailed routing, ``runs/img/wbuf_slice_place.png`` and
+``runs/img/wbuf_slice_final.png`` S9 after placement and after its last
+ECO stage.
+
 Not run
 -------
 

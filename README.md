@@ -8,7 +8,7 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top after routing, run T11](runs/img/wbuf_final.png)
+![Top after detailed routing, run T16](runs/img/wbuf_final.png)
 
 **Status: both levels were signed off without the register stages (S8 and T11); the top with them, flat timing across the levels and release 1.0 are open.** The slice (S8) reads SIGNOFF PASS with 28 checks passing:
 setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
