@@ -24,6 +24,33 @@ a table below gives figures from T11's earlier sign-off runs, after the Vt
 swap or the stage's first version, it says so. They differ from the final
 views by a few ps at most. The open items are listed at the end.
 
+Release 1.0
+-----------
+
+Release 1.0 hands off S9 and T16 (``runs/s9_t16_release.rst``), which
+hold the register stages on the request channels and at the east slices'
+fill ports. The views in ``build/views`` come from them. Their differences
+from the figures below, which are S8's and T11's unless a table says
+otherwise, are these:
+
+* The top's outline is 454.788 x 228.15 um, 1.728 um wider than T11's.
+  The pins keep their edges, layers and order.
+* The top is not signed off. It is taken from its detailed routing with
+  fill, before its ECO rounds, and reads -27.9 ps of setup at SS (18
+  endpoints inside the top), -6.3 ps of hold at FF (3 endpoints), 161 data
+  pins over the slew limit at SS, and clock slew and port skew over their
+  limits at a few registers (``signoff/pending``). Its IR drop is 1.75%.
+* The slice reads SIGNOFF PASS on S9 (setup +6.7 ps, hold +0.8 ps).
+* Flat timing meets every slice budget in func and shift at both corners.
+  The least margin is 38.5 ps (``u_slice3`` fill at SS), 90.6 ps at FF
+  (``u_slice2`` weights) and 427.0 ps in shift.
+* Each level's Liberty views carry the SDC's derates, with a min view per
+  corner (``*_min.lib``) for the shortest clock-to-output paths, to be read
+  as the min library. They agree with the full levels within 1.8 ps at
+  every port and corner (``make check-abstract``).
+* The latency with the stages is 11 cycles for the longest row and 9 for
+  a fitting one (10 and 8 on T11).
+
 Outline and pins
 ----------------
 

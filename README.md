@@ -10,35 +10,33 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top after detailed routing, run T16](runs/img/wbuf_final.png)
 
-**Status: both levels were signed off without the register stages (S8 and T11); the top with them, flat timing across the levels and release 1.0 are open.** The slice (S8) reads SIGNOFF PASS with 28 checks passing:
-setup +4.6 ps and hold +0.05 ps in every mode and corner, no pin over the
-slew limit, routing, DRC, LVS, IR drop (0.70% against 1%), clocks, bench,
-coverage and mutants. The top (T11) read SIGNOFF PASS with 29 checks passing: setup +1.3 ps
-and hold +5.6 ps, no slew pin over, routing and DRC with no marker (the two
-staging macros now stand 2.16 um apart), LVS, IR drop (1.63% against 2%),
-clocks, levels on S8's passing run, bench, coverage, mutants and gatesim
-(`runs/t11_staging_gap.rst`).
+**Status: release 1.0 is made from S9 and T16, and its top is not signed
+off.** The slice (S9) reads SIGNOFF PASS with 28 checks passing in the
+release checkout: setup +6.7 ps and hold +0.8 ps in every mode and corner,
+no pin over the slew limit, routing, DRC, LVS, IR drop, clocks, bench,
+coverage and mutants. The top (T16) holds the register stages on the
+request channels and at the east slices' fill ports. It routed to 0
+violations and reads -27.9 ps of setup and -6.3 ps of hold after detailed
+routing. Its first ECO round put sink buffers in front of two flops that
+the clock tree had hung off a level buffer through long-wire repair
+buffers, which took hold to -87.7 ps, and its second round stopped on
+RSZ-0074 (`runs/s9_t16_release.rst`). This was the third release attempt
+whose top missed (T13, T15 and T16), so the release is made from T16's
+detailed routing with its fill (`make signoff TOP_FINAL_FROM=route`). Its
+sign-off misses are listed in `signoff/pending` and below.
 
-The committed flow no longer rebuilds T11. The top's synthesis now gives
-one netlist from run to run (`scripts/canonical_netlist.py`), and its
-functional SDC makes the scan ports' setup a false path, which T13, the
-first top of the release run, missed by 18.2 ps after its last ECO stage
-(`runs/t13_t15_release.rst`). T15, the same clean checkout's top with that
-SDC, read better than T13 through detailed routing, but its first ECO
-round stopped three times on DRT-1231 and failed, so release 1.0 is not
-made. The ECO routing now reroutes the whole block at a second such stop,
-which has not yet run inside a stage. Flat timing across both levels
-still misses the slice budgets in mode func (below).
+Flat timing across both levels on S9 and T16 meets every slice budget in
+modes func and shift at both corners, for the first time. The least margin
+is 38.5 ps (`u_slice3` fill at SS), and the slack through the slice
+ports is positive in every context. It fails only where the top itself
+fails (-27.9 ps setup at SS, -6.3 ps hold at FF). Both levels' Liberty
+views now carry the SDC's derates and agree with their full level within
+2.7 ps at every port and corner (`runs/abstract_derates.rst`), and within
+1.8 ps on the release's views.
 
-The RTL now holds a register stage on each request channel and at the
-east slices' fill ports, which flat timing asks for. The stages were
-specified, written, reviewed and tested, and the bench passes with them.
-The top with them overflowed at global routing in T10 and routed globally
-with no overflow in T12 (`runs/t12_register_stages.rst`). T14 took them on
-top of the current flow through detailed routing with 0 violations, at
--45.4 ps of setup before the ECO rounds (T11: -65.0 ps at the same point,
-`runs/t14_register_stages.rst`). No top with the stages has been signed
-off; the layout and sign-off figures below are T11's, which has no stages.
+The last signed-off pair is S8 and T11 (T11 without the register stages:
+SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
+`runs/t11_staging_gap.rst`). The committed flow no longer rebuilds T11.
 
 ## Targets and results
 
@@ -46,30 +44,30 @@ off; the layout and sign-off figures below are T11's, which has no stages.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps, top +1.3 ps (after the Vt swap -10.0 ps, and -4.7 ps on the last ECO stage's second version) | S8 sign-off, T11 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.05 ps, top +5.6 ps | S8 sign-off, T11 sign-off |
-| Global routing overflow | none | slice one congestion entry, top 0 (with register stages: T10 9,952, T12 0) | S8, T11, T10, T12 |
-| Detailed routing violations | none | slice 0 after 10 passes and the ECO stages; top 0 after detailed routing and after each ECO stage (T9 left 1 marker between the stacked staging macros) | S8, T11 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.63% (worst rail) at the bumps | S8 sign-off, T11 sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice within, top within | S6, T6 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top -27.9 ps, not met (18 endpoints); T11 without the stages +1.3 ps | S9 and T16 sign-off at 88aa3ef, T11 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.8 ps; top -6.3 ps at FF, not met (3 endpoints); T11 +5.6 ps | S9 and T16 sign-off, T11 sign-off |
+| Global routing overflow | none | slice one congestion entry, top 0 | S9, T16 |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after detailed routing and after its first ECO round | S9, T16 |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S9 and T16 sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 63.1 ps at SS, not met (4 of 673 port registers, the request stage counters) | S9 and T16 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
-| SLVT share | at most 35% of cells | slice 8.4%, top 6.6% | S6, T7 |
+| SLVT share | at most 35% of cells | slice 8.4%, top 6.8% | S9, T16 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 27,776 after the clock tree (22,091 synthesized) | T11 |
+| Top cells of its own | about 14,000 | 31,936 after the clock tree (25,391 synthesized), with the register stages | T16 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S8, T11 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S8, T11 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S8, T11 sign-off |
-| Flat timing across both levels | budgets met | fails in func: setup -29.5 ps at SS (u_slice3), u_slice1 fill data 264.8 ps over its 400 ps budget, requests up to 91.6 ps over, fill_ready 10.2 ps over; requests 24.0 ps over and hold +5.3 ps at FF. Shift passes at both corners, every port 468.6 ps or more within its budget | `make flat-timing` on S8 and T11 at commit with the scan and clock-gate exceptions |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass (S8); top SIGNOFF PASS, 29 checks pass (T11) | S8 sign-off, T11 sign-off |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S9 and T16 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S9 and T16 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S9 and T16 sign-off |
+| Flat timing across both levels | budgets met | every slice port within its budget in func and shift at SS and FF (least 38.5 ps, u_slice3 fill at SS; 90.6 ps at FF, u_slice2 weights; 427.0 ps in shift); slack through the slice ports +8.8 ps setup and +7.3 ps hold at worst; the run fails on the top's own -27.9 ps setup and -6.3 ps hold | `make signoff` step flat-timing on S9 and T16 |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass; top SIGNOFF FAIL, 26 pass, slack, clocks and electrical fail (listed in `signoff/pending`); T11 without the stages read SIGNOFF PASS | S9 and T16 sign-off in `make signoff` at 88aa3ef, T11 sign-off |
 
-The sign-off figures come from `signoff run --record` on S8 and on T11,
-each at the commit that records it in `runs/signoff.csv`, and the
-other layout figures from the runs in `runs/runs.rst` and from `make
-check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
+The sign-off figures come from the `make signoff` run of release 1.0 on S9
+and T16, whose main figures `signoff run --record` wrote to
+`runs/signoff.csv`, and the other layout figures from the runs in
+`runs/runs.rst` and from `make check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
 
@@ -85,29 +83,40 @@ Known weaknesses:
   is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
-- T11 ran every stage by `make` with its stamps, and the last ECO stage
-  (`eco_fix.tcl`) was written and run three times during it
-  (`runs/t11_staging_gap.rst`). T11's figures rest on the working build.
-- The top's synthesis gave a different order of equal buffers from run to
-  run, so a clean checkout's top did not repeat T11. The netlist is now
-  put into one order after synthesis, and four syntheses gave the same
-  file. The slice repeated S8 exactly in the release run's clean
-  checkout. A second full build of the top, to show that it repeats, has
-  not been run.
+- The release's `make signoff` ran in one checkout that moved forward
+  three times while it ran (ORFS made serial, the slice's last ECO stage,
+  the crossing entry), each stage redone where its inputs' content had
+  changed (`runs/s9_t16_release.rst`). No second clean build has been run
+  to show that the same commit gives the same layouts.
+- The flow does not always repeat. From a byte-equal netlist and
+  floorplan, the slice's detailed placement ended 0.1 um of HPWL apart in
+  the release checkout, and S9 then missed setup by 30.1 ps until the last
+  ECO stage swapped 23 cells to SLVT. The slice had repeated S8 exactly in
+  two earlier clean checkouts. The cause is not known.
+- The clock tree builder hung two flops of the top, each far from any leaf
+  of its ungated tree (208 and 234 um), off a level buffer through
+  long-wire repair buffers (`u_ingress.slice_fill_valid[1]`,
+  `g_reset_copy[1].u_copy/rst_out_n`). They get their clock about 230 ps
+  late at FF with up to 162 ps of slew, and the ECO's sink buffers made
+  that worse. They need a leaf of their own, which is not written yet.
+- The top's second ECO round stopped in `repair_timing` on RSZ-0074 (a
+  global route tree that reaches only one of a net's two pins). The ECO
+  stages have no guard for it.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
   in every earlier run. T15's first round stopped three times, each time
   on another scan flop whose neighbours had not changed, and failed. At a
   second stop the rounds now remove every signal wire and route the whole
-  block from its guides. That has not run inside a stage yet; outside the
-  flow it routed T15's first round to 0 violations in 33 minutes, with
-  -37.3 ps of hold left on a scan path for the next round. Why the router
-  loses the pin's access is not known (the routing layer range is not
-  the cause).
-- The top's setup is met by 1.3 ps at sign-off where the final stage's own
-  view reads +15.7 ps. On the one path traced in T11 the two views took
-  their port delay from different reference registers (12 ps apart).
+  block from its guides. Outside the flow that routed T15's first round to
+  0 violations in 33 minutes. T16's first round did not stop on DRT-1231,
+  so the fallback has still not run inside a stage. Why the router loses
+  the pin's access is not known (the routing layer range is not the
+  cause).
+- T11's setup was met by 1.3 ps at sign-off where the final stage's own
+  view read +15.7 ps. On the one path traced in T11 the two views took
+  their port delay from different reference registers (12 ps apart). On
+  T16 the two agree (-27.9 ps in both).
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
@@ -121,22 +130,23 @@ Known weaknesses:
   clock gates' SE pins are left free of `scan_mode`'s constant, since
   OpenSTA passes no clock edge through a gate whose SE is held at 1, which
   had left the weight registers untimed. With both, shift passes at both
-  corners on T11 and S8.
+  corners on T16 and S9.
 - A view's input constraint assumes an ideal edge. Flat timing on T6 and
   S4 (`runs/flat_timing_abstract.rst`) found the slice's abstract
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because the top delivers slews up to 266 ps there. The abstract check
   drives the ports with ideal edges and does not see this.
-- The register stages that flat timing asks for are in the RTL, but no
-  top with them has gone beyond global routing (T12). Their clock trees,
-  spread fill stages and request pins have not yet met detailed routing,
-  the ECO stages or flat timing.
-- Two drawn mutants survive, the top's 98 and the slice's 29. Copies of
-  the RTL with each built in by hand gave outputs equal to the design's in
-  all 12 bench runs: 98 only widens the enable of a hold register whose
-  extra loads are overwritten before use, and 29 shows only with
-  `scan_mode` high, where the outputs have no specified meaning. The
-  test-mode bench run catches the top's 12 and 23.
+- The register stages route (T14, T16) and meet every slice budget in
+  flat timing, but no top with them has completed its ECO stages or been
+  signed off.
+- Two drawn mutants survive, the top's 98 and the slice's 29. The slice's
+  29 shows only with `scan_mode` high, where the outputs have no specified
+  meaning (a copy of the RTL with it built in by hand gave outputs equal to
+  the design's in all 12 bench runs). With the register stages the top's
+  draw changed, and its 98 is now `window_valid` stuck at 1 in
+  `u_slice2.u_plane_decode` (`rtl/slice_plane_decode.sv`, line 86), which
+  has not been analysed; the earlier analysis of 98 was of T11's draw. The
+  test-mode bench run catches the top's 12 and 23 of T11's draw.
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
 - The Liberty views of both levels now carry the SDC's derates, and each
@@ -148,6 +158,27 @@ Known weaknesses:
   up to 30.5 ps more input slack at SS. The top's flow and sign-off read
   no min view, so hold from the slice outputs rests on the longest arc
   (up to 22.2 ps optimistic at SS).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layouts and views were built by `make
+signoff TOP_FINAL_FROM=route` at commit 88aa3ef; the tagged commit adds
+only documents and the rows of `signoff/pending`. It contains:
+
+- the RTL, testbench, reference model, Murphi models, constraints, flow and
+  sign-off configuration of both levels, with the register stages;
+- the slice S9, which reads SIGNOFF PASS;
+- the top T16 from its detailed routing with fill, which is not signed off:
+  setup -27.9 ps at SS, hold -6.3 ps at FF, 161 data pins over the slew
+  limit, clock slew and port skew at a few registers (`signoff/pending`).
+  Its ECO rounds, which would repair these, stopped in the second round;
+- the hand-off views that `make views` builds from them
+  (`doc/integration.rst`), checked against the full levels by `make
+  check-abstract` (within 1.8 ps);
+- flat timing across both levels, which meets every slice budget in both
+  modes and fails only on the top's own misses.
+
+The runs are S9 and T16 (`runs/s9_t16_release.rst`).
 
 ## Layout of the repository
 
