@@ -139,6 +139,35 @@ ECO stage by 18.2 ps, T15 at its first ECO round on DRT-1231, T16 here).
 The release is made from T16's detailed routing, its best routed database,
 with ``make signoff TOP_FINAL_FROM=droute``.
 
+Release
+-------
+
+``make signoff TOP_FINAL_FROM=route`` at 88aa3ef ran every step, and two
+failed, as they must on this top::
+
+    === signoff-slice passed 09:19:26
+    === check-abstract passed 09:25:04
+    === flat-timing FAILED 09:30:08
+    failed steps: flat-timing signoff-top
+
+``route.odb`` is the detailed routing with its fill. A first pass from
+``droute.odb``, which the stage writes ahead of the fill, failed LVS on
+11,259 n-wells with no tap, and the top's crossings check took the scan
+ports into the slices' chains as unlisted asynchronous inputs in mode func.
+The second pass had both mended.
+
+=================================  ===================================================
+Check                              Result at v1.0 (98c4599)
+=================================  ===================================================
+slice ``signoff run --release``    SIGNOFF PASS, 28 checks, setup +6.7 ps, hold +0.8 ps
+top ``signoff run --release``      SIGNOFF FAIL, 26 pass; slack, clocks, electrical
+top ``signoff run``                SIGNOFF OPEN, the three on ``signoff/pending``
+top sign-off figures               setup -27.9 ps, hold -6.3 ps, IR 1.75%, 290.7 mW
+flat timing                        every slice budget met, least 38.5 ps (u_slice3 fill, SS)
+abstract check                     within 1.8 ps at every port and corner, both levels
+scan shift, four-state, targets    pass
+=================================  ===================================================
+
 Pictures
 --------
 

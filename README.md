@@ -178,7 +178,12 @@ only documents and the rows of `signoff/pending`. It contains:
 - flat timing across both levels, which meets every slice budget in both
   modes and fails only on the top's own misses.
 
-The runs are S9 and T16 (`runs/s9_t16_release.rst`).
+The runs are S9 and T16 (`runs/s9_t16_release.rst`). At the tag, `signoff
+run --release` reads SIGNOFF PASS on the slice (28 checks) and SIGNOFF FAIL
+on the top (26 pass; slack, clocks and electrical fail), and a plain
+`signoff run` on the top reads SIGNOFF OPEN with those three on the
+pending list. `.ci/run` passed on a clean clone of the tag in 8 minutes 15
+seconds, beside the top's sign-off runs.
 
 ## Layout of the repository
 
