@@ -26,7 +26,10 @@ Time       Commit   Event
 07:25      4cfb9f6  new last slice ECO stage (``eco_setup``), run in the checkout
 07:41      45d2bd0  slice figures recorded in ``runs/signoff.csv``
 08:37               the top's second ECO round stops with RSZ-0074
-08:41      45d2bd0  ``make signoff TOP_FINAL_FROM=droute``
+08:41      45d2bd0  ``make signoff TOP_FINAL_FROM=droute``, stopped at 09:08
+09:01      fdc7282  top figures recorded in ``runs/signoff.csv`` (from ``droute.odb``)
+09:09      88aa3ef  crossing entry; ``make signoff TOP_FINAL_FROM=route``
+09:51      98c4599  pending rows and documents; ``signoff run --release``, tag v1.0
 =========  =======  ===============================================================
 
 Top synthesis under the step graph
