@@ -128,10 +128,15 @@ clock-slew repair then put a sink buffer in front of each
 The two flops stand at (65, 5) and (65, 20) um, and the nearest leaf of
 their ungated tree is 208 and 234 um away. The far-sink step after the
 tree (``reattach_far_sinks``) looks only at sinks of ``clkbuf`` leaves and
-does not see them. A version of that step that also moves such flops was
-run on T16's placement and found only those far leaves, which would give a
-longer wire still, so it was not kept.
-They need a leaf of their own near them, balanced to the tree.
+does not see them. Two changes were tried at the clock tree stage on
+T16's placement and not kept. Moving such flops to the nearest leaf of
+their group found only those far leaves, which would give a longer wire
+still. A leaf buffer of their own beside them, fed from the level buffer
+in place of the repair buffers, made the reset copy later, not earlier
+(739.0 ps at SS against 716.0 ps in T16's tree). The delay comes from the
+wire between the level buffer's branch in the west column and the two
+flops, 50 to 65 um away, so the fix has to bring the flops nearer their
+tree at placement, or feed them from a tree that stands near them.
 
 The second round's ``repair_timing`` then stopped::
 
@@ -184,5 +189,5 @@ Not run
 
 The top's ECO rounds after the first, its Vt swap and its last ECO stage
 did not run. A second clean build, to show that the slice repeats, was not
-run. Neither the local leaf for the two flops nor a guard for RSZ-0074 has
-been written.
+run. No fix for the two flops' clock and no guard for RSZ-0074 has been
+committed.

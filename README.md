@@ -98,7 +98,11 @@ Known weaknesses:
   long-wire repair buffers (`u_ingress.slice_fill_valid[1]`,
   `g_reset_copy[1].u_copy/rst_out_n`). They get their clock about 230 ps
   late at FF with up to 162 ps of slew, and the ECO's sink buffers made
-  that worse. They need a leaf of their own, which is not written yet.
+  that worse. A leaf buffer of their own, fed from the same level buffer,
+  made them later still at the clock tree stage, since the delay is in the
+  50 to 65 um of wire from the west column's tree. The fix has to bring
+  them nearer their tree at placement or feed them from a nearer tree, and
+  is not written yet.
 - The top's second ECO round stopped in `repair_timing` on RSZ-0074 (a
   global route tree that reaches only one of a net's two pins). The ECO
   stages have no guard for it.
