@@ -223,9 +223,10 @@ matches nothing, an illegal macro or an unconnected supply, and then holds
 the placed slice to the floorplan and scan targets), writes the slice's
 abstract, synthesizes the top, and runs `signoff --early` on both levels.
 Independent steps run side by side, each with its log in `build/ci/`, and
-a table of steps with their times closes the run. It took 5 minutes 41
-seconds on a clean clone of this machine at commit e0614de, with every
-step passing, while a top flow ran beside it.
+a table of steps with their times closes the run. On clean clones of this
+machine it took 5 minutes 32 seconds at commit 17800a7, with a top flow
+running beside it, and 8 minutes 15 seconds at 98c4599, beside two
+sign-off runs of the top, with every step passing.
 
 Other targets:
 
