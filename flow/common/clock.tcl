@@ -544,12 +544,19 @@ proc buffer_slow_clock_sinks {limit_ps} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
     set net [$iterm getNet]
+    if {$net eq "NULL"} continue
     set leaf ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set leaf [$other getInst] }
     }
     if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
     set parent [[$leaf findITerm A] getNet]
+    # A leaf whose input a slew chain took over in the same round (T16's
+    # second round, on the clock net of two far flops) has no net here
+    if {$parent eq "NULL"} {
+      puts "Clock: [get_full_name $pin] at [format %.1f $slew] ps of slew left, its leaf [$leaf getName] has no input net"
+      continue
+    }
     lassign [$inst getLocation] x y
     incr count
     set buffer [make_buffer clkbuf_sink_$count BUFx4_ASAP7_75t_L \
@@ -561,5 +568,39 @@ proc buffer_slow_clock_sinks {limit_ps} {
       [get_full_name $pin] $slew $count [$parent getName]]
   }
   puts "Clock: $count clock pins over $limit_ps ps of slew buffered"
+  return $count
+}
+
+# Port registers on a routed database, timed from its extraction. The tree
+# stage balances them on estimated wires, and in T16 four registers of
+# g_request[3]'s stage stood 63.1 ps ahead of the mean at sign-off (limit
+# 44.45 ps): that stage's clock comes over 181 um of repeated wire, which
+# routed faster than its estimate. Each round puts a BUFx2 on each leaf net
+# whose port registers stand more than the window ahead of the mean at the
+# slow corner. The new short nets have no extracted parasitics.
+proc balance_port_registers_routed {clock window {rounds 3}} {
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure $clock] 2] slow]}]
+    set arrivals [port_registers $clock]
+    set early {}
+    dict for {pin arrival} $arrivals {
+      if {$arrival < $mean - $window} {
+        dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+      }
+    }
+    set earliest [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] - $mean}]
+    set latest [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $mean}]
+    puts [format "Clock: routed %s port registers %d, mean %.1f ps, from %+.1f to %+.1f ps, %d leaf nets early" \
+      $clock [dict size $arrivals] $mean $earliest $latest [dict size $early]]
+    if {[dict size $early] == 0} break
+    dict for {net pins} $early {
+      incr count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $pins] \
+        -buffer_name clkbuf_routed_port_$count -net_name clknet_routed_port_$count
+      puts "Clock: [llength $pins] port registers on $net get clkbuf_routed_port_$count"
+    }
+  }
+  puts "Clock: $count port delay buffers on the routed $clock"
   return $count
 }

@@ -58,6 +58,58 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
     dict lappend stage_pins [$root getName] $iterm {}
   }
 }
+
+# Top flops beside a register stage
+# In T16 the tree builder hung two flops in the channel at u_slice1, the
+# reset copy g_reset_copy[1] and u_ingress.slice_fill_valid[1], from a
+# level buffer in the west column through its long-wire repair, 176 um of
+# wire: 135 and 162 ps of clock slew, and once the ECO had buffered their
+# clock pins, hold -87.7 ps at FF. A flop of the top's own tree that stands
+# outside the west column, within 25 um of a register stage's flop, joins
+# that stage's tree, which is timed to the top's mean as the stage is.
+if {![info exists utilization_region]} {
+  error "Clock: the west column of $::env(TOP_BUILD)/west_column.tcl is not loaded"
+}
+proc in_boxes {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set stage_flops {}
+dict for {name pins} $stage_pins {
+  foreach {iterm unused} $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend stage_flops [list $name $x $y]
+  }
+}
+set join_limit [ord::microns_to_dbu 25.0]
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {[in_boxes $utilization_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]} continue
+  set best ""
+  set best_distance $join_limit
+  foreach flop $stage_flops {
+    lassign $flop name flop_x flop_y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  $iterm disconnect
+  $iterm connect [[[$block findInst $best] findITerm Y] getNet]
+  dict lappend stage_pins $best $iterm {}
+  puts [format "Clock: %s, outside the west column, joins %s, %.1f um from its nearest flop" \
+    [$inst getName] $best [ord::dbu_to_microns $best_distance]]
+}
+
 dict for {name pins} $stage_pins {
   puts "Clock: [expr {[llength $pins] / 2}] flops of a register stage moved to $name"
 }

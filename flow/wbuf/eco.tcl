@@ -31,6 +31,28 @@ read_spef -corner fast $build/${eco_to}_before.spef
 report_stage_timing $build/${eco_to}_before_timing.rpt
 
 # Repair
+# repair_timing's rebuffering builds its trees from the global routes, and
+# in T16's second round it stopped on a net whose route it could not
+# follow, a flop's QN pin that straddles two routing cells beside a buffer
+# of the first round:
+#   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+#   'u_ingress.check_row_ok\[3\]$_DFF_P_/QN' and net '_03446_' at grid
+#   (35055, 103455): found route to 1 pins, expected 2
+# Global routes made fresh in the session, pin access points, and
+# placement parasitics each stopped there again. A repair that stops so is
+# run once more without buffering, which sizes and swaps only, and the
+# log says so.
+proc eco_repair_timing {args} {
+  if {![catch {repair_timing {*}$args} message]} {
+    return
+  }
+  if {$message ne "RSZ-0074"} {
+    error $message
+  }
+  puts "ECO: repair_timing $args stopped on RSZ-0074, run again without buffering"
+  repair_timing {*}$args -skip_buffering
+}
+
 # Cells that the repair leaves alone stay where they are, so that only new
 # and resized cells move in the legalization.
 remove_fillers
@@ -40,18 +62,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
+# Port registers that routing left ahead of the clock's mean (T16: 63.1 ps
+# at sign-off, limit 44.45 ps) get delay on their leaf nets first, so that
+# the repair below sees their new clock.
+balance_port_registers_routed core_clk 30.0
 repair_design
-repair_timing -setup -setup_margin 0
+eco_repair_timing -setup -setup_margin 0
 # The top's stages size in LVT alone, and what LVT leaves goes to SLVT
 # here (T8: -10.0 ps on four fill data paths into u_slice1 after the LVT
 # pass).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-repair_timing -setup -setup_margin 5
+eco_repair_timing -setup -setup_margin 5
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 hold_buffers_free
-repair_timing -hold -hold_margin 8 -setup_margin 0
+eco_repair_timing -hold -hold_margin 8 -setup_margin 0
 hold_buffers_barred
 
 # repair_design cannot mend slew on a read SPEF (run S7), so the nets over
