@@ -146,11 +146,31 @@ Known weaknesses:
 - Two drawn mutants survive, the top's 98 and the slice's 29. The slice's
   29 shows only with `scan_mode` high, where the outputs have no specified
   meaning (a copy of the RTL with it built in by hand gave outputs equal to
-  the design's in all 12 bench runs). With the register stages the top's
-  draw changed, and its 98 is now `window_valid` stuck at 1 in
-  `u_slice2.u_plane_decode` (`rtl/slice_plane_decode.sv`, line 86), which
-  has not been analysed; the earlier analysis of 98 was of T11's draw. The
-  test-mode bench run catches the top's 12 and 23 of T11's draw.
+  the design's in all 12 bench runs). The test-mode bench run catches the
+  top's 12 and 23 of T11's draw.
+- With the register stages the top's draw changed, and its 98 is now
+  `window_valid` stuck at 1 in `row_done <= window_valid & aligned_last`
+  (`u_slice2.u_plane_decode`, `rtl/slice_plane_decode.sv` line 86). It
+  changes no output of the slice, so no test can catch it. That `row_done`
+  only enables the clock of the hold register `plane_weights`, which the
+  mutant also loads after zero-run and error rows and in idle cycles after
+  any row, because the align stage holds `aligned_last` between windows.
+  The output stage reads `plane_weights` only for a bit-plane row without
+  error, three edges after the row's last window. For such a row both
+  versions load `plane_weights` one edge earlier from the same
+  `row_weights`, which does not depend on `row_done`. The decoder's
+  `row_done` and the output stage's row-end flops share the slice's reset,
+  and with `scan_mode` high the gate is open in both versions. The
+  sign-off's proof of the mutant did not finish within its time limit on
+  the whole top, which is why it is listed as a survivor. A copy of the RTL with the change built
+  in gave a signature over every output, at every falling edge of both
+  clocks, equal to the design's in all 12 bench runs. Its `row_done`
+  differed from the design's in every run (up to 23,906 cycles of one
+  slice in `frees`), and in the three `resets` runs it loaded a partial
+  row left by a reset in mid-row into `plane_weights`, which the next
+  bit-plane row overwrote before any read. The decoder unit bench
+  (`tb/slice_decode_tb.sv`), which checks every output cycle against its
+  own decode, also passed on the copy with seeds 1 to 3.
 - The scan shift and four-state simulations run without delays, and the
   four-state run does not require `scan_out` to be known.
 - The Liberty views of both levels now carry the SDC's derates, and each
