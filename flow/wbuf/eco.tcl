@@ -7,6 +7,7 @@ source $::env(TOP_DIR)/flow/common/eco_route.tcl
 source $::env(TOP_DIR)/flow/common/slew_chains.tcl
 source $::env(TOP_DIR)/flow/common/clock.tcl
 source $::env(TOP_DIR)/flow/common/block_clock.tcl
+source $::env(TOP_DIR)/flow/common/eco_clock.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -65,7 +66,7 @@ global_route -start_incremental -allow_congestion
 # Port registers that routing left ahead of the clock's mean (T16: 63.1 ps
 # at sign-off, limit 44.45 ps) get delay on their leaf nets first, so that
 # the repair below sees their new clock.
-balance_port_registers_routed core_clk 30.0
+balance_routed_port_registers core_clk 30.0 40.0
 repair_design
 eco_repair_timing -setup -setup_margin 0
 # The top's stages size in LVT alone, and what LVT leaves goes to SLVT
@@ -85,7 +86,7 @@ hold_buffers_barred
 chain_slew_nets [slew_nets 320.0 30.0 $build/${eco_to}_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
 # Sign-off holds clock pins to 60 ps of slew at typical, and SS reads 5 to
 # 15% more
-buffer_slow_clock_sinks 55.0
+buffer_slow_clock_pins 55.0
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set changed {}

@@ -76,7 +76,7 @@ top-droute: top-route
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl 2>&1 | tee $(TOP_BUILD)/droute.log'
 
 top-eco: top-droute
-	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_before.spef \
@@ -86,7 +86,7 @@ top-eco: top-droute
 # A second round on the first round's database, whose routing lengthened
 # paths that its repair had met (T9: -30.5 ps on 8 endpoints)
 top-eco2: top-eco
-	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco2_before.spef \
