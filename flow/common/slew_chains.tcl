@@ -158,3 +158,44 @@ proc chain_slew_nets {nets radius buffer_cell} {
   puts "ECO: $count buffers on [llength $nets] nets"
   return $count
 }
+
+# A net whose loads all stand near its driver keeps its wire, and sizing
+# the driver does little where the wire's resistance sets the slew (T11:
+# 96 loads in 12 x 18 um read 0.335 ns at FF behind a BUFx16f, and 0.329 ns
+# behind a BUFx24). Such a net's loads are cut into four strips along its
+# longer side, each behind a buffer of its own at its middle, all driven
+# by the original driver. A chain of buffers at 6 um served the slew but
+# put nine buffers in series on a path into u_ingress (-4.7 ps).
+proc split_near_loads {name parts buffer_cell} {
+  set net [get_nets $name]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set xy [pin_xy $pin]
+    lappend loads [list $pin {*}$xy]
+    lappend xs [lindex $xy 0]
+    lappend ys [lindex $xy 1]
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $index $loads]
+  set size [expr {int(ceil([llength $loads] / double($parts)))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} continue
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach load $group {
+      lassign $load pin x y
+      lappend pins $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins \
+      -location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]] \
+      -buffer_name split_buf_$part -net_name split_net_$part
+    puts "ECO: split_buf_$part drives [llength $pins] loads of $name"
+  }
+}

@@ -38,7 +38,7 @@ TOP_OPENROAD := env TOP_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-eco-vt top-eco-fix top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-droute top-eco top-eco2 top-eco-vt top-eco-fix top-eco-hold top-final
 
 # Synthesis keeps the slice as a black box and reads only its ports from the
 # abstract, so a new abstract of the same RTL needs no new synthesis. Buffers
@@ -113,14 +113,25 @@ top-eco-fix: top-eco-vt
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_fix_extract.log && \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_fix.tcl 2>&1 | tee $(TOP_BUILD)/eco_fix.log'
 
-# The GDS takes the slice's own layout, so the slice is routed first. The
-# final views come from the last fixes after the Vt swaps. The ECOs
-# repair the timing, slew and clock slew left after detailed routing (T8:
-# -48.6 ps setup and 85 slew pins there). TOP_FINAL_FROM=eco_vt, eco2, eco
-# or route takes them from an earlier stage.
-TOP_FINAL_FROM ?= eco_fix
+# Hold and slew repair on the last fixes' database, whose swaps and slew
+# chains speed up some short paths (T18: -3.2 ps at FF into a staging SRAM).
+top-eco-hold: top-eco-fix
+	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/settings.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
+	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco_fix.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_hold_before.spef \
+	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_extract.log && \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold.log'
 
-TOP_FINAL_STAGE := $(if $(filter eco_fix,$(TOP_FINAL_FROM)),top-eco-fix,$(if $(filter eco_vt,$(TOP_FINAL_FROM)),top-eco-vt,$(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute))))
+# The GDS takes the slice's own layout, so the slice is routed first. The
+# final views come from the hold and slew repair after the last fixes. The ECOs
+# repair the timing, slew and clock slew left after detailed routing (T8:
+# -48.6 ps setup and 85 slew pins there). TOP_FINAL_FROM=eco_fix, eco_vt,
+# eco2, eco or route takes them from an earlier stage.
+TOP_FINAL_FROM ?= eco_hold
+
+TOP_FINAL_STAGE := $(if $(filter eco_hold,$(TOP_FINAL_FROM)),top-eco-hold,$(if $(filter eco_fix,$(TOP_FINAL_FROM)),top-eco-fix,$(if $(filter eco_vt,$(TOP_FINAL_FROM)),top-eco-vt,$(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)))))
 top-final: $(TOP_FINAL_STAGE)
 	test -f $(TOP_SLICE_GDS)
 	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
