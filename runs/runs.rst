@@ -112,6 +112,18 @@ T16    wbuf        global route, repaired    -25.0     -0.025    +4.4        0  
 T16    wbuf        detailed route            -27.9     -0.298    -6.3        0         0                    not kept  not recorded
 T16    wbuf        ECO round 1, extraction   -43.2     -0.066    -87.7       0         0                    not kept  not recorded
 T16    wbuf        ECO round 2, failed       not run   not run   not run     0         RSZ-0074             not kept  not recorded
+T17    wbuf        clock tree                -1.8      -0.003    +8.2        not run   not run              31,799    not recorded
+T17    wbuf        global route, repaired    +3.9      0         +5.8        0         not run              not kept  not recorded
+T17    wbuf        detailed route            -62.1     -0.697    -9.3        0         0                    not kept  not recorded
+T17    wbuf        ECO round 1, extraction   -11.4     -0.011    -43.4       0         0                    not kept  not recorded
+T17    wbuf        ECO round 2, failed       not run   not run   not run     0         name in use          not kept  not recorded
+S10    wbuf_slice  sign-off (S9 byte-equal)  +6.7      0         +0.8        1 entry   0                    not kept  3,355 um2
+T18    wbuf        clock tree                -1.8      -0.003    +8.2        not run   not run              31,799    not recorded
+T18    wbuf        global route, repaired    -7.7      -0.008    +6.6        0         not run              not kept  not recorded
+T18    wbuf        detailed route            -17.7     -0.076    +2.3        0         0                    not kept  not recorded
+T18    wbuf        ECO round 1, extraction   -41.3     -0.670    -36.8       0         0                    not kept  not recorded
+T18    wbuf        last fixes                +21.5     0         -3.2 (FF)   0         0                    not kept  not recorded
+T18    wbuf        sign-off                  +27.2     0         -3.2 (FF)   0         0                    not kept  4,771 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -128,7 +140,9 @@ and the clean checkout), ``t14_register_stages.rst`` (T14, the register
 stages through detailed routing), ``t14_flat_timing.rst`` (flat timing of
 T14 before its ECO rounds, with S8), ``t13_t15_release.rst`` (T13 and T15,
 the release run's tops from a clean checkout), ``s9_t16_release.rst`` (S9
-and T16, the release run with the register stages), ``abstract_derates.rst`` (the
+and T16, the release run with the register stages), ``s10_t17_t18.rst`` (the far
+flops, the routed port balance and the ECO guards, T17 in a scratch build
+and S10 and T18 in a clean clone), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own

@@ -8,32 +8,30 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top after detailed routing, run T16](runs/img/wbuf_final.png)
+![Top after its last ECO stage, run T18](runs/img/wbuf_final.png)
 
-**Status: release 1.0 is made from S9 and T16, and its top is not signed
-off.** The slice (S9) reads SIGNOFF PASS with 28 checks passing in the
-release checkout: setup +6.7 ps and hold +0.8 ps in every mode and corner,
-no pin over the slew limit, routing, DRC, LVS, IR drop, clocks, bench,
-coverage and mutants. The top (T16) holds the register stages on the
-request channels and at the east slices' fill ports. It routed to 0
-violations and reads -27.9 ps of setup and -6.3 ps of hold after detailed
-routing. Its first ECO round put sink buffers in front of two flops that
-the clock tree had hung off a level buffer through long-wire repair
-buffers, which took hold to -87.7 ps, and its second round stopped on
-RSZ-0074 (`runs/s9_t16_release.rst`). This was the third release attempt
-whose top missed (T13, T15 and T16), so the release is made from T16's
-detailed routing with its fill (`make signoff TOP_FINAL_FROM=route`). Its
-sign-off misses are listed in `signoff/pending` and below.
+**Status: release 1.0 (S9 and T16) is the tagged release, and the top is
+not signed off yet.** The release run after it, S10 and T18 in a clean
+clone (`runs/s10_t17_t18.rst`), brought the top to one hold endpoint and
+a few slew pins from sign-off. T18 meets setup by 27.2 ps at SS, passes
+the clock slew and port skew limits, DRC, LVS, IR drop (1.75%),
+equivalence, gate simulation, bench, coverage and mutants, and misses
+hold by 3.2 ps at FF on one path into a staging SRAM and the slew limit
+at 10 pins at SS (20 at FF, up to 332 ps). A last hold and slew stage
+(`make top-eco-hold`) is written for these and was not part of T18's
+build. The slice S10 is S9 again byte for byte and reads SIGNOFF PASS
+(setup +6.7 ps, hold +0.8 ps), also with `--release`.
 
-Flat timing across both levels on S9 and T16 meets every slice budget in
-modes func and shift at both corners, for the first time. The least margin
-is 38.5 ps (`u_slice3` fill at SS), and the slack through the slice
-ports is positive in every context. It fails only where the top itself
-fails (-27.9 ps setup at SS, -6.3 ps hold at FF). Both levels' Liberty
-views now carry the SDC's derates and agree with their full level within
-2.7 ps at every port and corner (`runs/abstract_derates.rst`), and within
-1.8 ps on the release's views.
+Flat timing across both levels on S10 and T18 meets every slice budget in
+modes func and shift at both corners. The least margin is 0.7 ps
+(`u_slice3` `fill_data[241]` at SS), and the slack through the slice
+ports is positive in every context. It fails only on the top's own hold
+miss. Both levels' Liberty views carry the SDC's derates and agreed with
+their full level within 1.8 ps on release 1.0's views
+(`runs/abstract_derates.rst`); on T18 the views step did not run.
 
+T18's run began at 41bbd6a and its checkout moved once, during the top's
+detailed routing, to b40ad87, which changed only the ECO stages' scripts.
 The last signed-off pair is S8 and T11 (T11 without the register stages:
 SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
 `runs/t11_staging_gap.rst`). The committed flow no longer rebuilds T11.
@@ -44,29 +42,28 @@ SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top -27.9 ps, not met (18 endpoints); T11 without the stages +1.3 ps | S9 and T16 sign-off at 88aa3ef, T11 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.8 ps; top -6.3 ps at FF, not met (3 endpoints); T11 +5.6 ps | S9 and T16 sign-off, T11 sign-off |
-| Global routing overflow | none | slice one congestion entry, top 0 | S9, T16 |
-| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after detailed routing and after its first ECO round | S9, T16 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S9 and T16 sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 63.1 ps at SS, not met (4 of 673 port registers, the request stage counters) | S9 and T16 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top +27.2 ps; T11 without the stages +1.3 ps | S10 and T18 sign-off at b40ad87, T11 sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.8 ps; top -3.2 ps at FF, not met (1 endpoint); T11 +5.6 ps | S10 and T18 sign-off, T11 sign-off |
+| Global routing overflow | none | slice one congestion entry, top 0 | S10, T18 |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S10, T18 |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S10 and T18 sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 33.2 ps at SS | S10 and T18 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
-| SLVT share | at most 35% of cells | slice 8.4%, top 6.8% | S9, T16 |
+| SLVT share | at most 35% of cells | slice 8.4%; top 6.9% after the clock tree, and the ECO stages swapped 127 more cells to SLVT | S10, T18 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 31,936 after the clock tree (25,391 synthesized), with the register stages | T16 |
+| Top cells of its own | about 14,000 | 31,799 after the clock tree (25,391 synthesized), with the register stages | T18 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S9 and T16 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S9 and T16 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S9 and T16 sign-off |
-| Flat timing across both levels | budgets met | every slice port within its budget in func and shift at SS and FF (least 38.5 ps, u_slice3 fill at SS; 90.6 ps at FF, u_slice2 weights; 427.0 ps in shift); slack through the slice ports +8.8 ps setup and +7.3 ps hold at worst; the run fails on the top's own -27.9 ps setup and -6.3 ps hold | `make signoff` step flat-timing on S9 and T16 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass; top SIGNOFF FAIL, 26 pass, slack, clocks and electrical fail (listed in `signoff/pending`); T11 without the stages read SIGNOFF PASS | S9 and T16 sign-off in `make signoff` at 88aa3ef, T11 sign-off |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S10 and T18 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S10 and T18 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S10 and T18 sign-off |
+| Flat timing across both levels | budgets met | every slice port within its budget in func and shift at SS and FF (least 0.7 ps, u_slice3 fill at SS; 124.3 ps at FF, u_slice2 weights); slack through the slice ports positive in every context; the run fails on the top's own -3.2 ps hold | `make signoff` step flat-timing on S10 and T18 |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass, also with `--release`; top SIGNOFF FAIL, 26 pass, slack and electrical open (`signoff/pending`), clocks failed only on its stale pending row; T11 without the stages read SIGNOFF PASS | S10 and T18 sign-off in `make signoff` at b40ad87, T11 sign-off |
 
-The sign-off figures come from the `make signoff` run of release 1.0 on S9
-and T16, whose main figures `signoff run --record` wrote to
-`runs/signoff.csv`, and the other layout figures from the runs in
+The sign-off figures come from the `make signoff` run on S10 and T18,
+whose main figures `signoff run --record` wrote to `runs/signoff.csv`, and the other layout figures from the runs in
 `runs/runs.rst` and from `make check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
@@ -83,29 +80,32 @@ Known weaknesses:
   is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
-- The release's `make signoff` ran in one checkout that moved forward
-  three times while it ran (ORFS made serial, the slice's last ECO stage,
-  the crossing entry), each stage redone where its inputs' content had
-  changed (`runs/s9_t16_release.rst`). No second clean build has been run
-  to show that the same commit gives the same layouts.
-- The flow does not always repeat. From a byte-equal netlist and
-  floorplan, the slice's detailed placement ended 0.1 um of HPWL apart in
-  the release checkout, and S9 then missed setup by 30.1 ps until the last
-  ECO stage swapped 23 cells to SLVT. The slice had repeated S8 exactly in
-  two earlier clean checkouts. The cause is not known.
-- The clock tree builder hung two flops of the top, each far from any leaf
-  of its ungated tree (208 and 234 um), off a level buffer through
-  long-wire repair buffers (`u_ingress.slice_fill_valid[1]`,
-  `g_reset_copy[1].u_copy/rst_out_n`). They get their clock about 230 ps
-  late at FF with up to 162 ps of slew, and the ECO's sink buffers made
-  that worse. A leaf buffer of their own, fed from the same level buffer,
-  made them later still at the clock tree stage, since the delay is in the
-  50 to 65 um of wire from the west column's tree. The fix has to bring
-  them nearer their tree at placement or feed them from a nearer tree, and
-  is not written yet.
-- The top's second ECO round stopped in `repair_timing` on RSZ-0074 (a
-  global route tree that reaches only one of a net's two pins). The ECO
-  stages have no guard for it.
+- No `make signoff` has yet run through at one commit. Release 1.0's
+  checkout moved forward three times (`runs/s9_t16_release.rst`), and
+  T18's once, during the top's detailed routing, to a commit that changed
+  only the ECO stages' scripts. The running `make` had read `level.mk`
+  before the move, so its views step judged the ECO stamps out of date and
+  started the first ECO round again; it was stopped, and the views and
+  the abstract check did not run on T18 (`runs/s10_t17_t18.rst`).
+- The slice repeats, the top's later stages do not always. S10 in a clean
+  clone gave S9 byte for byte, but S9 had not repeated S8 (its detailed
+  placement ended 0.1 um of HPWL apart, cause unknown). T17 and T18 share
+  their placement and tree stage exactly, at six and eight threads, and
+  part at global routing (-47.3 ps against -31.4 ps before repair).
+- The ECO's port balance chases a moving mean. Its clock sink buffers move
+  the mean later (23 ps in T18's first round), and the next round then
+  finds the request stages early again. The tree leaves some `u_stage0`
+  and `u_stage1` output registers 38 to 81 um from their leaf, and those
+  get sink buffers in the first round, which cost hold in the second.
+- `repair_timing` stopped on RSZ-0074 in T16's second round, at a net
+  whose flop pin straddles two routing cells. Fresh global routes,
+  `pin_access` and placement parasitics did not avoid it, so the ECO
+  repeats such a repair without buffering. That path ran on T16's
+  database and has not been needed since.
+- The last fixes' slew chains and swaps can speed up short paths and leave
+  nets that they did not judge (T18: one hold miss, 10 slew pins). The
+  stage `make top-eco-hold` after them repairs both and was not part of
+  T18's build.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -113,14 +113,15 @@ Known weaknesses:
   on another scan flop whose neighbours had not changed, and failed. At a
   second stop the rounds now remove every signal wire and route the whole
   block from its guides. Outside the flow that routed T15's first round to
-  0 violations in 33 minutes. T16's first round did not stop on DRT-1231,
-  so the fallback has still not run inside a stage. Why the router loses
+  0 violations in 33 minutes. No round of T16, T17 or T18 stopped on
+  DRT-1231, so the fallback has still not run inside a stage. Why the router loses
   the pin's access is not known (the routing layer range is not the
   cause).
 - T11's setup was met by 1.3 ps at sign-off where the final stage's own
   view read +15.7 ps. On the one path traced in T11 the two views took
   their port delay from different reference registers (12 ps apart). On
-  T16 the two agree (-27.9 ps in both).
+  T16 the two agreed (-27.9 ps in both), and on T18 the last stage's
+  +21.5 ps became +27.2 ps at sign-off.
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
@@ -134,15 +135,14 @@ Known weaknesses:
   clock gates' SE pins are left free of `scan_mode`'s constant, since
   OpenSTA passes no clock edge through a gate whose SE is held at 1, which
   had left the weight registers untimed. With both, shift passes at both
-  corners on T16 and S9.
+  corners on T18 and S10 except for the top's own hold miss.
 - A view's input constraint assumes an ideal edge. Flat timing on T6 and
   S4 (`runs/flat_timing_abstract.rst`) found the slice's abstract
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because the top delivers slews up to 266 ps there. The abstract check
   drives the ports with ideal edges and does not see this.
-- The register stages route (T14, T16) and meet every slice budget in
-  flat timing, but no top with them has completed its ECO stages or been
-  signed off.
+- Flat timing on T18 leaves 0.7 ps of the 400 ps fill budget at
+  `u_slice3` `fill_data[241]` at SS, the least of any run.
 - Two drawn mutants survive, the top's 98 and the slice's 29. The slice's
   29 shows only with `scan_mode` high, where the outputs have no specified
   meaning (a copy of the RTL with it built in by hand gave outputs equal to
@@ -256,7 +256,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps (the last, after the slew chains, off the port paths so that the abstract stays the same); each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
+| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix`, `make top-eco-hold` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps (the last, after the slew chains, off the port paths so that the abstract stays the same); each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
