@@ -56,15 +56,17 @@ After release 1.0: T18
 
 The release run after 1.0 built S10 and T18 in a clean clone
 (``runs/s10_t17_t18.rst``). They are not tagged, and no views were built
-from them. For the engineer who plans with 1.0, these are the changes
+from them or from T18h. For the engineer who plans with 1.0, these are the changes
 that T18 shows:
 
 * The outline and the pins are release 1.0's. S10 is S9 byte for byte.
 * The top meets setup by 27.2 ps at SS and passes the clock slew (44.8 ps
   at TT) and port skew (33.2 ps at SS) limits. It misses hold by 3.2 ps at
   FF on one path into a staging SRAM's write data, and the slew limit at
-  10 pins at SS and 20 at FF, which a last ECO stage now in the flow
-  repairs.
+  10 pins at SS and 20 at FF. T18h, T18 through the hold and slew stage
+  now in the flow, reads SIGNOFF PASS (setup +27.5 ps, hold +3.4 ps), and
+  flat timing on it passes in every mode and corner. It was built from a
+  copy of T18's build, not by one ``make signoff``.
 * The IR drop is 1.51% on VDD and 1.75% on VSS, the power 290.7 mW
   (estimate, with the macros' powers from the specification).
 * Flat timing meets every slice budget, with 0.7 ps left at ``u_slice3``

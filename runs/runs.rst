@@ -124,6 +124,8 @@ T18    wbuf        detailed route            -17.7     -0.076    +2.3        0  
 T18    wbuf        ECO round 1, extraction   -41.3     -0.670    -36.8       0         0                    not kept  not recorded
 T18    wbuf        last fixes                +21.5     0         -3.2 (FF)   0         0                    not kept  not recorded
 T18    wbuf        sign-off                  +27.2     0         -3.2 (FF)   0         0                    not kept  4,771 um2
+T18h   wbuf        hold and slew stage       +21.4     0         +5.4        0         0                    not kept  not recorded
+T18h   wbuf        sign-off                  +27.5     0         +3.4 (FF)   0         0                    not kept  4,772 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

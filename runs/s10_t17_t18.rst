@@ -194,12 +194,49 @@ Its first run there was stopped twice before routing, to add the hold
 buffers' own drivers and the load split after its report showed them
 missing. The third is T18h, below.
 
+T18h
+----
+
+T18h is T18 taken through the stage in a copy of T18's build, with ``make
+-o top-eco-fix top-eco-hold`` and ``make -o top-eco-hold top-final`` at
+7be52b4 and eight threads, so that the ECO rounds' stamps of the moved
+checkout were not judged again. The stage put in two hold buffers and six
+BUFx4f after hold buffers, sized one BUFx6f to BUFx16f, and rerouted 250
+nets, which detailed routing took to 0 violations in 32 minutes. Two nets
+stayed on its slew list (``net3611``, ``_04736_``), whose loads a chain of
+an earlier round already holds.
+
+===============================  ========  ========  =========  ========
+T18h (slow corner unless noted)  WNS (ps)  TNS (ns)  Hold (ps)  DRC
+===============================  ========  ========  =========  ========
+T18's last fixes, extracted      +21.5     0         -3.2 (FF)  0
+hold and slew stage, extracted   +21.4     0         +5.4       0
+sign-off                         +27.5     0         +3.4 (FF)  0
+===============================  ========  ========  =========  ========
+
+Sign-off ran in that checkout at d357c03 with the rows ``wbuf:slack`` and
+``wbuf:electrical`` taken out of ``signoff/pending``, beside a ``--record``
+run of the figure groups::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS wbuf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The worst slew is now 302.8 ps at SS (``u_ingress.g_feed[2].spare_data[118]``
+SI) and 307.4 ps at FF, the port skew 32.9 ps at SS, the clock slew 44.8
+ps at TT and the IR drop 1.75% (VSS). The hold minimum moved to a request
+input (``req0_slot[2]`` into ``g_request[0].u_stage.out_data[6]``, +3.4 ps
+at FF). ``make flat-timing`` on S10 and T18h passed in func and shift at
+both corners (``flat timing failed in: none``), with the least budget
+margin 0.7 ps at ``u_slice3`` ``fill_data[241]`` at SS and 123.8 ps at FF.
+
 Not run
 -------
 
-The views and the abstract check on T18 (above), and ``signoff run
---release`` on the top, which was started and stopped since the top was
-not to be released. No new release was tagged: release 1.0 stands. A
-``make signoff`` at one commit, with the hold and slew stage, has not run.
-T17 has no figures after its first ECO round at b40ad87.
+The views and the abstract check on T18 and T18h, and ``signoff run
+--release`` on the top, which was started on T18 and stopped since T18
+was not to be released. No new release was tagged, so release 1.0
+stands. A ``make signoff`` at one commit from a clean checkout, with the
+hold and slew stage, has not run, and T18h's figures rest on a stage run
+outside it. T17 has no figures after its first ECO round at b40ad87.
 

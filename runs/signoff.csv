@@ -1,19 +1,19 @@
 name,figure,value
 wbuf,bench_fit_rows_per_kcycle,1000
 wbuf,bench_latency_cycles,11
-wbuf,cell_area_um2,4770.71
+wbuf,cell_area_um2,4771.79
 wbuf,core_area_um2,103514
 wbuf,die_area_um2,103760
 wbuf,excepted_endpoints,246
 wbuf,exceptions,18
-wbuf,hold_slack_ns,-0.003168
+wbuf,hold_slack_ns,0.003432
 wbuf,max_delays_ns,0.889
 wbuf,period_ns,0.889
-wbuf,power_mw,290.656
-wbuf,setup_slack_ns,0.027244
+wbuf,power_mw,290.655
+wbuf,setup_slack_ns,0.027515
 wbuf,synth_cells,25391
 wbuf,timed_endpoints,28798
-wbuf,wire_length_um,546292
+wbuf,wire_length_um,545805
 wbuf_slice,bench_fit_rows_per_kcycle,1000
 wbuf_slice,bench_latency_cycles,11
 wbuf_slice,cell_area_um2,3355.22

@@ -8,33 +8,35 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top after its last ECO stage, run T18](runs/img/wbuf_final.png)
+![Top after its hold and slew stage, run T18h](runs/img/wbuf_final.png)
 
-**Status: release 1.0 (S9 and T16) is the tagged release, and the top is
-not signed off yet.** The release run after it, S10 and T18 in a clean
-clone (`runs/s10_t17_t18.rst`), brought the top to one hold endpoint and
-a few slew pins from sign-off. T18 meets setup by 27.2 ps at SS, passes
-the clock slew and port skew limits, DRC, LVS, IR drop (1.75%),
-equivalence, gate simulation, bench, coverage and mutants, and misses
-hold by 3.2 ps at FF on one path into a staging SRAM and the slew limit
-at 10 pins at SS (20 at FF, up to 332 ps). A last hold and slew stage
-(`make top-eco-hold`) is written for these and was not part of T18's
-build. The slice S10 is S9 again byte for byte and reads SIGNOFF PASS
-(setup +6.7 ps, hold +0.8 ps), also with `--release`.
+**Status: both levels read SIGNOFF PASS with the register stages, the top
+on T18h, which has not yet been rebuilt by one `make signoff` from a clean
+checkout; release 1.0 (S9 and T16) is still the tagged release.** T18h is
+T18, the top of a `make signoff` run in a clean clone, taken through the
+new hold and slew stage (`make top-eco-hold`) in a copy of that build. It
+reads SIGNOFF PASS with 29 checks: setup +27.5 ps at SS, hold +3.4 ps at
+FF, no pin over the slew limit, clock slew 44.8 ps at TT, port skew 33.2
+ps at SS, IR drop 1.75%, DRC, LVS, equivalence, gate simulation, bench,
+coverage and mutants. T18 itself missed hold by 3.2 ps at one FF endpoint
+and the slew limit at 10 pins. The slice S10 is S9 again byte for byte
+and reads SIGNOFF PASS (setup +6.7 ps, hold +0.8 ps), also with
+`--release` (`runs/s10_t17_t18.rst`).
 
-Flat timing across both levels on S10 and T18 meets every slice budget in
-modes func and shift at both corners. The least margin is 0.7 ps
-(`u_slice3` `fill_data[241]` at SS), and the slack through the slice
-ports is positive in every context. It fails only on the top's own hold
-miss. Both levels' Liberty views carry the SDC's derates and agreed with
-their full level within 1.8 ps on release 1.0's views
-(`runs/abstract_derates.rst`); on T18 the views step did not run.
+Flat timing across both levels on S10 and T18h passes in modes func and
+shift at both corners. Every slice budget is met, the least margin is 0.7
+ps (`u_slice3` `fill_data[241]` at SS), and the slack through the slice
+ports is positive in every context. Both levels' Liberty views carry the
+SDC's derates and agreed with their full level within 1.8 ps on release
+1.0's views (`runs/abstract_derates.rst`); on T18 and T18h the views step
+did not run.
 
 T18's run began at 41bbd6a and its checkout moved once, during the top's
 detailed routing, to b40ad87, which changed only the ECO stages' scripts.
-The last signed-off pair is S8 and T11 (T11 without the register stages:
-SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
-`runs/t11_staging_gap.rst`). The committed flow no longer rebuilds T11.
+T18h's stage ran at 7be52b4 and its sign-off at d357c03 with the pending
+rows removed. The last pair signed off before the register stages is S8
+and T11 (`runs/t11_staging_gap.rst`). The committed flow no longer
+rebuilds T11.
 
 ## Targets and results
 
@@ -42,12 +44,12 @@ SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top +27.2 ps; T11 without the stages +1.3 ps | S10 and T18 sign-off at b40ad87, T11 sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.8 ps; top -3.2 ps at FF, not met (1 endpoint); T11 +5.6 ps | S10 and T18 sign-off, T11 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top +27.5 ps (T18 +27.2 ps) | S10 and T18h sign-off |
+| Hold, every corner and mode, extracted | met | slice +0.8 ps; top +3.4 ps at FF (T18 -3.2 ps at one endpoint) | S10 and T18h sign-off |
 | Global routing overflow | none | slice one congestion entry, top 0 | S10, T18 |
-| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S10, T18 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S10 and T18 sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 33.2 ps at SS | S10 and T18 sign-off |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S10, T18, T18h |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S10 and T18h sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 32.9 ps at SS | S10 and T18h sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
 | Top west column utilization | 52% | 51.9% | T6 |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
@@ -56,14 +58,15 @@ SIGNOFF PASS with 29 checks, setup +1.3 ps, hold +5.6 ps,
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
 | Top cells of its own | about 14,000 | 31,799 after the clock tree (25,391 synthesized), with the register stages | T18 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S10 and T18 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S10 and T18 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S10 and T18 sign-off |
-| Flat timing across both levels | budgets met | every slice port within its budget in func and shift at SS and FF (least 0.7 ps, u_slice3 fill at SS; 124.3 ps at FF, u_slice2 weights); slack through the slice ports positive in every context; the run fails on the top's own -3.2 ps hold | `make signoff` step flat-timing on S10 and T18 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks pass, also with `--release`; top SIGNOFF FAIL, 26 pass, slack and electrical open (`signoff/pending`), clocks failed only on its stale pending row; T11 without the stages read SIGNOFF PASS | S10 and T18 sign-off in `make signoff` at b40ad87, T11 sign-off |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S10 and T18h sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S10 and T18h sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S10 and T18h sign-off |
+| Flat timing across both levels | budgets met | passes in func and shift at SS and FF; least margin 0.7 ps (u_slice3 fill at SS), 123.8 ps at FF (u_slice2 weights); slack through the slice ports positive in every context | `make flat-timing` on S10 and T18h |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, also with `--release`; top SIGNOFF PASS, 29 checks (T18 read SIGNOFF FAIL on its hold and slew misses) | S10 sign-off at b40ad87, T18h sign-off at d357c03 |
 
-The sign-off figures come from the `make signoff` run on S10 and T18,
-whose main figures `signoff run --record` wrote to `runs/signoff.csv`, and the other layout figures from the runs in
+The sign-off figures come from the sign-off of S10 in the `make signoff`
+run and of T18h after it, whose main figures `signoff run --record` wrote
+to `runs/signoff.csv`, and the other layout figures from the runs in
 `runs/runs.rst` and from `make check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
@@ -104,8 +107,12 @@ Known weaknesses:
   database and has not been needed since.
 - The last fixes' slew chains and swaps can speed up short paths and leave
   nets that they did not judge (T18: one hold miss, 10 slew pins). The
-  stage `make top-eco-hold` after them repairs both and was not part of
-  T18's build.
+  stage `make top-eco-hold` after them repaired both on T18h, where it ran
+  in a copy of T18's build (`make -o top-eco-fix top-eco-hold`), not
+  within one `make signoff`. Its first two starts were stopped before
+  routing and changed.
+- The top's hold margin at sign-off is 3.4 ps at FF and the least flat
+  timing margin 0.7 ps at a fill input of `u_slice3` at SS.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -141,8 +148,6 @@ Known weaknesses:
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because the top delivers slews up to 266 ps there. The abstract check
   drives the ports with ideal edges and does not see this.
-- Flat timing on T18 leaves 0.7 ps of the 400 ps fill budget at
-  `u_slice3` `fill_data[241]` at SS, the least of any run.
 - Two drawn mutants survive, the top's 98 and the slice's 29. The slice's
   29 shows only with `scan_mode` high, where the outputs have no specified
   meaning (a copy of the RTL with it built in by hand gave outputs equal to
