@@ -126,6 +126,14 @@ T18    wbuf        last fixes                +21.5     0         -3.2 (FF)   0  
 T18    wbuf        sign-off                  +27.2     0         -3.2 (FF)   0         0                    not kept  4,771 um2
 T18h   wbuf        hold and slew stage       +21.4     0         +5.4        0         0                    not kept  not recorded
 T18h   wbuf        sign-off                  +27.5     0         +3.4 (FF)   0         0                    not kept  4,772 um2
+S11    wbuf_slice  global route, repaired    +10.7     0         +4.5        1 entry   not run              not kept  not recorded
+S11    wbuf_slice  setup ECO, final views    +4.6      0         +7.3        1 entry   0                    not kept  not recorded
+S11    wbuf_slice  sign-off                  +4.6      0         +0.05       1 entry   0                    not kept  3,354 um2
+T19    wbuf        clock tree                -21.7     -0.065    +8.2        not run   not run              31,777    not recorded
+T19    wbuf        global route, repaired    +8.3      0         +2.3        0         not run              not kept  not recorded
+T19    wbuf        ECO round 1, extraction   -62.0     -0.595    -10.7       0         0                    not kept  not recorded
+T19    wbuf        ECO round 2, extraction   -12.4     -0.023    -16.4       0         0                    not kept  not recorded
+T19    wbuf        Vt swap                   +12.4     0         +13.8       0         0                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -144,7 +152,8 @@ T14 before its ECO rounds, with S8), ``t13_t15_release.rst`` (T13 and T15,
 the release run's tops from a clean checkout), ``s9_t16_release.rst`` (S9
 and T16, the release run with the register stages), ``s10_t17_t18.rst`` (the far
 flops, the routed port balance and the ECO guards, T17 in a scratch build
-and S10 and T18 in a clean clone), ``abstract_derates.rst`` (the
+and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
+one ``make signoff`` at one commit), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own

@@ -23,6 +23,11 @@ and the slew limit at 10 pins. The slice S10 is S9 again byte for byte
 and reads SIGNOFF PASS (setup +6.7 ps, hold +0.8 ps), also with
 `--release` (`runs/s10_t17_t18.rst`).
 
+One `make signoff` in a clean clone at 2e07254, which did not move during
+the run, built S11, which reads SIGNOFF PASS (setup +4.6 ps, hold +0.05
+ps), also with `--release`; its top T19 was in its last ECO stages when
+this was committed (`runs/s11_t19_release.rst`).
+
 Flat timing across both levels on S10 and T18h passes in modes func and
 shift at both corners. Every slice budget is met, the least margin is 0.7
 ps (`u_slice3` `fill_data[241]` at SS), and the slack through the slice
@@ -64,9 +69,10 @@ rebuilds T11.
 | Flat timing across both levels | budgets met | passes in func and shift at SS and FF; least margin 0.7 ps (u_slice3 fill at SS), 123.8 ps at FF (u_slice2 weights); slack through the slice ports positive in every context | `make flat-timing` on S10 and T18h |
 | Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, also with `--release`; top SIGNOFF PASS, 29 checks (T18 read SIGNOFF FAIL on its hold and slew misses) | S10 sign-off at b40ad87, T18h sign-off at d357c03 |
 
-The sign-off figures come from the sign-off of S10 in the `make signoff`
-run and of T18h after it, whose main figures `signoff run --record` wrote
-to `runs/signoff.csv`, and the other layout figures from the runs in
+The sign-off figures in the table come from the sign-off of S10 in the
+`make signoff` run and of T18h after it; `runs/signoff.csv` now holds
+S11's slice figures and T18h's top figures, each written by `signoff run
+--record`. The other layout figures come from the runs in
 `runs/runs.rst` and from `make check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
@@ -90,9 +96,15 @@ Known weaknesses:
   before the move, so its views step judged the ECO stamps out of date and
   started the first ECO round again; it was stopped, and the views and
   the abstract check did not run on T18 (`runs/s10_t17_t18.rst`).
-- The slice repeats, the top's later stages do not always. S10 in a clean
-  clone gave S9 byte for byte, but S9 had not repeated S8 (its detailed
-  placement ended 0.1 um of HPWL apart, cause unknown). T17 and T18 share
+- The flow does not always repeat. S10 in a clean clone gave S9 byte for
+  byte, but S11 from the same inputs did not: its clock tree stage ended
+  0.1 um of HPWL apart, as S9 had from S8. Eight more runs of that stage
+  from S11's placement gave four results, all from `optimize_mirroring`
+  inside the stage's session; the same command run alone on the database
+  written before it gave one result in six runs, at one and at four
+  threads, and address randomization made no difference
+  (`runs/s11_t19_release.rst`). Mirroring in a session of its own is the
+  fix that this points to, and is not yet in the flow. T17 and T18 share
   their placement and tree stage exactly, at six and eight threads, and
   part at global routing (-47.3 ps against -31.4 ps before repair).
 - The ECO's port balance chases a moving mean. Its clock sink buffers move
