@@ -10,7 +10,9 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. The figures come from the final runs of both levels, S8 for
+``plan.rst``. The hand-off is release 1.1 (next section), whose figures
+replace those of the tables where they differ. The tables' figures come
+from the earlier final runs of both levels, S8 for
 the slice (``runs/s8_t9_rebuild.rst``) and T11 for the top, which is T9's
 flow with the two staging macros 2.16 um apart and a last ECO stage
 (``make top-eco-fix``). Every figure below names its run, and where T11
@@ -19,10 +21,42 @@ or S8 gave no figure, the older run that did is named.
 The slice reads SIGNOFF PASS on S8 with 28 checks, in a release run from
 a clean checkout, and the top reads SIGNOFF PASS on T11 with 29 checks,
 after the third version of its last ECO stage (setup +1.3 ps, hold +5.6
-ps, IR drop 1.63%). Both runs' figures are in ``runs/signoff.csv``. Where
+ps, IR drop 1.63%). ``runs/signoff.csv`` now holds S11's and T19's. Where
 a table below gives figures from T11's earlier sign-off runs, after the Vt
 swap or the stage's first version, it says so. They differ from the final
 views by a few ps at most. The open items are listed at the end.
+
+Release 1.1
+-----------
+
+Release 1.1 hands off S11 and T19 (``runs/s11_t19_release.rst``), built by
+one ``make signoff`` in a clean clone at commit 2e07254. The views in
+``build/views`` come from them. Both levels read SIGNOFF PASS with
+``signoff run --release``. Their differences from the tables below, which
+are S8's and T11's unless a table says otherwise, are those of release
+1.0 (the next section), with these figures in place of its top and flat
+timing figures:
+
+* The outline is release 1.0's, 454.788 x 228.15 um, with its pins.
+* The top meets setup by 17.3 ps at SS and hold by 5.7 ps at FF, with no
+  pin over the slew limit (worst 286.4 ps at SS), clock slew 43.1 ps at TT
+  and port skew 30.2 ps at SS. The slice meets setup by 4.6 ps and hold by
+  0.05 ps at SS.
+* The outputs, in mode func: setup +114.6 ps at SS, +236.0 ps at TT and
+  +307.9 ps at FF (``wgt2_data[53]``, from ``u_slice2``); hold +85.1 ps at
+  SS, +54.0 ps at TT and +35.8 ps at FF (``req1_ready``). In mode shift
+  the outputs meet setup by at least 6.31 ns.
+* The IR drop is 1.52% on VDD and 1.75% on VSS at the bumps, the power
+  290.6 mW (estimate, with the macros' powers from the specification).
+* Flat timing meets every slice budget in func and shift at both corners.
+  The least margin is 37.5 ps (``u_slice2`` ``wgt_data[63]`` at SS), 65.6
+  ps at FF (the same port) and 418.3 ps in shift. The fill inputs keep at
+  least 67.7 ps. The worst flat slacks are setup +6.7 ps inside
+  ``u_slice3`` at SS and hold +5.7 ps (func) and +1.6 ps (shift) at the
+  top's own registers at FF.
+* Each level's Liberty views agree with the full level within 2.5 ps at
+  every port and corner (slice 1.2 ps, top 2.5 ps at ``fill_credit0[12]``
+  setup, SS), by ``make check-abstract`` in the same run.
 
 Release 1.0
 -----------
@@ -51,13 +85,13 @@ otherwise, are these:
 * The latency with the stages is 11 cycles for the longest row and 9 for
   a fitting one (10 and 8 on T11).
 
-After release 1.0: T18
-----------------------
+Between releases 1.0 and 1.1: T18
+----------------------------------
 
-The release run after 1.0 built S10 and T18 in a clean clone
+A release run between 1.0 and 1.1 built S10 and T18 in a clean clone
 (``runs/s10_t17_t18.rst``). They are not tagged, and no views were built
-from them or from T18h. For the engineer who plans with 1.0, these are the changes
-that T18 shows:
+from them or from T18h. These are the changes that T18 showed against
+1.0:
 
 * The outline and the pins are release 1.0's. S10 is S9 byte for byte.
 * The top meets setup by 27.2 ps at SS and passes the clock slew (44.8 ps
@@ -489,21 +523,24 @@ levels' Liberty views.
 Open items
 ----------
 
-Neither level has an open item in its sign-off. The first item below
-stands in ``signoff/pending`` with its figures, and the others lie
-outside the sign-off command. The top's figures are T11's.
+Neither level has an open item in its sign-off on release 1.1, and
+``signoff/pending`` is empty. These items lie outside the sign-off
+command; each is in the README's known weaknesses.
 
 ==========================  =====================================================
 Item                        State
 ==========================  =====================================================
-flat timing                 fails in func at both corners, with -29.5 ps of setup
-                            at SS in ``u_slice3``. ``fill_data[213]`` of
-                            ``u_slice1`` is 264.8 ps over its budget at SS, the
-                            requests 4.7 to 91.6 ps over in three contexts at SS
-                            and 24.0 ps in ``u_slice3`` at FF, and
-                            ``fill_ready`` up to 10.2 ps over at SS. Shift
-                            passes at both corners (T11, S8)
-release 1.0                 not made. Its clean checkout's top, T15, was in its
-                            ECO rounds when these notes were written, and the
-                            views above are T11's from the working build
+thin margins                slice hold +0.05 ps at SS at ``fill_first`` (S11);
+                            top hold +5.7 ps at FF; flat timing's top hold in
+                            shift at FF +1.6 ps (T19)
+repeatability               the slice's clock tree stage gives one of several
+                            results from the same inputs (``optimize_mirroring``
+                            inside the session); a new ``make signoff`` can end
+                            a few ps from release 1.1's figures
+slice min view              the top's flow and sign-off time the slices by
+                            their longest clock-to-output arcs; flat timing,
+                            which reads the slices' netlists, passes hold in
+                            every context
+input edges in the views    a view's input constraint assumes an ideal edge;
+                            flat timing covers the slews that the top delivers
 ==========================  =====================================================

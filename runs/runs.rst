@@ -134,6 +134,8 @@ T19    wbuf        global route, repaired    +8.3      0         +2.3        0  
 T19    wbuf        ECO round 1, extraction   -62.0     -0.595    -10.7       0         0                    not kept  not recorded
 T19    wbuf        ECO round 2, extraction   -12.4     -0.023    -16.4       0         0                    not kept  not recorded
 T19    wbuf        Vt swap                   +12.4     0         +13.8       0         0                    not kept  not recorded
+T19    wbuf        hold and slew stage       +17.3     0         +5.7        0         0                    not kept  not recorded
+T19    wbuf        sign-off, --release       +17.3     0         +5.7 (FF)   0         0                    32,750    4,769 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

@@ -6,9 +6,8 @@ clone of commit 2e07254, with an empty ``build/``, at the flow's fixed
 thread counts (six for the slice, eight for the top). The checkout stayed
 at that commit for the whole run. ``signoff run --release`` ran on both
 levels from the same clone, the slice's after its sign-off step and the
-top's beside the steps after ``top-final``. When this record was first
-written, T19 was in its last ECO stages; its figures follow in the section
-T19.
+top's beside the steps after ``top-final``. Both read SIGNOFF PASS with
+``--release``.
 
 =====================  ========  ========  ===============================
 Step                   Started   Ended     Result
@@ -17,8 +16,21 @@ slice-final            17:31:20  19:00:53  passed
 slice-abstract         19:00:53  19:03:22  passed
 signoff-slice          19:00:53  19:10:00  SIGNOFF PASS, 28 checks
 slice ``--release``    19:10:01  19:25:56  SIGNOFF PASS, 28 checks
-top-final              19:03:22            running when this was written
+top-final              19:03:22  22:59:47  passed
+top ``--release``      22:59:57  23:29:40  SIGNOFF PASS, 29 checks
+views                  22:59:47  23:07:22  passed
+scan-sim               22:59:47  23:08:10  passed
+four-state             23:07:22  23:08:08  passed
+flat-timing            23:08:08  23:26:43  passed
+check-abstract         23:08:10  23:18:23  passed
+check-targets          23:18:23  23:18:52  passed
+signoff-top            22:59:47  23:35:30  SIGNOFF PASS, 29 checks
 =====================  ========  ========  ===============================
+
+``make signoff`` ended at 23:35:30 with ``failed steps: none``, 6 hours and
+4 minutes after it started; the top's release run ran beside its last
+steps. After each level's release run, ``signoff run --record`` on the
+timing, layout and bench groups wrote its figures to ``runs/signoff.csv``.
 
 S11
 ---
@@ -87,6 +99,9 @@ ECO round 1, extraction          -62.0     -0.595    -10.7      -41.3
 ECO round 2, extraction          -12.4     -0.023    -16.4
 after the Vt swap                +12.4     0         +13.8
 last fixes, extraction           +12.4     0         +5.6
+hold and slew stage, extraction  +17.3     0         +1.1
+final views                      +17.3     0         +5.7
+sign-off                         +17.3     0         +5.7 (FF)  +27.2
 ===============================  ========  ========  =========  ========
 
 Global routing ended with no overflow (18.5% usage). Both ECO rounds'
@@ -101,3 +116,64 @@ which the round had not changed::
 and routed on the second attempt, in a child session on the wider
 neighbourhood. The third attempt, which routes the whole block from its
 guides, was not needed, so it has still not run inside a stage.
+
+The last fixes swapped 19 cells to SLVT and put 8 buffers on 3 nets over
+the slew limit; the hold and slew stage found no net over the limit and
+changed one cell. The final stage wrote ``6_final`` from it.
+
+T19's sign-off, with ``--release``, reads SIGNOFF PASS with 29 checks
+(lock, frozen, antenna, rebuilt and faults not applicable)::
+
+    figures: ... cell_area_um2=4769.4 wire_length_um=5.4563e+05 power_mw=290.57 period_ns=0.889 setup_slack_ns=0.017348 hold_slack_ns=0.005661 timed_endpoints=28798 exceptions=18 excepted_endpoints=246
+    SIGNOFF PASS wbuf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=====================================  ===========================================
+T19 sign-off                           Figure
+=====================================  ===========================================
+Setup, func                            +17.3 ps at SS
+Hold, func                             +13.9 ps at SS, +10.4 ps at TT, +5.7 ps at FF
+Shift                                  setup +691.0 ps at SS, hold +5.7 ps at FF
+Slew, every corner                     0 pins over; worst 286.4 ps at SS (limit 320)
+Clock slew                             43.1 ps at TT (limit 60)
+Port register skew, core_clk           30.2 ps at SS (limit 44.45)
+IR drop                                VDD 1.52%, VSS 1.75%, at ``clkbuf_feed_trim_12``
+Power                                  290.6 mW (estimate, macros' typical views)
+Mutants                                100% of all, 95% of control (98 survives)
+Coverage                               100% lines, 99.7% branches
+Layout and function checks             DRC, LVS, equivalence and gate simulation pass
+Cells placed, cell area                32,750, 4,769.4 um2
+=====================================  ===========================================
+
+Checks after the layouts
+------------------------
+
+Flat timing (``make flat-timing``) on S11 and T19 passes in func and shift
+at both corners. Every slice budget is met; the least margin is 37.5 ps,
+at ``u_slice2`` ``wgt_data[63]`` at SS, where T18h had left 0.7 ps at a
+fill input of ``u_slice3``. The fill inputs keep 67.7 ps or more.
+
+====================  ==========  ==========  ==========  ==========
+Flat timing           func, SS    func, FF    shift, SS   shift, FF
+====================  ==========  ==========  ==========  ==========
+worst setup (ps)      +6.7        +243.8      +691.0      +795.5
+worst hold (ps)       +13.9       +5.7        +13.9       +1.6
+least budget margin   37.5        65.6        418.3       592.2
+====================  ==========  ==========  ==========  ==========
+
+The least budget margin is at ``u_slice2``'s weights in func and at
+``u_slice1``'s ``scan_mode`` in shift. The worst setup is inside ``u_slice3`` (6.7 ps), the worst hold at FF the
+top's own (5.7 ps in func, 1.6 ps in shift, where sign-off on the slice's
+abstract read 5.7 ps). Each slice's own endpoints hold by 29.0 ps at SS
+and 7.3 ps at FF in flat timing.
+
+``make check-abstract`` compared each level's Liberty views with its full
+level at every port and corner: the slice within 1.2 ps, the top within
+2.5 ps (``fill_credit0[12]`` setup at SS), against a tolerance of 5 ps. The
+views written from the wrong corner, the check's failing case, differ by up
+to -363.0 ps and fail. ``make check-targets`` passed: west column 51.7%
+(target 52%), widest plain channel 11.88 um, every pin on its edge and
+layer, every flop but the synchronizers' first stages on a chain.
+
+Pictures: ``img/wbuf_place.png`` and ``img/wbuf_final.png`` show T19 after
+placement and at the end, ``img/wbuf_slice_place.png`` and
+``img/wbuf_slice_final.png`` S11.

@@ -103,7 +103,7 @@ clock tree                     +8.8      0         +8.8       not run   not run
 global route, repaired         -25.0     -0.025    +4.4       0         not run
 detailed route, extracted      -27.9     -0.298    -6.3       0         0
 first ECO round, extracted     -43.2     -0.066    -87.7      0         0
-second ECO round               stopped (RSZ-0074)
+second ECO round (RSZ-0074)    stopped
 =============================  ========  ========  =========  ========  =======
 
 Detailed routing took 44 minutes and the first ECO round 34. That round
@@ -179,10 +179,11 @@ scan shift, four-state, targets    pass
 Pictures
 --------
 
-``runs/img/wbuf_place.png`` and ``runs/img/wbuf_final.png`` show T16 after
-placement and after detailed routing, ``runs/img/wbuf_slice_place.png`` and
-``runs/img/wbuf_slice_final.png`` S9 after placement and after its last
-ECO stage.
+At tag v1.0, ``runs/img/wbuf_place.png`` and ``runs/img/wbuf_final.png``
+showed T16 after placement and after detailed routing,
+``runs/img/wbuf_slice_place.png`` and ``runs/img/wbuf_slice_final.png`` S9
+after placement and after its last ECO stage. The final pictures now show
+the latest runs (``s11_t19_release.rst``).
 
 Not run
 -------

@@ -8,40 +8,26 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top after its hold and slew stage, run T18h](runs/img/wbuf_final.png)
+![Top T19, the release 1.1 layout](runs/img/wbuf_final.png)
 
-**Status: both levels read SIGNOFF PASS with the register stages, the top
-on T18h, which has not yet been rebuilt by one `make signoff` from a clean
-checkout; release 1.0 (S9 and T16) is still the tagged release.** T18h is
-T18, the top of a `make signoff` run in a clean clone, taken through the
-new hold and slew stage (`make top-eco-hold`) in a copy of that build. It
-reads SIGNOFF PASS with 29 checks: setup +27.5 ps at SS, hold +3.4 ps at
-FF, no pin over the slew limit, clock slew 44.8 ps at TT, port skew 33.2
-ps at SS, IR drop 1.75%, DRC, LVS, equivalence, gate simulation, bench,
-coverage and mutants. T18 itself missed hold by 3.2 ps at one FF endpoint
-and the slew limit at 10 pins. The slice S10 is S9 again byte for byte
-and reads SIGNOFF PASS (setup +6.7 ps, hold +0.8 ps), also with
-`--release` (`runs/s10_t17_t18.rst`).
+**Status: release 1.1 is signed off. One `make signoff` in a clean clone
+at commit 2e07254 built both levels, S11 and T19, and `signoff run
+--release` reads SIGNOFF PASS on each (slice 28 checks, top 29).** The
+checkout did not move during the run. T19 meets setup by 17.3 ps at SS
+and hold by 5.7 ps at FF, with no pin over the slew limit, clock slew
+43.1 ps at TT, port skew 30.2 ps at SS and IR drop 1.75%; DRC, LVS,
+equivalence, gate simulation, bench, coverage and mutants pass. S11 meets
+setup by 4.6 ps and hold by 0.05 ps (`runs/s11_t19_release.rst`).
+Nothing is open in either sign-off and `signoff/pending` is empty; what
+stays open outside it, thin margins and a flow that does not repeat
+exactly among them, is listed under Known weaknesses.
 
-One `make signoff` in a clean clone at 2e07254, which did not move during
-the run, built S11, which reads SIGNOFF PASS (setup +4.6 ps, hold +0.05
-ps), also with `--release`; its top T19 was in its last ECO stages when
-this was committed (`runs/s11_t19_release.rst`).
-
-Flat timing across both levels on S10 and T18h passes in modes func and
-shift at both corners. Every slice budget is met, the least margin is 0.7
-ps (`u_slice3` `fill_data[241]` at SS), and the slack through the slice
+Flat timing across both levels on S11 and T19 passes in modes func and
+shift at both corners. Every slice budget is met, the least margin is 37.5
+ps (`u_slice2` `wgt_data[63]` at SS), and the slack through the slice
 ports is positive in every context. Both levels' Liberty views carry the
-SDC's derates and agreed with their full level within 1.8 ps on release
-1.0's views (`runs/abstract_derates.rst`); on T18 and T18h the views step
-did not run.
-
-T18's run began at 41bbd6a and its checkout moved once, during the top's
-detailed routing, to b40ad87, which changed only the ECO stages' scripts.
-T18h's stage ran at 7be52b4 and its sign-off at d357c03 with the pending
-rows removed. The last pair signed off before the register stages is S8
-and T11 (`runs/t11_staging_gap.rst`). The committed flow no longer
-rebuilds T11.
+SDC's derates and agree with their full level within 2.5 ps at every port
+and corner (`make check-abstract` in the same run).
 
 ## Targets and results
 
@@ -49,31 +35,31 @@ rebuilds T11.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +6.7 ps; top +27.5 ps (T18 +27.2 ps) | S10 and T18h sign-off |
-| Hold, every corner and mode, extracted | met | slice +0.8 ps; top +3.4 ps at FF (T18 -3.2 ps at one endpoint) | S10 and T18h sign-off |
-| Global routing overflow | none | slice one congestion entry, top 0 | S10, T18 |
-| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S10, T18, T18h |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S10 and T18h sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice 23.0 ps; top 32.9 ps at SS | S10 and T18h sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps; top +17.3 ps | S11 and T19 sign-off, 2e07254 |
+| Hold, every corner and mode, extracted | met | slice +0.05 ps at SS; top +5.7 ps at FF | S11 and T19 sign-off, 2e07254 |
+| Global routing overflow | none | slice one congestion entry (usage 17 of 16), top 0 | S11, T19 |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S11, T19 |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S11 and T19 sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 31.8 ps; top 30.2 ps at SS | S11 and T19 sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
-| Top west column utilization | 52% | 51.9% | T6 |
+| Top west column utilization | 52% | 51.7% | T19, `make check-targets` |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
-| SLVT share | at most 35% of cells | slice 8.4%; top 6.9% after the clock tree, and the ECO stages swapped 127 more cells to SLVT | S10, T18 |
+| SLVT share | at most 35% of cells | slice 8.4%; top 6.9% after the clock tree, and the ECO stages swapped 26 more cells to SLVT | S11, T19 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 31,799 after the clock tree (25,391 synthesized), with the register stages | T18 |
+| Top cells of its own | about 14,000 | 31,777 after the clock tree (25,391 synthesized), with the register stages | T19 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S10 and T18h sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S10 and T18h sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S10 and T18h sign-off |
-| Flat timing across both levels | budgets met | passes in func and shift at SS and FF; least margin 0.7 ps (u_slice3 fill at SS), 123.8 ps at FF (u_slice2 weights); slack through the slice ports positive in every context | `make flat-timing` on S10 and T18h |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, also with `--release`; top SIGNOFF PASS, 29 checks (T18 read SIGNOFF FAIL on its hold and slew misses) | S10 sign-off at b40ad87, T18h sign-off at d357c03 |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S11 and T19 sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S11 and T19 sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S11 and T19 sign-off |
+| Flat timing across both levels | budgets met | passes in func and shift at SS and FF; least margin 37.5 ps (u_slice2 weights at SS), 65.6 ps at FF (u_slice2 weights); slack through the slice ports positive in every context | `make flat-timing` on S11 and T19 |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks; both with `--release` | S11 and T19, one `make signoff` at 2e07254 |
 
-The sign-off figures in the table come from the sign-off of S10 in the
-`make signoff` run and of T18h after it; `runs/signoff.csv` now holds
-S11's slice figures and T18h's top figures, each written by `signoff run
---record`. The other layout figures come from the runs in
-`runs/runs.rst` and from `make check-targets` on the T6 and S4 databases. Figures that rest on the fakeram
+The sign-off figures in the table come from the sign-off of S11 and T19
+in one `make signoff` at 2e07254, whose main figures `signoff run
+--record` wrote to `runs/signoff.csv`. The other layout figures come from
+the runs in `runs/runs.rst` and from `make check-targets` on the T19, T6
+and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
 
@@ -89,13 +75,11 @@ Known weaknesses:
   is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
-- No `make signoff` has yet run through at one commit. Release 1.0's
-  checkout moved forward three times (`runs/s9_t16_release.rst`), and
-  T18's once, during the top's detailed routing, to a commit that changed
-  only the ECO stages' scripts. The running `make` had read `level.mk`
-  before the move, so its views step judged the ECO stamps out of date and
-  started the first ECO round again; it was stopped, and the views and
-  the abstract check did not run on T18 (`runs/s10_t17_t18.rst`).
+- Release 1.1 is the first `make signoff` that ran through at one
+  commit. Release 1.0's checkout moved forward three times
+  (`runs/s9_t16_release.rst`), and T18's once (`runs/s10_t17_t18.rst`);
+  a running `make` that has read `level.mk` before such a move judges
+  later stamps out of date, so a checkout must not move during a run.
 - The flow does not always repeat. S10 in a clean clone gave S9 byte for
   byte, but S11 from the same inputs did not: its clock tree stage ended
   0.1 um of HPWL apart, as S9 had from S8. Eight more runs of that stage
@@ -119,12 +103,13 @@ Known weaknesses:
   database and has not been needed since.
 - The last fixes' slew chains and swaps can speed up short paths and leave
   nets that they did not judge (T18: one hold miss, 10 slew pins). The
-  stage `make top-eco-hold` after them repaired both on T18h, where it ran
-  in a copy of T18's build (`make -o top-eco-fix top-eco-hold`), not
-  within one `make signoff`. Its first two starts were stopped before
-  routing and changed.
-- The top's hold margin at sign-off is 3.4 ps at FF and the least flat
-  timing margin 0.7 ps at a fill input of `u_slice3` at SS.
+  stage `make top-eco-hold` after them repaired both on T18h, and in T19,
+  within one `make signoff`, found no net over the slew limit and changed
+  one cell.
+- Margins are thin. The slice's hold at sign-off is 0.05 ps at SS, at the
+  input `fill_first` at its budget, and 1.2 ps at FF (S11; S10 had 0.8
+  ps). The top's hold is 5.7 ps at FF, and flat timing's top hold in
+  shift at FF 1.6 ps. The least flat timing budget margin is 37.5 ps.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -133,14 +118,16 @@ Known weaknesses:
   second stop the rounds now remove every signal wire and route the whole
   block from its guides. Outside the flow that routed T15's first round to
   0 violations in 33 minutes. No round of T16, T17 or T18 stopped on
-  DRT-1231, so the fallback has still not run inside a stage. Why the router loses
+  DRT-1231. Both rounds of T19 stopped once, at the same untouched flop
+  pin (`u_ingress.g_feed[3].head_data[80]` D), and routed on the second
+  attempt, so the last fallback has still not run inside a stage. Why the router loses
   the pin's access is not known (the routing layer range is not the
   cause).
 - T11's setup was met by 1.3 ps at sign-off where the final stage's own
   view read +15.7 ps. On the one path traced in T11 the two views took
   their port delay from different reference registers (12 ps apart). On
-  T16 the two agreed (-27.9 ps in both), and on T18 the last stage's
-  +21.5 ps became +27.2 ps at sign-off.
+  T16 the two agreed (-27.9 ps in both), on T18 the last stage's
+  +21.5 ps became +27.2 ps at sign-off, and on T19 both read +17.3 ps.
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
@@ -154,7 +141,7 @@ Known weaknesses:
   clock gates' SE pins are left free of `scan_mode`'s constant, since
   OpenSTA passes no clock edge through a gate whose SE is held at 1, which
   had left the weight registers untimed. With both, shift passes at both
-  corners on T18 and S10 except for the top's own hold miss.
+  corners on S11 and T19.
 - A view's input constraint assumes an ideal edge. Flat timing on T6 and
   S4 (`runs/flat_timing_abstract.rst`) found the slice's abstract
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
@@ -199,6 +186,29 @@ Known weaknesses:
   up to 30.5 ps more input slack at SS. The top's flow and sign-off read
   no min view, so hold from the slice outputs rests on the longest arc
   (up to 22.2 ps optimistic at SS).
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its layouts and views were built by one
+`make signoff` in a clean clone at commit 2e07254, with an empty `build/`,
+and the checkout did not move during the run (17:31 to 23:36 on this
+machine). The tagged commit adds to 2e07254 only run records, documents,
+layout pictures and the recorded figures in `runs/signoff.csv`; no file
+that the flow reads has changed. It contains:
+
+- the RTL, testbench, reference model, Murphi models, constraints, flow and
+  sign-off configuration of both levels, with the register stages;
+- the slice S11 and the top T19, each of which reads SIGNOFF PASS with
+  `signoff run --release` (28 and 29 checks);
+- the hand-off views that `make views` builds from them
+  (`doc/integration.rst`), which agree with the full levels within 2.5 ps
+  at every port and corner (`make check-abstract`);
+- flat timing across both levels, which passes in both modes at both
+  corners with every slice budget met.
+
+The runs are S11 and T19 (`runs/s11_t19_release.rst`). The flow does not
+repeat exactly (see the known weaknesses), so a new `make signoff` at this
+commit can end a few ps from these figures.
 
 ## Release 1.0
 
