@@ -208,7 +208,8 @@ that the flow reads has changed. It contains:
 
 The runs are S11 and T19 (`runs/s11_t19_release.rst`). The flow does not
 repeat exactly (see the known weaknesses), so a new `make signoff` at this
-commit can end a few ps from these figures.
+commit can end a few ps from these figures. `.ci/run` passed on a clean
+clone of the tag, with an empty HOME, in 6 minutes 28 seconds.
 
 ## Release 1.0
 
