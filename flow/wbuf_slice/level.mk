@@ -25,8 +25,13 @@ SLICE_FINAL_COMMON := $(SLICE_CTS_COMMON) $(addprefix flow/common/,image.tcl lay
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
 .PHONY: do-slice-synth do-slice-floorplan do-slice-place do-slice-abstract
 
+# Synthesis reads every RTL file but elaborates only the slice's hierarchy, so
+# the stamp covers that hierarchy's files: a change to the top's own RTL does
+# not build the slice again.
+SLICE_RTL := $(sort $(wildcard rtl/wbuf_slice.sv rtl/slice_*.sv rtl/sram_*.sv rtl/clock_gate.sv))
+
 slice-synth:
-	scripts/stage.sh $(SLICE_BUILD)/synth.stamp rtl $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/wbuf_slice.sdc \
+	scripts/stage.sh $(SLICE_BUILD)/synth.stamp $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/wbuf_slice.sdc \
 	  -- $(MAKE) --no-print-directory do-slice-synth
 
 do-slice-synth:
