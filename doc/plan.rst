@@ -171,15 +171,18 @@ pins, against 3,962 BUFx2 in T7). The CRPR credit of the boundary paths
 between the levels has not been reported yet.
 
 Each reset pin is synchronized in its own domain and then applied
-synchronously to every flop, because ASAP7's scan flop has no reset pin.
-The minimum lengths in ``interface.rst`` cover the synchronizer, the
-longest register access and the handshake in each direction. The slices
-take the top's synchronized core reset as a synchronous input, each from a
-copy flop of its own. Each request stage has its own copy too, so that
-placement can put it beside the stage, and each east slice's fill stage
-shares its slice's copy. A stage therefore leaves reset in the same cycle
-as the slice behind it, and its ready rises one cycle later, as the slice's
-did before.
+synchronously to every flop, because ASAP7's scan flop has no reset pin. The
+minimum lengths in ``interface.rst`` cover the synchronizer, the longest
+register access and the handshake in each direction. The slices take the
+top's synchronized core reset as a synchronous input, each from a copy flop
+of its own. Each request stage has its own copy too, so that placement can
+put it beside the stage, and each east slice's fill stage shares its slice's
+copy. The ingress's stream register, which takes the fill beats, has one as
+well. A stage therefore leaves reset in the same cycle as the slice behind
+it, and its ready rises one cycle later, as the slice's did before. Each
+ready flop also takes the synchronized reset itself, so the ready falls one
+edge before the entries behind it enter reset, and a transfer accepted at
+that edge is lost with them.
 
 Setup is checked at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 25
 ps of uncertainty, and hold also at FF with 8 ps. The fakeram macros have
