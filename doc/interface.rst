@@ -142,16 +142,26 @@ number of good blocks sent to the slice, modulo 64.
 - When ``fill_tlast`` comes on the block's last beat by the header's length,
   the block is normal.
 - When it comes earlier, the block ends there. Its slot is closed as a bad
-  slot, which reads as error rows and is freed like any other.
-  ``STATUS.framing`` is set.
+  slot, which reads as error rows, is counted by ``wgtN_blocks`` when it is
+  closed, and is freed like any other.
 - When it has not come by the last beat, the block is complete at that beat
   and normal. The following beats up to and including ``fill_tlast`` are
-  discarded, and ``STATUS.framing`` is set.
+  discarded.
+
+In both of the last two cases ``STATUS.framing`` is set once for the block,
+when the ingress takes the beat that shows the error (the early
+``fill_tlast``, or the last beat by length without one), whether the block
+goes to its slice or to staging.
 
 A good header for slice N is held, with ``fill_tready`` low, while the slice
 already holds 64 blocks that are accepted and not freed, or while
-``CONTROL.fill_hold`` is 1. The ingress takes one beat per cycle otherwise,
-except where the slice and the staging buffers below have no room.
+``CONTROL.fill_hold`` is 1. Because ``fill_tready`` is a register, the
+ingress takes the header and up to two more beats before it falls. The held
+block gets its slot and charge when the hold ends. The ingress takes one
+beat per cycle otherwise, except where the slice and the staging buffers
+below have no room. Reads in the target slice can also hold a beat, up to
+eight cycles at a time (see Timing), because its words wait for banks and
+tables that the reads leave free.
 
 Credit
 ~~~~~~
@@ -280,12 +290,13 @@ is accepted at the rate at which the slice reads them.
 
 From the accepting edge (edge 0), the row is on ``wgtN_*`` after edge 9 when
 it fits the window, and after edge ``8 + windows`` otherwise, so the longest
-row leaves after edge 11. That is the latency without contention. Counted
-from the slice edge, a row leaves after edge ``7 + windows`` at the
-earliest, and later when it waits behind earlier rows. Two events
-can hold a read for one cycle, each at most once in every nine cycles: a
-fill data word that has waited eight cycles for a bank, and a table write
-that has waited eight cycles for the block table or the row-offset table.
+row leaves after edge 11. An error row takes one window. These are the
+latencies without contention. Counted from the slice edge, a row leaves
+after edge ``7 + windows`` at the earliest, and later when it waits behind
+earlier rows. Two events can hold a read for one cycle, each at most once in
+every nine cycles: a fill data word that has waited eight cycles for a bank,
+and a table write that has waited eight cycles for the block table or the
+row-offset table.
 
 Fill and frees run alongside reads. In double-buffered traffic (a block read
 row by row while the next block fills, each block freed by its last read)
@@ -313,13 +324,15 @@ Address      Name            Type  Fields
 0x004        CONTROL         RW    [0] fill_hold, reset 0
 0x008        STATUS          W1C   [3:0] error (per slice), [4] framing,
                                    [5] dropped
-0x00C        DROP_COUNT      RC    [15:0] dropped headers, saturating;
+0x00C        DROP_COUNT      WC    [15:0] dropped headers, saturating;
                                    any write clears it
 0x010+4N     CREDITN         RO    [15:0] as ``fill_creditN``
 0x020+4N     SLOTSN          RO    [5:0] next slot to assign, [13:8] head
                                    slot, [22:16] blocks accepted and not freed
 0x400+4i     DIR[i]          RO    directory entry of slice i[7:6], slot i[5:0]
 ===========  ==============  ====  =========================================
+
+Bits that the table does not list read as 0, and writes to them are ignored.
 
 A directory entry is written when its block has fully passed the ingress
 (whether it went to the slice or to staging), and its valid bit clears when
@@ -337,6 +350,8 @@ Bits     Field
 [11:0]   length
 =======  ======================================================
 
+While valid is 0 the other fields are undefined.
+
 A directory read waits at most two core cycles for the directory macro.
 When a register access meets a change in the same core cycle, these hold:
 
@@ -351,10 +366,10 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain by two flops, so assertion
-and release both take effect two edges of that domain's clock after the pin
-changes. Every other flop resets synchronously and needs its clock running
-during reset. SRAM contents are not cleared. Slot valid bits, pointers,
-credits and directory valid bits are.
+and release both reach the synchronizer's output at the second edge of that
+domain's clock after the pin changes. Every other flop resets synchronously
+and needs its clock running during reset. SRAM contents are not cleared.
+Slot valid bits, pointers, credits and directory valid bits are.
 
 ===============  ==============================  ======================================
 Reset            Minimum length                  What it clears
@@ -365,18 +380,23 @@ Reset            Minimum length                  What it clears
 ``reg_rst_n``    8 ``reg_clk`` cycles            the register front end on ``reg_clk``
 ===============  ==============================  ======================================
 
-While ``core_rst_n`` is in effect, ``fill_tready`` and every ``reqN_ready`` are
-low from the edge at which the assertion takes effect. A request accepted at
-that edge is lost with the rest. The stages and slices behind the ready
-enter reset one edge later, so no request or beat is accepted while they are
-in reset. While the reset is in effect every ``wgtN_valid`` is low,
-``wgtN_blocks`` is 0 and ``fill_creditN`` shows 16,384. They take their normal values within 4 ``core_clk`` cycles after
-the pin rises, and a request or beat offered in the first cycle after the
-reset ends is accepted as soon as its ready rises. Blocks that were in the
-slices, in staging or on their way to a slice are lost, and so are accepted
-requests whose rows have not left. A stream that was in the middle of a block
-continues after the reset with beats that are in header position, so each
-is dropped unless it is a good header, up to its ``fill_tlast``.
+``fill_tready`` and every ``reqN_ready`` fall at the third ``core_clk`` edge
+after ``core_rst_n`` falls (two synchronizer edges, then the ready flop). A
+beat or request accepted at that edge is lost with the rest. The ingress's
+stream register, the request stages and the slices behind the ready are
+reset from the fourth edge on, so no beat or request is accepted while they
+are in reset. After the pin rises they work normally from the fourth edge,
+at which ``fill_tready`` and every ``reqN_ready`` rise unless the port is
+held for another reason, so the first transfer is at the fifth edge. While
+the reset is in effect every ``wgtN_valid`` is low, ``wgtN_blocks`` is 0 and
+``fill_creditN`` shows 16,384. They take their normal values within 4
+``core_clk`` cycles after the pin rises, and a request or beat offered in
+the first cycle after the reset ends is accepted as soon as its ready rises.
+Blocks that were in the slices, in staging or on their way to a slice are
+lost, and so are accepted requests whose rows have not left. A stream that
+was in the middle of a block continues after the reset with beats that are
+in header position, so each is dropped unless it is a good header, up to its
+``fill_tlast``.
 
 A register access in flight when ``core_rst_n`` is asserted waits and is
 completed after the reset ends. A read then returns the value from before the
@@ -421,7 +441,8 @@ The fill port of slices 0 and 2 is driven by the ingress, and that of slices
 Port               Dir   Width  Meaning
 =================  ====  =====  ==============================================
 ``core_clk``       in    1      core clock
-``core_rst_n``     in    1      synchronized core reset, synchronous, active low
+``core_rst_n``     in    1      synchronized core reset, synchronous, active
+                                low, low for at least 32 cycles
 ``scan_en``        in    1      scan shift enable
 ``scan_mode``      in    1      test mode
 ``scan_in``        in    4      chain inputs
@@ -443,7 +464,9 @@ Port               Dir   Width  Meaning
 ``wgt_blocks``     out   8      as ``wgtN_blocks``
 ``free_valid``     out   1      a free retired in this cycle
 ``free_beats``     out   6      with ``free_valid``: the block's charge in beats
-``error``          out   1      one cycle for each event that sets ``STATUS.error``
+``error``          out   1      one cycle for each request that sets
+                                ``STATUS.error``, at the edge after its slice
+                                edge
 =================  ====  =====  ==============================================
 
 A beat transfers when ``fill_valid`` and ``fill_ready`` are both high. The
