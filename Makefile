@@ -28,7 +28,7 @@ sim: $(SIM_DIR)/Vwbuf_tb
 	$(SIM_DIR)/Vwbuf_tb +test=$(or $(TEST),workload) +seed=$(or $(SEED),1) +period_ns=0.889
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/signoff
+	rm -rf $(BUILD)/sim $(BUILD)/signoff $(BUILD)/reset_edge
 
 # Checks of every landing
 test:
@@ -51,6 +51,26 @@ four-state:
 	rm -rf build/four_state/bad && mkdir -p build/four_state/bad && cp -r rtl build/four_state/bad/
 	patch -p1 -d build/four_state/bad < tests/cases/four_state_blocks_without_reset.patch
 	! scripts/four_state.sh RTL=build/four_state/bad/rtl
+
+# Core reset against the flops behind fill_tready and reqN_ready, in a bench
+# that looks inside the design. It runs on rtl/ and then on a copy with the
+# stream register back on the ingress's own reset (tests/cases), where it
+# must fail on the fill port.
+RESET_EDGE_DIR := $(BUILD)/reset_edge
+RESET_EDGE_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module reset_edge_tb -o Vreset_edge_tb
+.PHONY: reset-edge
+reset-edge:
+	rm -rf $(RESET_EDGE_DIR) && mkdir -p $(RESET_EDGE_DIR)
+	$(RESET_EDGE_BUILD) -Mdir $(RESET_EDGE_DIR)/good $(MODELS) $(RTL) tb/reset_edge_tb.sv
+	$(RESET_EDGE_DIR)/good/Vreset_edge_tb | tee $(RESET_EDGE_DIR)/good.log
+	grep -qx 'BENCH PASS' $(RESET_EDGE_DIR)/good.log
+	mkdir -p $(RESET_EDGE_DIR)/bad && cp -r rtl $(RESET_EDGE_DIR)/bad/
+	patch -p1 -d $(RESET_EDGE_DIR)/bad < tests/cases/fill_reset_same_edge.patch
+	$(RESET_EDGE_BUILD) -Mdir $(RESET_EDGE_DIR)/bad/obj $(MODELS) $(RESET_EDGE_DIR)/bad/rtl/*.sv tb/reset_edge_tb.sv
+	$(RESET_EDGE_DIR)/bad/obj/Vreset_edge_tb | tee $(RESET_EDGE_DIR)/bad.log
+	grep -qx 'BENCH FAIL' $(RESET_EDGE_DIR)/bad.log
+	grep -m 1 'beat taken at edge 3 of core reset is not in the stream register' $(RESET_EDGE_DIR)/bad.log
 
 # Flat timing across both levels, one mode and corner per run, each beside
 # the top timed on the slice's abstract. The final netlists hold taps,

@@ -340,3 +340,56 @@ shows. Like every exception it carries its reason in the SDC.
        slices' scan ports the same way in func.
      - bench assertion on ``scan_en`` at every edge; mode shift in
        sign-off and flat timing; run T15
+
+Fill port reset after release 1.1
+---------------------------------
+
+A core reset applied in each cycle of a running stream, with a monitor at
+the ingress, showed that the fill port broke the rule that no port accepts
+a transfer while the logic behind it is in reset. The reading of the
+interface against release 1.1 that went with it found no other functional
+fault, and the documents were corrected where they were false or silent
+(J3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - ``fill_tready``'s flop and the stream register behind it took the
+       synchronized core reset at the same edge, so a beat offered at the
+       third edge after ``core_rst_n`` fell was accepted by a register
+       that was reset at that edge.
+     - major
+     - The stream register resets from a copy one edge later, and the
+       ready flop is held low while either reset is asserted, as in the
+       request stages. ``fill_tready`` rises one edge later after release,
+       at the fourth edge, with every ``reqN_ready``.
+     - ``make reset-edge`` (fails on release 1.1 and on
+       ``tests/cases/fill_reset_same_edge.patch``); bench runs ``resets``,
+       which check both readies' edges and reset at each beat of a block
+   * - J2
+     - In test mode the pins reset the ready flops and the stages behind
+       them at the same edge, so a transfer offered at that edge is
+       accepted and dropped (``make reset-edge`` with ``scan_mode`` high, 63
+       of 63 resets).
+     - minor
+     - None in the design. Test mode carries no functional traffic, and
+       the Test mode section of ``interface.rst`` says that no transfer may
+       be offered across a core reset there.
+     - bench run ``test_mode`` (readies' edges in test mode)
+   * - J3
+     - ``DROP_COUNT`` was typed read-clear, and the reset crossings'
+       reasons in ``signoff/wbuf.toml`` called assertion immediate. Ten
+       rules (held headers, fill rate under reads, bad slots in
+       ``wgtN_blocks``, reset edges, error row latency, unlisted register
+       bits, invalid directory entries, ``STATUS.framing``, the slice's
+       reset length and ``error`` pulse) were not stated.
+     - minor
+     - Documents and reasons corrected. The design was right in each case.
+     - doc

@@ -418,14 +418,18 @@ Test mode
 ---------
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so the pins
-reset their domains directly, and every clock gate is open. With ``scan_en``
-high every scanned flop shifts from its chain input. ``scan_in[0]`` and
-``scan_out[0]`` are the chain on ``reg_clk``, chains 1 and 2 are the top's
-``core_clk`` chains, and chains 3 to 18 are the slices' chains, four per
-slice. Every flop is scanned except the first stage of each synchronizer.
-Because ASAP7's scan flop has only an inverted output, a chain may invert
-its data between flops, and each chain's length and inversion parity are
-given in the flow's scan report.
+reset their domains directly, and every clock gate is open. ``fill_tready``
+and every ``reqN_ready`` then fall at the first ``core_clk`` edge after
+``core_rst_n`` falls and rise at the first edge after it rises. The stages
+behind them are reset at the same edge as the ready, so a beat or request
+offered at that edge is accepted and dropped, and no transfer may be offered
+across a core reset in test mode. With ``scan_en`` high every scanned flop
+shifts from its chain input. ``scan_in[0]`` and ``scan_out[0]`` are the
+chain on ``reg_clk``, chains 1 and 2 are the top's ``core_clk`` chains, and
+chains 3 to 18 are the slices' chains, four per slice. Every flop is scanned
+except the first stage of each synchronizer. Because ASAP7's scan flop has
+only an inverted output, a chain may invert its data between flops, and each
+chain's length and inversion parity are given in the flow's scan report.
 
 The slice boundary
 ------------------

@@ -13,11 +13,13 @@ start=$SECONDS
 # global placement, so the function sign-offs get most of the budget. The
 # top's is the longest step, mostly its mutant runs. The early sign-offs
 # start once placement ends, when the slice's function sign-off has about
-# finished, and take its share.
+# finished, and take its share. The reset edge bench builds twice in about
+# a minute on one thread, beside the function sign-offs.
 threads=${THREADS:-8}
 top_function_threads=$(( threads * 5 / 8 > 1 ? threads * 5 / 8 : 1 ))
 slice_function_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
 early_threads=$(( threads * 3 / 8 > 1 ? threads * 3 / 8 : 1 ))
+reset_edge_threads=$(( threads / 8 > 1 ? threads / 8 : 1 ))
 
 TIMEFORMAT='%0U %0S'
 step() {
@@ -39,6 +41,7 @@ step top-function signoff run signoff/wbuf.toml -j "$top_function_threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_wbuf &
 step slice-function signoff run signoff/wbuf_slice.toml -j "$slice_function_threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_wbuf_slice &
+step reset-edge make --no-print-directory reset-edge THREADS="$reset_edge_threads" &
 
 # Top synthesis beside the slice's placement
 # Synthesis keeps the slice as a black box and reads only its ports, which
@@ -76,7 +79,7 @@ flow &
 wait
 
 # Logs of the steps that failed
-steps=(top-function slice-function slice-synth slice-floorplan floorplan-abstract top-synth
+steps=(top-function slice-function reset-edge slice-synth slice-floorplan floorplan-abstract top-synth
   slice-place slice-early slice-abstract top-early)
 passed=0
 failed=0
