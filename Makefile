@@ -109,7 +109,7 @@ check-targets:
 # build/signoff_steps. A step whose prerequisite failed is not run and
 # counts as failed, since the views would otherwise build the top again.
 SIGNOFF_STEPS := slice-final slice-abstract top-final views signoff-slice signoff-top \
-  scan-sim four-state flat-timing check-abstract check-targets
+  scan-sim four-state flat-timing check-abstract check-targets reset-edge
 SIGNOFF_JOBS ?= 3
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 .PHONY: signoff-steps $(addprefix step-,$(SIGNOFF_STEPS))

@@ -287,6 +287,7 @@ Other targets:
 | `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix`, `make top-eco-hold` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps (the last, after the slew chains, off the port paths so that the abstract stays the same); each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
+| `make reset-edge` | a core reset at 64 offsets of a stream and request traffic that never pause, with a check after every edge that the stage behind each ready holds what it accepted, on the RTL and on its failing case |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, slow and fast corners |
 | `make check-targets` | floorplan, utilization, SLVT, channel and keep-out checks on the routed levels |
 | `make signoff` | every level to GDS, `signoff run` on both, and the checks above |
@@ -295,8 +296,9 @@ Other targets:
 | `make check-abstract` | each level's Liberty views against the full level at every port and corner, and the top's failing case |
 
 `signoff run` is the sign-off. The project's own scripts cover what it does
-not: the scan shift and four-state simulations, flat timing, each level's
-views against the full level, and the floorplan targets. Each of them was
+not: the scan shift and four-state simulations, the reset edge bench, flat
+timing, each level's views against the full level, and the floorplan
+targets. Each of them was
 seen to fail on its case in `tests/cases/`.
 
 A stage reruns only when the content of its inputs changes. `build/` may be
