@@ -35,6 +35,14 @@ if [[ -f $stamp && $(cat "$stamp") == "$digest" ]]; then
   exit 0
 fi
 
+# make -n still runs this line, because the command calls $(MAKE), so a dry
+# run only shows the command and leaves the stamp alone
+flags=${MAKEFLAGS%% *}
+if [[ $flags != -* && $flags == *n* ]]; then
+  echo "stage.sh: dry run of $stamp: $*"
+  exit 0
+fi
+
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
 "$@"

@@ -172,12 +172,26 @@ do-slice-eco-setup:
 	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_setup_extract.log; exit $${PIPESTATUS[0]}
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco_setup.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_setup.log; exit $${PIPESTATUS[0]}
 
+# Fill input hold against the sign-off's choice of reference register
+.PHONY: slice-eco-hold do-slice-eco-hold
+slice-eco-hold: slice-eco-setup
+	scripts/stage.sh $(SLICE_BUILD)/eco_hold.stamp $(SLICE_BUILD)/5_eco_setup.odb \
+	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/eco_hold.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_COMMON) \
+	  flow/common/reports.tcl flow/common/extract.tcl flow/common/eco_route.tcl flow/common/eco_droute.tcl \
+	  -- $(MAKE) --no-print-directory do-slice-eco-hold
+
+do-slice-eco-hold:
+	mkdir -p $(SLICE_BUILD)/logs
+	EXTRACT_DB=$(SLICE_BUILD)/5_eco_setup.odb EXTRACT_SPEF=$(SLICE_BUILD)/5_eco_setup.spef \
+	  $(SLICE_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_hold_extract.log; exit $${PIPESTATUS[0]}
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/eco_hold.tcl 2>&1 | tee $(SLICE_BUILD)/logs/eco_hold.log; exit $${PIPESTATUS[0]}
+
 # The final views come from the ECO stages, which route clean on the
 # uncongested floorplan (run S6). SLICE_FINAL_FROM=5_route takes them from
 # detailed routing instead.
-SLICE_FINAL_FROM ?= 5_eco_setup
+SLICE_FINAL_FROM ?= 5_eco_hold
 
-SLICE_FINAL_STAGE := $(if $(filter 5_eco_setup,$(SLICE_FINAL_FROM)),slice-eco-setup,$(if $(filter 5_eco_slew,$(SLICE_FINAL_FROM)),slice-eco-slew,$(if $(filter 5_eco_fast,$(SLICE_FINAL_FROM)),slice-eco-fast,$(if $(filter 5_eco_vt,$(SLICE_FINAL_FROM)),slice-eco-vt,$(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute)))))
+SLICE_FINAL_STAGE := $(if $(filter 5_eco_hold,$(SLICE_FINAL_FROM)),slice-eco-hold,$(if $(filter 5_eco_setup,$(SLICE_FINAL_FROM)),slice-eco-setup,$(if $(filter 5_eco_slew,$(SLICE_FINAL_FROM)),slice-eco-slew,$(if $(filter 5_eco_fast,$(SLICE_FINAL_FROM)),slice-eco-fast,$(if $(filter 5_eco_vt,$(SLICE_FINAL_FROM)),slice-eco-vt,$(if $(filter 5_eco,$(SLICE_FINAL_FROM)),slice-eco,slice-droute))))))
 slice-final: $(SLICE_FINAL_STAGE)
 	scripts/stage.sh $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb \
 	  $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/final.tcl $(SLICE_FLOW)/wbuf_slice.sdc $(SLICE_FINAL_COMMON) \
