@@ -136,6 +136,14 @@ T19    wbuf        ECO round 2, extraction   -12.4     -0.023    -16.4       0  
 T19    wbuf        Vt swap                   +12.4     0         +13.8       0         0                    not kept  not recorded
 T19    wbuf        hold and slew stage       +17.3     0         +5.7        0         0                    not kept  not recorded
 T19    wbuf        sign-off, --release       +17.3     0         +5.7 (FF)   0         0                    32,750    4,769 um2
+S12    wbuf_slice  global route, repaired    +10.9     0         +8.0        2 gcells  not run              not kept  not recorded
+S12    wbuf_slice  setup ECO, final views    +2.9      0         +7.0        2 gcells  0                    not kept  not recorded
+S12    wbuf_slice  sign-off                  +2.9      0         -3.5 (FF)   2 gcells  0                    not kept  3,342 um2
+S12h   wbuf_slice  fill input hold stage     +2.9      0         +7.4        2 gcells  0                    not kept  not recorded
+S12h   wbuf_slice  sign-off                  +2.9      0         +7.4 (FF)   2 gcells  0                    not kept  3,346 um2
+T20    wbuf        clock tree                +26.4     0         +7.6        not run   not run              32,036    4,903 um2
+T20    wbuf        global route, repaired    +4.1      0         -12.7       0         not run              not kept  not recorded
+T20    wbuf        ECO round 1, extraction   -53.4     -1.746    -10.8       0         0                    not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -155,7 +163,9 @@ the release run's tops from a clean checkout), ``s9_t16_release.rst`` (S9
 and T16, the release run with the register stages), ``s10_t17_t18.rst`` (the far
 flops, the routed port balance and the ECO guards, T17 in a scratch build
 and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
-one ``make signoff`` at one commit), ``abstract_derates.rst`` (the
+one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
+S12h and T20, the fill port reset mend and the slice's fill input hold
+stage), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own

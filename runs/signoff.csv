@@ -16,15 +16,15 @@ wbuf,timed_endpoints,28798
 wbuf,wire_length_um,545628
 wbuf_slice,bench_fit_rows_per_kcycle,1000
 wbuf_slice,bench_latency_cycles,11
-wbuf_slice,cell_area_um2,3354.49
+wbuf_slice,cell_area_um2,3345.67
 wbuf_slice,core_area_um2,18649
 wbuf_slice,die_area_um2,19267.9
 wbuf_slice,excepted_endpoints,0
 wbuf_slice,exceptions,3
-wbuf_slice,hold_slack_ns,5.1e-05
+wbuf_slice,hold_slack_ns,0.007398
 wbuf_slice,period_ns,0.889
-wbuf_slice,power_mw,65.6787
-wbuf_slice,setup_slack_ns,0.004592
+wbuf_slice,power_mw,65.6783
+wbuf_slice,setup_slack_ns,0.002859
 wbuf_slice,synth_cells,21676
 wbuf_slice,timed_endpoints,19993
-wbuf_slice,wire_length_um,299925
+wbuf_slice,wire_length_um,302096

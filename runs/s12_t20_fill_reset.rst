@@ -1,0 +1,97 @@
+S12, S12h and T20: the fill port reset mend
+===========================================
+
+The fill ingress took a beat at the edge at which its stream register was
+reset (design review J1). The mend is in the top's RTL only: the stream
+register now takes a reset copy one edge after ``fill_tready``'s flop, as
+the request stages do (commit fbecc68). The top had to be laid out again.
+This machine's build folder started empty, so the slice was built again
+from the same inputs as release 1.1's S11, and the top was laid out once,
+on that slice's views.
+
+S12 and S12h
+------------
+
+S12 is the slice of ``make slice-abstract`` at 0ce239c with the stamp
+change of cae00f2, which names only the slice's own RTL files and changes
+nothing that the stages read. Its clock tree stage ended at another of the
+mirroring results that S11's record describes::
+
+    S11  [INFO DPL-0022] HPWL after           248403.6 u
+    S12  [INFO DPL-0022] HPWL after           248403.4 u
+
+S12's sign-off failed on one fill input, in every mode and corner::
+
+    fail hold/func/SS: -0.0006 ns (at least 0), fill_data[46] to u_fill.g_entry[2].data[46]$_DFF_P_/D
+    fail hold/func/FF: -0.003543 ns (at least 0), fill_data[46] to u_fill.g_entry[2].data[46]$_DFF_P_/D
+
+The flow's last view read +7.0 ps there. Timed again on S12's final
+database, every fill input read 10.55 ps better in the flow than at
+sign-off (fill_data[46] +7.01 against -3.54 ps, fill_data[119] +13.86
+against +3.30 ps). The input budgets count from the register nearest the
+clock's mean arrival, and the two pick different ones on their own
+extractions: the flow ``u_align.aligned_bytes[100]`` at 189.9 ps at FF,
+sign-off ``u_plane_decode.row_weights[92]`` at 179.3 ps. The fast ECO
+buffers fill inputs under 15 ps in its own view, but fill_data[46] was
+above that then, and the slew and setup stages after it took 8 ps from
+the path.
+
+A new last ECO stage, ``make slice-eco-hold`` (``eco_hold.tcl``, commit
+18f55da), runs after the setup swaps and buffers every fill input still
+under 20 ps of hold at FF in the flow's view, the hold margin of 8 ps plus
+12 ps for the choice of reference register. On S12 it buffered 56 inputs
+and routed clean. S12h is S12 with that stage, and its final views come
+from it. The slice's LEF is unchanged, and its Liberty views differ at the
+fill inputs.
+
+===================  ==========  ==========
+Slice sign-off       S12         S12h
+===================  ==========  ==========
+Setup, SS            +2.9 ps     +2.9 ps
+Hold, SS             -0.6 ps     +22.7 ps
+Hold, TT             -0.9 ps     +14.6 ps
+Hold, FF             -3.5 ps     +7.4 ps
+Port skew, SS        25.5 ps     25.5 ps
+Clock slew, TT       51.7 ps     51.7 ps
+IR drop, VSS         0.70%       0.70%
+Cell area            3,341.6     3,345.7
+Verdict              FAIL        PASS
+===================  ==========  ==========
+
+The worst hold of S12h at FF is inside the slice
+(``u_control.g_charge[57].beats[3]`` to a scan input), and at SS it is
+the input ``fill_first`` (+22.7 ps). A dry run (``make -n``) had first written
+the new stage's stamp without running it, since each slice stage's command
+calls ``$(MAKE)`` and make runs such lines even in a dry run. ``stage.sh``
+now only prints the command when make's flags hold ``n``. The stage's
+first real run routed clean, but its stamp was lost because ``stage.sh``
+was edited while it ran (bash reads a script as it goes), so the stage was
+run once more from its committed script (18f55da); S12h is that run.
+
+S12h was built in a second checkout at 18f55da, from a copy of S12's build
+folder whose stamps all matched, and its sign-off there and in this
+checkout (``signoff run --record``) read SIGNOFF PASS with 28 checks. Its
+figures are in ``runs/signoff.csv``.
+
+T20
+---
+
+T20 is the top with the mended RTL, from one ``make signoff`` at 41eddaa
+in this checkout. Its synthesis, floorplan, placement, clock tree, global
+and detailed routing ran on S12's views. S12h's views, whose LEF is the
+same, took their place while T20's detailed routing ran, so the ECO stages
+and the final stage time the slices by S12h. The ``make signoff`` was
+stopped at that point, since its later steps would have judged S12, and
+the steps after ``top-final`` were run by hand. A ``make signoff`` in a
+clean clone lays the top out on the final slice's views from the start.
+
+===============================  ========  ========  =========  ========
+T20 (slow corner)                WNS (ps)  TNS (ns)  Hold (ps)  T19
+===============================  ========  ========  =========  ========
+clock tree                       +26.4     0         +7.6       -21.7
+global route, before repair      -35.0     -0.036    -30.1      -48.1
+global route, repaired           +4.1      0         -12.7      +8.3
+ECO round 1, extraction          -53.4     -1.746    -10.8      -62.0
+===============================  ========  ========  =========  ========
+
+Global routing ended with no overflow (18.2% usage).

@@ -10,24 +10,27 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top T19, the release 1.1 layout](runs/img/wbuf_final.png)
 
-**Status: release 1.1 is signed off. One `make signoff` in a clean clone
-at commit 2e07254 built both levels, S11 and T19, and `signoff run
---release` reads SIGNOFF PASS on each (slice 28 checks, top 29).** The
-checkout did not move during the run. T19 meets setup by 17.3 ps at SS
-and hold by 5.7 ps at FF, with no pin over the slew limit, clock slew
-43.1 ps at TT, port skew 30.2 ps at SS and IR drop 1.75%; DRC, LVS,
-equivalence, gate simulation, bench, coverage and mutants pass. S11 meets
-setup by 4.6 ps and hold by 0.05 ps (`runs/s11_t19_release.rst`).
-Nothing is open in either sign-off and `signoff/pending` is empty; what
-stays open outside it, thin margins and a flow that does not repeat
-exactly among them, is listed under Known weaknesses.
+**Status: the fill port reset mend (design review J1) is in the RTL and
+the bench, and the top is being laid out again on it.** The slice S12h,
+built on this machine from release 1.1's slice RTL with a new last stage
+for fill input hold, reads SIGNOFF PASS (28 checks, setup +2.9 ps at SS,
+hold +7.4 ps at FF). The top T20, with the mended ingress, is in its ECO
+stages; its sign-off, flat timing and hand-off views follow
+(`runs/s12_t20_fill_reset.rst`). Until they land, release 1.1 (S11 and
+T19, tag `v1.1` at 5a164b0) is the last signed-off top, and its fill port
+takes a beat at the edge at which the register behind it is reset.
 
-Flat timing across both levels on S11 and T19 passes in modes func and
-shift at both corners. Every slice budget is met, the least margin is 37.5
-ps (`u_slice2` `wgt_data[63]` at SS), and the slack through the slice
-ports is positive in every context. Both levels' Liberty views carry the
-SDC's derates and agree with their full level within 2.5 ps at every port
-and corner (`make check-abstract` in the same run).
+Release 1.1's results follow. One `make signoff` in a clean clone at
+commit 2e07254 built both levels, S11 and T19, and `signoff run
+--release` read SIGNOFF PASS on each (slice 28 checks, top 29). T19 meets
+setup by 17.3 ps at SS and hold by 5.7 ps at FF, with no pin over the
+slew limit, clock slew 43.1 ps at TT, port skew 30.2 ps at SS and IR drop
+1.75%; DRC, LVS, equivalence, gate simulation, bench, coverage and
+mutants pass. S11 meets setup by 4.6 ps and hold by 0.05 ps
+(`runs/s11_t19_release.rst`). Flat timing across both levels on S11 and
+T19 passes in modes func and shift at both corners, with a least budget
+margin of 37.5 ps (`u_slice2` `wgt_data[63]` at SS). Both levels' Liberty
+views agree with their full level within 2.5 ps at every port and corner.
 
 ## Targets and results
 
@@ -70,9 +73,12 @@ review or a failing test.
 Known weaknesses:
 
 - The slice's flow picks another reference register for its input
-  budgets than sign-off does, so its view read the fill inputs' hold 10 ps
-  better. The fast-corner ECO buffers every fill input under 15 ps, which
-  is a margin, not a cure. `repair_design` cannot mend slew on a read SPEF
+  budgets than sign-off does, so its view reads the fill inputs' hold
+  about 10 ps better (10.55 ps on S12). The fast-corner ECO buffers every
+  fill input under 15 ps, and the last ECO stage (`make slice-eco-hold`)
+  every fill input still under 20 ps, which is a margin, not a cure. S12,
+  built before that stage, missed hold by 3.5 ps at one fill input at
+  sign-off. `repair_design` cannot mend slew on a read SPEF
   and sees none on placement estimates, so the slew ECO (`eco_slew.tcl`)
   chains buffers by script on the nets over 290 ps at SS (run S7).
 - Release 1.1 is the first `make signoff` that ran through at one
