@@ -62,8 +62,18 @@ foreach name [slew_nets 320.0 30.0 $build/eco_hold_slew_before.rpt] {
 chain_slew_nets $slow_nets 20.0 BUFx4f_ASAP7_75t_L
 
 # Buffers of BUFx16f and up before more than 40 loads near them, as in the
-# last fixes (T18: 20 pins up to 332 ps at FF after them)
-foreach name [slew_nets 320.0 30.0 $build/eco_hold_slew_sized.rpt] {
+# last fixes (T18: 20 pins up to 332 ps at FF after them). A net that the
+# chains above only sized is split too, even where this session's view of
+# the old wire then reads it under the limit (T20: place3286, sized to
+# BUFx16f for 98 near loads, read 364 ps at SS at sign-off).
+set sized_nets {}
+foreach name $slow_nets {
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  if {![llength [get_cells -of_objects $loads -filter "name =~ slew_buf_*"]]} {
+    lappend sized_nets $name
+  }
+}
+foreach name [lsort -unique [concat $sized_nets [slew_nets 320.0 30.0 $build/eco_hold_slew_sized.rpt]]] {
   set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
   if {[llength [get_cells -of_objects $loads -filter "name =~ slew_buf_*"]]} continue
