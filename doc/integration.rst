@@ -10,8 +10,9 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. The hand-off is release 1.1 (next section), whose figures
-replace those of the tables where they differ. The tables' figures come
+``plan.rst``. The hand-off is release 1.1 (its section below), whose
+figures replace those of the tables where they differ. S12h and T20s, the
+next section, carry the fill port reset mend and are not yet signed off. The tables' figures come
 from the earlier final runs of both levels, S8 for
 the slice (``runs/s8_t9_rebuild.rst``) and T11 for the top, which is T9's
 flow with the two staging macros 2.16 um apart and a last ECO stage
@@ -25,6 +26,33 @@ ps, IR drop 1.63%). ``runs/signoff.csv`` now holds S11's and T19's. Where
 a table below gives figures from T11's earlier sign-off runs, after the Vt
 swap or the stage's first version, it says so. They differ from the final
 views by a few ps at most. The open items are listed at the end.
+
+S12h and T20s
+-------------
+
+S12h and T20s (``runs/s12_t20_fill_reset.rst``) carry the fill port reset
+mend. ``fill_tready`` falls at the third ``core_clk`` edge after
+``core_rst_n`` falls and rises at the fourth after it rises, one edge later
+than in release 1.1, with every ``reqN_ready`` (``interface.rst``, Resets).
+The outline, pins and the slice's LEF are release 1.1's. The differences
+in figures are these:
+
+* The slice S12h has a buffer at 56 more fill inputs, from the new stage
+  ``make slice-eco-hold``, so its Liberty views differ at those inputs. It
+  meets setup by 2.9 ps at SS and hold by 7.4 ps at FF, and reads SIGNOFF
+  PASS with ``--release`` (29 checks).
+* The top T20s meets setup by 29.5 ps at SS and hold by 4.2 ps
+  at FF, with clock slew 45.4 ps at TT, port skew 43.6 ps at SS
+  and IR drop 1.65%. It misses the slew limit at 6 pins at SS and 15
+  at FF (up to 335.3 ps at FF), all loads of one net, so it reads SIGNOFF
+  FAIL on that check alone.
+* Flat timing has positive slack in func and shift at both corners (worst
+  setup +5.0 ps at SS, worst hold +0.1 ps in shift at SS). The fill inputs
+  of ``u_slice3`` exceed their 400 ps budget by up to 199.9 ps at SS,
+  because the fill stage beside that slice is clocked 289 ps after the
+  top's mean, behind a slew chain on its clock net. They still meet setup
+  by 57.2 ps. Every other budget is met.
+* Each level's Liberty views agree with the full level within 2.0 ps at every port and corner (slice 1.0 ps, top 2.0 ps at ``fill_credit1[7]`` setup, SS), by ``make check-abstract`` on S12h and T20s.
 
 Release 1.1
 -----------
@@ -523,16 +551,24 @@ levels' Liberty views.
 Open items
 ----------
 
-Neither level has an open item in its sign-off on release 1.1, and
-``signoff/pending`` is empty. These items lie outside the sign-off
-command; each is in the README's known weaknesses.
+Neither level has an open item in its sign-off on release 1.1. On S12h
+and T20s, ``signoff/pending`` lists the two misses of the top: the slew
+limit at the loads of ``net3276`` and the fill budget of ``u_slice3`` in
+flat timing. The items below lie outside the sign-off command; each is in
+the README's known weaknesses.
 
 ==========================  =====================================================
 Item                        State
 ==========================  =====================================================
-thin margins                slice hold +0.05 ps at SS at ``fill_first`` (S11);
-                            top hold +5.7 ps at FF; flat timing's top hold in
-                            shift at FF +1.6 ps (T19)
+thin margins                slice setup +2.9 ps at SS (S12h); top hold
+                            4.2 ps at FF and port skew 43.6 ps of
+                            44.45 ps (T20s); flat timing's hold in shift at SS
+                            +0.1 ps
+T20s layout history         laid out on S12's views to detailed routing and on
+                            S12h's after, with its last stage run again in a
+                            second checkout; ``make signoff`` lays it out anew
+rtl check                   29 RTL registers listed under ``[[retimed]]``; 76
+                            compare points rest on random cycles
 repeatability               the slice's clock tree stage gives one of several
                             results from the same inputs (``optimize_mirroring``
                             inside the session); a new ``make signoff`` can end

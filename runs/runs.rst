@@ -144,6 +144,12 @@ S12h   wbuf_slice  sign-off                  +2.9      0         +7.4 (FF)   2 g
 T20    wbuf        clock tree                +26.4     0         +7.6        not run   not run              32,036    4,903 um2
 T20    wbuf        global route, repaired    +4.1      0         -12.7       0         not run              not kept  not recorded
 T20    wbuf        ECO round 1, extraction   -53.4     -1.746    -10.8       0         0                    not kept  not recorded
+T20    wbuf        ECO round 2, extraction   -36.1     -0.341    -34.1       0         0                    not kept  not recorded
+T20    wbuf        Vt swap                   +0.2      0         +8.1        0         0                    not kept  not recorded
+T20    wbuf        hold and slew stage       +31.6     0         +4.1        0         0                    not kept  not recorded
+T20    wbuf        sign-off                  +29.6     0         +4.1 (FF)   0         0                    not kept  4,956 um2
+T20s   wbuf        hold and slew stage       +31.5     0         +4.2        0         0                    not kept  not recorded
+T20s   wbuf        sign-off                  +29.5     0         +4.2 (FF)   0         0                    33,902    4,957 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -164,8 +170,8 @@ and T16, the release run with the register stages), ``s10_t17_t18.rst`` (the far
 flops, the routed port balance and the ECO guards, T17 in a scratch build
 and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
 one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
-S12h and T20, the fill port reset mend and the slice's fill input hold
-stage), ``abstract_derates.rst`` (the
+S12h, T20 and T20s, the fill port reset mend, the slice's fill input
+hold stage and the top's load split), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own

@@ -174,6 +174,7 @@ to -363.0 ps and fail. ``make check-targets`` passed: west column 51.7%
 (target 52%), widest plain channel 11.88 um, every pin on its edge and
 layer, every flop but the synchronizers' first stages on a chain.
 
-Pictures: ``img/wbuf_place.png`` and ``img/wbuf_final.png`` show T19 after
-placement and at the end, ``img/wbuf_slice_place.png`` and
-``img/wbuf_slice_final.png`` S11.
+Pictures: at tag v1.1 (5a164b0), ``img/wbuf_place.png`` and
+``img/wbuf_final.png`` show T19 after placement and at the end, and
+``img/wbuf_slice_place.png`` and ``img/wbuf_slice_final.png`` S11. Later
+commits hold S12h's and T20's in their place.

@@ -137,3 +137,99 @@ those RTL registers under ``[[retimed]]`` with that reason. With it the
 check passes (``--only rtl``, 7 items), and 76 of 20,254 compare points
 rest on 20,000 random cycles; 25 registers behind the list, among them
 ``u_stage1.descriptor_count``, never changed in those cycles.
+
+T20s
+----
+
+T20s is T20 with the hold and slew stage run again at 1637773 (``make -o
+top-eco-fix top-final`` in the second checkout, from a copy of T20's build
+folder), then copied back into this checkout's build folder. The stage
+split ``net3286`` into four strips behind BUFx8 (25, 25, 25 and 23 loads)
+and routed clean at the first attempt::
+
+    ECO: place3286 sized from BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L for 98 near loads
+    ECO: split_buf_0 drives 25 loads of net3286
+    ECO: wires of 324 nets removed, around 13 changed and 129 neighbouring cells
+
+Its final views read setup +31.5 ps and hold +4.2 ps.
+
+T20s's sign-off (``signoff run --record``, with the ``[[retimed]]``
+entry) reads SIGNOFF FAIL with 28 checks passed and one failed::
+
+    fail slew/func/SS: 6 pins over; worst _21844_/A2 0.3251 ns (at most 0.32), _21849_/A2 0.3249 ns (at most 0.32)
+    fail slew/func/FF: 15 pins over; worst _21844_/A2 0.3352 ns (at most 0.32), _21849_/A2 0.335 ns (at most 0.32)
+    SIGNOFF FAIL wbuf (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The split mended ``net3286``. The pins left over are loads of ``net3276``,
+a BUFx10 before 79 loads, which the stage's report names after its fixes
+(``ECO: 1 nets over the slew limit: net3276``) but does not split, since
+its driver is smaller than a BUFx16f. A split for every such net, or a
+stage that fails while a net stays over, is the next fix. It is in
+``signoff/pending``.
+
+=====================================  ===========================================
+T20s sign-off                          Figure
+=====================================  ===========================================
+Setup, func                            +29.5 ps at SS
+Hold, func                             +8.1 ps at SS, +7.7 ps at TT, +4.2 ps at FF
+Shift                                  setup +684.0 ps at SS, hold +4.2 ps at FF
+Outputs, func                          setup +109.6 ps at SS (``wgt2_data[53]``), hold +42.8 ps at FF (``req1_ready``)
+Slew                                   6 pins over at SS, 15 at FF (net3276, up to 335.3 ps)
+Clock slew                             45.4 ps at TT (limit 60)
+Port register skew, core_clk           43.6 ps (limit 44.45)
+IR drop                                VDD 1.50%, VSS 1.65%
+Power                                  290.7 mW (estimate, macros' typical views)
+Mutants                                100% of all, 95% of control (98 survives)
+Coverage                               100% lines, 99.7% branches
+Layout and function checks             DRC, LVS, equivalence, rtl and gate simulation pass
+Cells placed, cell area                33,902, 4,957.0 um2
+=====================================  ===========================================
+
+Checks after the layouts
+------------------------
+
+Flat timing (``make flat-timing``) on S12h and T20s has positive slack in
+every mode and corner, and fails on one budget class in func at SS::
+
+    Worst context for the budgets: u_slice3, fill at fill_data[220] with -199.9 ps left
+
+====================  ==========  ==========  ==========  ==========
+Flat timing           func, SS    func, FF    shift, SS   shift, FF
+====================  ==========  ==========  ==========  ==========
+worst setup (ps)      +5.0        +223.3      +684.0      +792.7
+worst hold (ps)       +8.1        +4.2        +0.1        +4.2
+least budget margin   -199.9      66.1        336.4       491.7
+====================  ==========  ==========  ==========  ==========
+
+All 259 fill inputs of ``u_slice3`` are over their 400 ps budget at SS.
+The fill stage beside that slice is clocked at 892.9 ps, 289 ps after the
+top's mean (603.6 ps), because the first ECO round's slew chains put seven
+BUFx4f on its clock net, ``stage_clock_fill_3_hub_net``, which that round
+had listed among its 24 nets over the slew limit. The paths still meet
+setup by 57.2 ps, because the wire from the stage into the slice is short.
+T19 had no such chain. The slew chains should leave
+a clock net to the clock repair, and the fix needs a new layout of the
+top from its first ECO round. Every other budget is met (least 15.6 ps,
+``u_slice3`` ``core_rst_n``, then 47.5 ps at ``u_slice2``'s weights). T20
+gave the same flat figures within 0.8 ps.
+
+``make check-abstract`` on S12h and T20s passed: the slice's views within
+1.0 ps of the full level and the top's within 2.0 ps (``fill_credit1[7]``
+setup at SS), against a tolerance of 5 ps; the views from the wrong corner
+differ by up to -375.2 ps and fail. ``make scan-sim`` shifted all 19 of the
+top's chains (19,778 flops) and the slice's 4, and failed on its bad case.
+``make four-state``, ``make check-targets`` (west column 51.8% against 52%,
+widest plain channel 11.88 um) and ``make reset-edge`` passed.
+
+Pictures: ``img/wbuf_place.png`` and ``img/wbuf_final.png`` show T20 after
+placement and T20s at the end, ``img/wbuf_slice_place.png`` and
+``img/wbuf_slice_final.png`` S12h.
+
+Not run
+-------
+
+No ``make signoff`` ran through for this pair, and the top's ``signoff run
+--release`` was not run, since its plain run fails. The top was not laid
+out again with either fix, and no release was tagged. CI passed on a clean
+clone of 18f55da (``.ci/run`` with an empty HOME and ``THREADS=4``, 12 min
+24 s, beside the top's flow).

@@ -183,7 +183,7 @@ At tag v1.0, ``runs/img/wbuf_place.png`` and ``runs/img/wbuf_final.png``
 showed T16 after placement and after detailed routing,
 ``runs/img/wbuf_slice_place.png`` and ``runs/img/wbuf_slice_final.png`` S9
 after placement and after its last ECO stage. The final pictures now show
-the latest runs (``s11_t19_release.rst``).
+the latest runs (``s12_t20_fill_reset.rst``).
 
 Not run
 -------

@@ -8,17 +8,24 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top T19, the release 1.1 layout](runs/img/wbuf_final.png)
+![Top T20, with the fill port reset mend](runs/img/wbuf_final.png)
 
-**Status: the fill port reset mend (design review J1) is in the RTL and
-the bench, and the top is being laid out again on it.** The slice S12h,
-built on this machine from release 1.1's slice RTL with a new last stage
-for fill input hold, reads SIGNOFF PASS (28 checks, setup +2.9 ps at SS,
-hold +7.4 ps at FF). The top T20, with the mended ingress, is in its ECO
-stages; its sign-off, flat timing and hand-off views follow
-(`runs/s12_t20_fill_reset.rst`). Until they land, release 1.1 (S11 and
-T19, tag `v1.1` at 5a164b0) is the last signed-off top, and its fill port
-takes a beat at the edge at which the register behind it is reset.
+**Status: the fill port reset mend (design review J1) is in the RTL, the
+bench and a new top layout, T20s, which is not yet signed off.** The slice
+S12h, built on this machine from release 1.1's slice RTL with a new last
+stage for fill input hold, reads SIGNOFF PASS with `--release` (29
+checks; setup +2.9 ps at SS, hold +7.4 ps at FF). T20s, the top with the
+mended ingress on S12h, reads SIGNOFF FAIL on one check, electrical: 6
+pins at SS and 15 at FF over the 320 ps slew limit (up to 335.3 ps), all
+on one net of 79 loads. Every other check passes, setup by 29.5 ps at
+SS and hold by 4.2 ps at FF. Flat timing across both levels has
+positive slack in func and shift at both corners, but the fill inputs of
+`u_slice3` exceed their 400 ps budget by up to 199.9 ps at SS, because a
+slew chain sits on the clock net of that slice's fill stage. Both misses
+are listed in `signoff/pending` and under Known weaknesses
+(`runs/s12_t20_fill_reset.rst`). Release 1.1 (S11 and T19, tag `v1.1` at
+5a164b0) stays the last signed-off top, and its fill port takes a beat at
+the edge at which the register behind it is reset.
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
@@ -38,30 +45,30 @@ views agree with their full level within 2.5 ps at every port and corner.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +4.6 ps; top +17.3 ps | S11 and T19 sign-off, 2e07254 |
-| Hold, every corner and mode, extracted | met | slice +0.05 ps at SS; top +5.7 ps at FF | S11 and T19 sign-off, 2e07254 |
-| Global routing overflow | none | slice one congestion entry (usage 17 of 16), top 0 | S11, T19 |
-| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S11, T19 |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.75% (worst rail) at the bumps | S11 and T19 sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice 31.8 ps; top 30.2 ps at SS | S11 and T19 sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +2.9 ps; top +29.5 ps | S12h and T20s sign-off |
+| Hold, every corner and mode, extracted | met | slice +7.4 ps at FF; top +4.2 ps at FF | S12h and T20s sign-off |
+| Global routing overflow | none | slice two congestion entries (usage 16 of 15), top 0 | S12, T20 |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S12h, T20s |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.65% (worst rail) at the bumps | S12h and T20s sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 25.5 ps; top 43.6 ps | S12h and T20s sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
-| Top west column utilization | 52% | 51.7% | T19, `make check-targets` |
+| Top west column utilization | 52% | 51.8% | T20s, `make check-targets` |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
-| SLVT share | at most 35% of cells | slice 8.4%; top 6.9% after the clock tree, and the ECO stages swapped 26 more cells to SLVT | S11, T19 |
+| SLVT share | at most 35% of cells | slice 9.4%; top 5.1% after the clock tree, and the ECO stages swapped 166 more cells to SLVT | S12, T20 |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 31,777 after the clock tree (25,391 synthesized), with the register stages | T19 |
+| Top cells of its own | about 14,000 | 32,036 after the clock tree (25,455 synthesized), with the register stages | T20 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | S11 and T19 sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | S11 and T19 sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | S11 and T19 sign-off |
-| Flat timing across both levels | budgets met | passes in func and shift at SS and FF; least margin 37.5 ps (u_slice2 weights at SS), 65.6 ps at FF (u_slice2 weights); slack through the slice ports positive in every context | `make flat-timing` on S11 and T19 |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 29 checks; both with `--release` | S11 and T19, one `make signoff` at 2e07254 |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | T20s and S12h sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | T20s and S12h sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | T20s and S12h sign-off |
+| Flat timing across both levels | budgets met | **missed**: slack positive in func and shift at SS and FF, but `u_slice3`'s fill inputs use up to 599.9 ps of 400 at SS; every other budget met (least 15.6 ps) | `make flat-timing` on S12h and T20s |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS with `--release`, 29 checks; top **SIGNOFF FAIL**, 28 passed, electrical failed (15 pins over the slew limit at FF) | S12h and T20s |
 
-The sign-off figures in the table come from the sign-off of S11 and T19
-in one `make signoff` at 2e07254, whose main figures `signoff run
+The sign-off figures in the table come from the sign-off runs of S12h and
+T20s (`runs/s12_t20_fill_reset.rst`), whose main figures `signoff run
 --record` wrote to `runs/signoff.csv`. The other layout figures come from
-the runs in `runs/runs.rst` and from `make check-targets` on the T19, T6
+the runs in `runs/runs.rst` and from `make check-targets` on the T20s, T6
 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
@@ -72,6 +79,32 @@ review or a failing test.
 
 Known weaknesses:
 
+- Flat timing on T20s misses one budget. The fill inputs of `u_slice3` use
+  up to 599.9 ps of their 400 ps at SS (`fill_data[220]`), though they
+  still meet setup by 57.2 ps. The first ECO round's slew chains put seven
+  BUFx4f on the clock net of that slice's fill stage
+  (`stage_clock_fill_3_hub_net`), which clocks the stage 289 ps after the
+  top's mean. The slew chains should leave clock nets to the clock
+  repair; that fix is not written, and the top is not laid out again.
+- T20s misses the slew limit at 6 pins at SS and 15 at FF (up to 335.3
+  ps at FF), all loads of `net3276`, a BUFx10 before 79 loads. The hold
+  and slew stage names the net after its fixes but splits only nets
+  behind a BUFx16f or larger. A split for every such net is not written.
+- T20s is not the product of one `make signoff`. Its stages up to detailed
+  routing ran on S12's views and its ECO stages on S12h's (the same LEF),
+  its `make signoff` was stopped after `top-final`, and its hold and slew
+  stage was run again in a second checkout with the load split
+  (`runs/s12_t20_fill_reset.rst`). Its stamps therefore do not match, and
+  `make signoff` at this commit lays the top out again.
+- The top's `rtl` check lists 29 RTL registers under `[[retimed]]` (room
+  limit bits that synthesis ties to constants, and the staging buffers'
+  read pointers), so 76 of 20,254 compare points rest on 20,000 random
+  cycles, and 25 registers behind the list never changed in them. T19 had
+  passed without the list; why T20 differs there was not traced.
+- In test mode the reset pins reset the ready flops and the stages behind
+  them at the same edge, so a transfer offered at that edge is dropped
+  (design review J2). The interface forbids transfers across a core reset
+  in test mode.
 - The slice's flow picks another reference register for its input
   budgets than sign-off does, so its view reads the fill inputs' hold
   about 10 ps better (10.55 ps on S12). The fast-corner ECO buffers every
@@ -96,7 +129,9 @@ Known weaknesses:
   (`runs/s11_t19_release.rst`). Mirroring in a session of its own is the
   fix that this points to, and is not yet in the flow. T17 and T18 share
   their placement and tree stage exactly, at six and eight threads, and
-  part at global routing (-47.3 ps against -31.4 ps before repair).
+  part at global routing (-47.3 ps against -31.4 ps before repair). S12,
+  this machine's build from S11's inputs, ended that stage at another of
+  those results (248403.4 um).
 - The ECO's port balance chases a moving mean. Its clock sink buffers move
   the mean later (23 ps in T18's first round), and the next round then
   finds the request stages early again. The tree leaves some `u_stage0`
@@ -112,10 +147,9 @@ Known weaknesses:
   stage `make top-eco-hold` after them repaired both on T18h, and in T19,
   within one `make signoff`, found no net over the slew limit and changed
   one cell.
-- Margins are thin. The slice's hold at sign-off is 0.05 ps at SS, at the
-  input `fill_first` at its budget, and 1.2 ps at FF (S11; S10 had 0.8
-  ps). The top's hold is 5.7 ps at FF, and flat timing's top hold in
-  shift at FF 1.6 ps. The least flat timing budget margin is 37.5 ps.
+- Margins are thin. S12h's setup is 2.9 ps at SS and its hold 7.4 ps at
+  FF. T20's hold is 4.2 ps at FF and its port skew 43.6 ps against
+  44.45 ps, and flat timing's worst hold is 0.4 ps, in shift at SS.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -290,7 +324,7 @@ Other targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-droute slice-final slice-abstract` | slice stages under `build/wbuf_slice/`, to the GDS and the abstract |
 | `make top-synth top-floorplan top-place top-cts top-route top-droute top-final` | top stages under `build/wbuf/`, to the GDS with the routed slice |
-| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix`, `make top-eco-hold` | timing, hold and slew repair on the extracted routing, and the slice's Vt swaps (the last, after the slew chains, off the port paths so that the abstract stays the same); each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
+| `make slice-eco`, `make slice-eco-vt`, `make slice-eco-fast`, `make slice-eco-slew`, `make slice-eco-setup`, `make slice-eco-hold`, `make top-eco`, `make top-eco2`, `make top-eco-vt`, `make top-eco-fix`, `make top-eco-hold` | timing, hold and slew repair on the extracted routing, the slice's Vt swaps (after the slew chains, off the port paths) and its last fill input hold buffers; each level's final views come from its last ECO stage by default (`SLICE_FINAL_FROM`, `TOP_FINAL_FROM` take an earlier one) |
 | `make scan-sim` | scan shift simulation through every chain of both levels, and its failing case |
 | `make four-state` | four-state power-up in Icarus on the RTL and the top's gate netlist, and its failing case |
 | `make reset-edge` | a core reset at 64 offsets of a stream and request traffic that never pause, with a check after every edge that the stage behind each ready holds what it accepted, on the RTL and on its failing case |
