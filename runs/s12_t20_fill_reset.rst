@@ -83,7 +83,11 @@ same, took their place while T20's detailed routing ran, so the ECO stages
 and the final stage time the slices by S12h and the final GDS holds
 S12h's layout. The ``make signoff`` was stopped at that point, leaving its
 ``top-final`` step to finish, since its later steps would have judged S12,
-and the steps after ``top-final`` were run by hand. A ``make signoff`` at
+and the steps after ``top-final`` were run by hand. The checkout moved to
+18f55da (the slice's hold stage and ``stage.sh``) at the same time; the
+running ``top-final`` had read its makefiles before, and its later stages
+ran the new ``stage.sh``, whose change acts only in a dry run, and read no
+other file that the move changed. A ``make signoff`` at
 this commit lays the top out again on the final slice's views.
 
 ===============================  ========  ========  =========  ========
