@@ -313,8 +313,9 @@ abstract, synthesizes the top, and runs `signoff --early` on both levels.
 Independent steps run side by side, each with its log in `build/ci/`, and
 a table of steps with their times closes the run. On clean clones of this
 machine it took 5 minutes 32 seconds at commit 17800a7, with a top flow
-running beside it, and 8 minutes 15 seconds at 98c4599, beside two
-sign-off runs of the top, with every step passing.
+running beside it, 8 minutes 15 seconds at 98c4599, beside two
+sign-off runs of the top, and 5 minutes 0 seconds at 9e782ad, with the
+reset edge bench among its 11 steps, each time with every step passing.
 
 Other targets:
 
