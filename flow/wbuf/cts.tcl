@@ -175,30 +175,57 @@ foreach {root slice} $stage_roots {
   set name [$root getName]
   set ungated {}
   set gates {}
-  set sum_x 0
-  set sum_y 0
+  set gate_pins {}
   set loads [lsearch -all -inline -not -exact [[[$root findITerm Y] getNet] getITerms] [$root findITerm Y]]
   foreach iterm $loads {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend gates $inst
+      lappend gate_pins $iterm
     } else {
       lappend ungated $iterm
     }
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
   }
 
-  # A hub at the stage's middle takes its gates and ungated flops. A
-  # request stage can stand 200 um from its slice's clock pin, so the hub
-  # is fed from the root through repeaters like a slice feed.
-  set hub_x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
-  set hub_y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
-  set hub [make_buffer ${name}_hub BUFx12_ASAP7_75t_L $hub_x $hub_y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect [[$hub findITerm Y] getNet]
+  # The clock gates take a hub at their mean, and the ungated flops a hub
+  # of their own at theirs, each fed from the root through repeaters like
+  # a slice feed, both through the same number. A request stage can stand
+  # 200 um from its slice's clock pin. The stage's control flops stand by
+  # the ingress, away from its data flops, and top flops near them join
+  # the stage (above): in T20 one hub at the mean of all of u_slice3's fill
+  # stage loads stood 160 um from the stage's gates, the first ECO round
+  # chained seven slew buffers on that wire, and the stage's data flops
+  # were clocked 289 ps after the top's mean. The earlier hub then gets
+  # delay buffers in front of it until both hubs' inputs meet within 10 ps. Behind the ungated hub a
+  # BUFx12 and a BUFx8 follow, as behind each gate, which puts the ungated
+  # flops about as late as the gated ones.
+  set feeds {}
+  foreach {kind pins} [list hub $gate_pins ungated_hub $ungated] {
+    if {![llength $pins]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set hub_x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+    set hub_y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    set hub [make_buffer ${name}_$kind BUFx12_ASAP7_75t_L $hub_x $hub_y]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    if {$kind eq "hub"} {
+      foreach iterm $pins {
+        $iterm connect [[$hub findITerm Y] getNet]
+      }
+    } else {
+      set trunk [make_buffer ${name}_ungated BUFx12_ASAP7_75t_L $hub_x $hub_y]
+      [$trunk findITerm A] connect [[$hub findITerm Y] getNet]
+      stage_leaves ${name}_ungated [[$trunk findITerm Y] getNet] $pins
+    }
+    lappend feeds [$hub findITerm A] {}
+    puts [format "Clock: %s at (%.1f, %.1f) um takes %d pins" [$hub getName] $hub_x $hub_y [llength $pins]]
   }
   set gate_index 0
   foreach gate $gates {
@@ -210,17 +237,30 @@ foreach {root slice} $stage_roots {
     stage_leaves ${name}_gate_$gate_index [[$trunk findITerm Y] getNet] $flops
     incr gate_index
   }
-  if {[llength $ungated] > 0} {
-    set trunk [make_buffer ${name}_ungated BUFx12_ASAP7_75t_L $hub_x $hub_y]
-    foreach iterm $ungated {
-      $iterm disconnect
-    }
-    [$trunk findITerm A] connect [[$hub findITerm Y] getNet]
-    stage_leaves ${name}_ungated [[$trunk findITerm Y] getNet] $ungated
-  }
 
   [$root findITerm A] connect [[[$block findInst u_slice$slice] findITerm core_clk] getNet]
-  feed_block_clocks [list [$hub findITerm A] {}] core_clk 90.0 $root
+  feed_block_clocks $feeds core_clk 90.0 $root
+  if {[llength $feeds] == 4} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach {iterm unused} $feeds {
+      lappend arrivals [list [clock_arrival_at "[[$iterm getInst] getName]/A" core_clk] $iterm]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] early_time early_pin
+    set late_time [lindex $arrivals end 0]
+    puts [format "Clock: %s hubs fed at %.1f and %.1f ps" $name $early_time $late_time]
+    if {$late_time - $early_time >= 10.0} {
+      set hub [$early_pin getInst]
+      lassign [$hub getLocation] x y
+      set trim [make_buffer [$hub getName]_trim BUFx12_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set net [$early_pin getNet]
+      $early_pin disconnect
+      [$trim findITerm A] connect $net
+      $early_pin connect [[$trim findITerm Y] getNet]
+      delay_feed_root $trim [list $early_pin {}] core_clk $late_time
+    }
+  }
   delay_feed_root $root [dict get $stage_pins $name] core_clk $stage_target
 }
 

@@ -4,7 +4,7 @@ source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
 source $::env(TOP_DIR)/flow/common/eco_route.tcl
-source $::env(TOP_DIR)/flow/common/slew_chains.tcl
+source $::env(TOP_DIR)/flow/wbuf/slew_repair.tcl
 source $::env(TOP_DIR)/flow/common/clock.tcl
 source $::env(TOP_DIR)/flow/common/block_clock.tcl
 source $::env(TOP_DIR)/flow/common/eco_clock.tcl
@@ -83,7 +83,7 @@ hold_buffers_barred
 
 # repair_design cannot mend slew on a read SPEF (run S7), so the nets over
 # the limit on the extraction get buffer chains
-chain_slew_nets [slew_nets 320.0 30.0 $build/${eco_to}_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
+chain_slew_nets [signal_slew_nets 320.0 30.0 $build/${eco_to}_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
 # Sign-off holds clock pins to 60 ps of slew at typical, and SS reads 5 to
 # 15% more
 buffer_slow_clock_pins 55.0

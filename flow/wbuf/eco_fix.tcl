@@ -4,7 +4,7 @@ source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
 source $::env(TOP_DIR)/flow/common/eco_route.tcl
-source $::env(TOP_DIR)/flow/common/slew_chains.tcl
+source $::env(TOP_DIR)/flow/wbuf/slew_repair.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -58,18 +58,11 @@ puts "ECO: $swapped cells swapped to SLVT"
 # Slew
 # The swaps raise the load on some nets. On T11 a BUFx10 before 73 loads
 # read 0.344 ns at FF after them, so the nets are judged at both corners.
-chain_slew_nets [slew_nets 320.0 30.0 $build/eco_fix_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
+chain_slew_nets [signal_slew_nets 320.0 30.0 $build/eco_fix_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
 
 # A net that got a chain above still carries its old extraction, so it is
 # reported again and left alone here.
-foreach name [slew_nets 320.0 30.0 $build/eco_fix_slew_sized.rpt] {
-  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
-  if {[llength [get_cells -of_objects $loads -filter "name =~ slew_buf_*"]]} continue
-  if {[regexp {^BUFx(16f|24)_} [get_property $driver ref_name]] && [llength $loads] > 40} {
-    split_near_loads $name 4 BUFx8_ASAP7_75t_L
-  }
-}
+split_unchained_nets [signal_slew_nets 320.0 30.0 $build/eco_fix_slew_sized.rpt] 40 BUFx8_ASAP7_75t_L
 
 # A swap keeps the cell's footprint and needs no routing. Only new and
 # resized cells move and have their nets rerouted.

@@ -4,7 +4,7 @@ source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
 source $::env(TOP_DIR)/flow/common/eco_route.tcl
-source $::env(TOP_DIR)/flow/common/slew_chains.tcl
+source $::env(TOP_DIR)/flow/wbuf/slew_repair.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -46,7 +46,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # driver on it (T18: hold11519, hold11454, hold11502 and hold11472 read 363
 # to 488 ps, each before one scan input within 20 um).
 set slow_nets {}
-foreach name [slew_nets 320.0 30.0 $build/eco_hold_slew_before.rpt] {
+foreach name [signal_slew_nets 320.0 30.0 $build/eco_hold_slew_before.rpt] {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set master [get_property [get_cells -of_objects $driver] ref_name]
@@ -61,11 +61,12 @@ foreach name [slew_nets 320.0 30.0 $build/eco_hold_slew_before.rpt] {
 }
 chain_slew_nets $slow_nets 20.0 BUFx4f_ASAP7_75t_L
 
-# Buffers of BUFx16f and up before more than 40 loads near them, as in the
-# last fixes (T18: 20 pins up to 332 ps at FF after them). A net that the
-# chains above only sized is split too, even where this session's view of
-# the old wire then reads it under the limit (T20: place3286, sized to
-# BUFx16f for 98 near loads, read 364 ps at SS at sign-off).
+# Nets over the limit with more than 40 loads and no chain are split, as
+# in the last fixes (T18: 20 pins up to 332 ps at FF behind a BUFx16f). A
+# net that the chains above only sized or left alone is split too, even
+# where this session's view of the old wire then reads it under the limit
+# (T20: place3286, sized to BUFx16f for 98 near loads, read 364 ps at SS at
+# sign-off).
 set sized_nets {}
 foreach name $slow_nets {
   set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
@@ -73,14 +74,7 @@ foreach name $slow_nets {
     lappend sized_nets $name
   }
 }
-foreach name [lsort -unique [concat $sized_nets [slew_nets 320.0 30.0 $build/eco_hold_slew_sized.rpt]]] {
-  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
-  if {[llength [get_cells -of_objects $loads -filter "name =~ slew_buf_*"]]} continue
-  if {[regexp {^BUFx(16f|24)_} [get_property $driver ref_name]] && [llength $loads] > 40} {
-    split_near_loads $name 4 BUFx8_ASAP7_75t_L
-  }
-}
+split_unchained_nets [lsort -unique [concat $sized_nets [signal_slew_nets 320.0 30.0 $build/eco_hold_slew_sized.rpt]]] 40 BUFx8_ASAP7_75t_L
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -77,7 +77,7 @@ top-droute: top-route
 
 top-eco: top-droute
 	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_extract.log && \
@@ -87,7 +87,7 @@ top-eco: top-droute
 # paths that its repair had met (T9: -30.5 ps on 8 endpoints)
 top-eco2: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
-	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco2_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco2_extract.log && \
@@ -107,7 +107,7 @@ top-eco-vt: top-eco2
 top-eco-fix: top-eco-vt
 	$(TOP_STAGE) $(TOP_BUILD)/eco_fix.stamp $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
-	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco_vt.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_fix_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_fix_extract.log && \
@@ -118,7 +118,7 @@ top-eco-fix: top-eco-vt
 top-eco-hold: top-eco-fix
 	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
-	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl \
+	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco_fix.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_hold_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_extract.log && \
