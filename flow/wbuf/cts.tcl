@@ -265,6 +265,41 @@ foreach {root slice} $stage_roots {
 }
 
 advance_input_gates core_clk -35.0
+# The advance can feed a gate's buffer from a net that starts by the clock
+# port, across the die from the gate. In T21's first run clkbuf_gate_1 and
+# clkbuf_gate_2, beside the fill port's two gates, hung on
+# clkbuf_delay_0_net and read 515 ps of slew at the routed extraction,
+# where the placement estimate on M5 had them in time. A head of such a
+# feed more than 90 um from the net's driver gets repeaters as a slice feed
+# does, from the same driver.
+set far_feeds {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_gate_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set driver_pin $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "Clock: [$inst getName] is fed from [$net getName], which no cell drives"
+  }
+  if {[string match clkbuf_gate_* [$driver getName]]} continue
+  lassign [pin_center $input] x y
+  lassign [pin_center $driver_pin] driver_x driver_y
+  set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$length > 90.0} {
+    puts [format "Clock: %s is %.0f um from %s, its feed gets repeaters" [$inst getName] $length [$driver getName]]
+    $input disconnect
+    dict lappend far_feeds [$driver getName] $input {}
+  }
+}
+dict for {name pins} $far_feeds {
+  feed_block_clocks $pins core_clk 90.0 [$block findInst $name]
+}
 # Registers that only capture inputs may stand up to 35 ps ahead of the
 # mean (sign-off holds port registers within 44.45 ps of it), so that the
 # inputs' 0 ps hold budget needs no buffer chains at the fill pins (T7).
