@@ -10,9 +10,12 @@ proc signal_slew_nets {max_slew_ps margin_ps report} {
   set signal {}
   set clock {}
   foreach name [slew_nets $max_slew_ps $margin_ps $report] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map [list \\ ""] $name]]
+    # The database escapes the brackets of a bus bit that is a net of its
+    # own (T21: u_ingress.g_feed\[2\].incoming_data\[93\])
+    set net "NULL"
+    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map [list \\ ""] $name]] {
+      set net [[ord::get_db_block] findNet $form]
+      if {$net ne "NULL"} break
     }
     if {$net eq "NULL"} {
       error "ECO: net $name of $report not found"
