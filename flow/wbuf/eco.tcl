@@ -84,7 +84,6 @@ hold_buffers_barred
 # repair_design cannot mend slew on a read SPEF (run S7), so the nets over
 # the limit on the extraction get buffer chains
 chain_slew_nets [signal_slew_nets 320.0 30.0 $build/${eco_to}_slew_before.rpt] 20.0 BUFx4f_ASAP7_75t_L
-set wide_clock_nets [widen_clock_nets $::clock_slew_nets]
 # Sign-off holds clock pins to 60 ps of slew at typical, and SS reads 5 to
 # 15% more
 buffer_slow_clock_pins 55.0
@@ -126,11 +125,5 @@ foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]] {
   }
 }
 close $stream
-foreach net $wide_clock_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    puts "ECO: wire of [$net getName] removed for its wider rule"
-  }
-}
 global_route -end_incremental -allow_congestion
 eco_route_and_fill $changed $build/${eco_to}_drc.rpt $build/$eco_to.odb

@@ -2,14 +2,13 @@
 # flow/common/slew_chains.tcl
 source $::env(TOP_DIR)/flow/common/slew_chains.tcl
 
-# The nets of slew_nets without the clock nets, which are listed, kept in
-# ::clock_slew_nets and left to the clock repairs: a chain of data buffers on one delays every register
+# The nets of slew_nets without the clock nets, which are listed and left
+# to the clock stages: a chain of data buffers on one delays every register
 # behind it (T20: seven BUFx4f on the clock net of u_slice3's fill stage
 # clocked that stage 289 ps after the top's mean).
 proc signal_slew_nets {max_slew_ps margin_ps report} {
   set signal {}
   set clock {}
-  set ::clock_slew_nets {}
   foreach name [slew_nets $max_slew_ps $margin_ps $report] {
     # The database escapes the brackets of a bus bit that is a net of its
     # own (T21: u_ingress.g_feed\[2\].incoming_data\[93\])
@@ -23,7 +22,6 @@ proc signal_slew_nets {max_slew_ps margin_ps report} {
     }
     if {[$net getSigType] eq "CLOCK"} {
       lappend clock $name
-      lappend ::clock_slew_nets $net
     } else {
       lappend signal $name
     }
@@ -48,42 +46,4 @@ proc split_unchained_nets {names min_loads buffer_cell} {
       puts "ECO: $name, [llength $loads] loads and no chain, left over the slew limit"
     }
   }
-}
-
-# Clock nets over the limit that drive no flop, such as feeds and tree
-# nets, get wires of double width and spacing, since their slew comes from
-# the wire (T21: clkbuf_block_root_0_1_net, 196 um from one repeater of
-# u_slice0's feed to the next across a slice, read 385 ps at the routed
-# extraction). The caller removes their wires, so that they are routed
-# again. Clock nets before flops are left to the clock pin buffers.
-proc widen_clock_nets {nets} {
-  set block [ord::get_db_block]
-  set rule ""
-  foreach candidate [$block getNonDefaultRules] {
-    if {[$candidate getName] eq "clock_wide"} { set rule $candidate }
-  }
-  if {$rule eq ""} {
-    set rules {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
-    create_ndr -name clock_wide -width $rules -spacing $rules
-    foreach candidate [$block getNonDefaultRules] {
-      if {[$candidate getName] eq "clock_wide"} { set rule $candidate }
-    }
-  }
-  set widened {}
-  foreach net $nets {
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
-      }
-    }
-    if {$flops} {
-      puts "ECO: clock net [$net getName] drives $flops flops, left to the clock pin buffers"
-      continue
-    }
-    $net setNonDefaultRule $rule
-    lappend widened $net
-    puts "ECO: clock net [$net getName] gets double width and spacing"
-  }
-  return $widened
 }
