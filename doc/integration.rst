@@ -54,6 +54,10 @@ in figures are these:
   by 57.2 ps. Every other budget is met.
 * Each level's Liberty views agree with the full level within 2.0 ps at every port and corner (slice 1.0 ps, top 2.0 ps at ``fill_credit1[7]`` setup, SS), by ``make check-abstract`` on S12h and T20s.
 
+T21, the top laid out again on S12h with the flow's fixes for those two
+misses, stopped in its second ECO round and has no views; the views of
+``build/views`` at this commit would come from a new layout of the top.
+
 Release 1.1
 -----------
 
@@ -554,7 +558,7 @@ Open items
 Neither level has an open item in its sign-off on release 1.1. On S12h
 and T20s, ``signoff/pending`` lists the two misses of the top: the slew
 limit at the loads of ``net3276`` and the fill budget of ``u_slice3`` in
-flat timing. The items below lie outside the sign-off command; each is in
+flat timing, with what T21 showed of their fixes. The items below lie outside the sign-off command; each is in
 the README's known weaknesses.
 
 ==========================  =====================================================
@@ -567,6 +571,9 @@ thin margins                slice setup +2.9 ps at SS (S12h); top hold
 T20s layout history         laid out on S12's views to detailed routing and on
                             S12h's after, with its last stage run again in a
                             second checkout; ``make signoff`` lays it out anew
+clock nets over the slew    the ECO rounds leave clock nets to the clock
+limit                       stages; on T21 two hops of the slices' feed and the
+                            tree's trunk stayed over the limit
 rtl check                   29 RTL registers listed under ``[[retimed]]``; 76
                             compare points rest on random cycles
 repeatability               the slice's clock tree stage gives one of several

@@ -150,6 +150,14 @@ T20    wbuf        hold and slew stage       +31.6     0         +4.1        0  
 T20    wbuf        sign-off                  +29.6     0         +4.1 (FF)   0         0                    not kept  4,956 um2
 T20s   wbuf        hold and slew stage       +31.5     0         +4.2        0         0                    not kept  not recorded
 T20s   wbuf        sign-off                  +29.5     0         +4.2 (FF)   0         0                    33,902    4,957 um2
+T21a   wbuf        clock tree                -36.7     -0.040    +1.5        not run   not run              not kept  not recorded
+T21a   wbuf        global route, repaired    -70.4     -0.315    -0.6        0         not run              not kept  not recorded
+T21a   wbuf        ECO 1, extraction         -99.8     -0.588    -26.4       0         0                    not kept  not recorded
+T21b   wbuf        clock tree                -42.7     -0.059    +9.2        not run   not run              32,318    4,936 um2
+T21b   wbuf        global route, repaired    -236.5    -3.50     -41.9       0         not run              not kept  not recorded
+T21b   wbuf        ECO 1, extraction         -244.4    -4.49     -24.0       0         0                    not kept  not recorded
+T21c   wbuf        ECO 2, extraction         -128.2    -2.88     -88.1       0         0                    not kept  not recorded
+T21c   wbuf        ECO 2, detailed route     not run   not run   not run     0         5,247, stopped       not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -170,9 +178,10 @@ and T16, the release run with the register stages), ``s10_t17_t18.rst`` (the far
 flops, the routed port balance and the ECO guards, T17 in a scratch build
 and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
 one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
-S12h, T20 and T20s, the fill port reset mend, the slice's fill input
-hold stage and the top's load split), ``abstract_derates.rst`` (the
+S12h, T20, T20s and T21, the fill port reset mend, the slice's fill input
+hold stage, the top's load split and its stage clock hubs), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
-S6c count congestion entries of the report, not overflow. T5's and T6's figures after detailed routing are
+S6c count congestion entries of the report, not overflow. T21b's ECO 1 row is its extraction before the first round, which T21c
+shares, and T21c's ECO 2 rows are its second round. T5's and T6's figures after detailed routing are
 on extracted parasitics before their ECOs, and S5a's setup is the ECO's own
 figure after its repair, before routing.

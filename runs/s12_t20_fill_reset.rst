@@ -1,5 +1,5 @@
-S12, S12h and T20: the fill port reset mend
-===========================================
+S12, S12h, T20 and T21: the fill port reset mend
+================================================
 
 The fill ingress took a beat at the edge at which its stream register was
 reset (design review J1). The mend is in the top's RTL only: the stream
@@ -189,8 +189,8 @@ Layout and function checks             DRC, LVS, equivalence, rtl and gate simul
 Cells placed, cell area                33,902, 4,957.0 um2
 =====================================  ===========================================
 
-Checks after the layouts
-------------------------
+Checks on S12h and T20s
+-----------------------
 
 Flat timing (``make flat-timing``) on S12h and T20s has positive slack in
 every mode and corner, and fails on one budget class in func at SS::
@@ -229,11 +229,129 @@ Pictures: ``img/wbuf_place.png`` and ``img/wbuf_final.png`` show T20 after
 placement and T20s at the end, ``img/wbuf_slice_place.png`` and
 ``img/wbuf_slice_final.png`` S12h.
 
+T21
+---
+
+T21 is the top laid out again with fixes for T20s's two misses, in this
+checkout on S12h's views, from ``make signoff`` (the slice's stages and
+sign-off were up to date or passed; the top's synthesis, floorplan and
+placement ran once and served all three attempts below, each of which
+restarted at the first stage whose inputs had changed). The fixes of
+commit c404637:
+
+* Each register stage's clock gates take a hub at their own mean and its
+  ungated flops a hub at theirs, both fed from the stage root through the
+  same number of repeaters, the earlier hub trimmed to within 10 ps of the
+  later. In T20 one hub at the mean of all loads of ``u_slice3``'s fill
+  stage stood 160 um from the stage's gates, because its control flops and
+  93 top flops that joined them stand by the ingress. In T21's tree stage
+  that stage's hubs stand at (231.4, 171.3) um with the 2 gates and at
+  (71.5, 117.4) um with 88 ungated flops, fed at 409.9 and 465.4 ps, and its
+  latest flop is clocked at 607.6 ps against a target of 597.1 ps (T20:
+  673.7 against 582.1 ps).
+* The ECO rounds' slew chains leave clock nets alone
+  (``flow/wbuf/slew_repair.tcl``), and the last fixes and the hold and slew
+  stage split every net over the limit that has no chain and more than 40
+  loads, whatever drives it (T20s's ``net3276`` was a BUFx10).
+
+T21a, at c404637, reached the first ECO round: clock tree -36.7 ps and
++1.5 ps, global route -70.4 ps and -0.6 ps after repair, first extraction
+-99.8 ps and -26.4 ps. That round listed ``clkbuf_delay_0_net`` as a clock
+net over the limit. The clock tree stage had advanced both fill port gates
+onto that net, beside the clock port, 324 and 331 um from their buffers,
+which read 515 ps of slew (``clkbuf_gate_1/A``, ``clkbuf_gate_2/A``). It was
+stopped there, and such a feed now gets repeaters from the net's driver
+(faffd3f): ``Clock: clkbuf_gate_1/A fed through 4 repeaters over 323 um``.
+
+T21b, at faffd3f, read -42.7 ps and +9.2 ps after the tree, and -236.5 ps
+and -41.9 ps after global route's repair. The repair's hold pass left a
+hold buffer before the fanout of ``u_ingress.main_data[1]`` (``hold11444``,
+25.9 fF at 370.8 ps of slew) on a path that then missed setup by 236.5 ps,
+and 1,217 endpoints were short of hold before it. The first ECO round
+repaired setup to +5.0 ps in its own view, then stopped on a net whose
+database name escapes its brackets
+(``u_ingress.g_feed[2].incoming_data[93]``); 5840adf finds it.
+
+T21c is the layout at b326a90, where clock nets over the limit that drive
+no flop also get a rule of double width and spacing and are routed again.
+Its first ECO round listed four clock nets::
+
+    ECO: 4 clock nets over the slew limit, left to the clock stages: clkbuf_block_root_0_1_net clkbuf_block_root_2_1_net net8061 stage_clock_request_3_ungated_leaf_0_net
+
+``clkbuf_block_root_0_1_net`` is the hop of ``u_slice0``'s clock feed from
+(229.5, 226.3) to (42.0, 217.1) um, 196 um across a slice, since the feed's
+second repeater was moved out of the slice to its far edge; ``u_slice2``'s
+feed has such a hop too. ``net8061`` is the tree's trunk from ``wire8080``
+to ``wire8079``, 189 um. The round routed on its second attempt after a
+DRT-1231 at ``u_stage1.out_data[71]`` SE, with no violation. The second
+round's extraction still read 373.1 and 362.6 ps at the ends of the two
+hops and 336.2 ps at ``wire8079/A``: the wider rule left the hop's extracted
+resistance at 3,920 ohm. The extractions compare so with T20's::
+
+    net                          T20 R, C            T21 R, C
+    clkbuf_block_root_0_1_net    3,882 ohm, 32.7 fF  3,920 ohm, 47.3 fF
+    net8061                      1,750 ohm,  7.3 fF  5,843 ohm, 34.0 fF
+
+The feed hops were marginal in T20 too, and only their coupling differs.
+The trunk is longer because the tree builder placed ``wire8079`` elsewhere.
+T21c shares T21b's stages up to detailed routing.
+
+The second round's extraction read setup -128.2 ps (``u_ingress.main_data[42]``
+to ``check_row_ok[3]``) and hold -88.1 ps at FF, with 27.8 ns of hold TNS.
+The worst hold paths are the inputs of ``u_slice2``'s request stage, which
+is clocked at 486.7 ps at FF against its reference register's 332.0 ps::
+
+    Startpoint: req2_slot[0] (input port clocked by core_clk)
+    Endpoint: g_request[2].u_stage.out_data[4]$_DFF_P_
+     332.0  332.0   clock network delay (propagated)
+     486.7  486.7   clock network delay (propagated)
+            -88.1   slack (VIOLATED)
+
+The round's setup repair reached +5.7 ps in its own view, but its hold
+repair stopped at -81.3 ps (840 endpoints, worst
+``u_registers.u_request_sync.sync_out`` SE), and its detailed routing did
+not converge::
+
+    [INFO DRT-0199]   Number of violations = 29878.
+    [INFO DRT-0199]   Number of violations = 7728.
+    [INFO DRT-0199]   Number of violations = 6057.
+    [INFO DRT-0199]   Number of violations = 5247.
+
+T20's second round had gone from 14,078 to 0 in seven passes. T21c was
+stopped there, in the fifth pass, and the double-width rule was taken out
+again (5fa0fa3), since it had not changed the hop's extraction. No stage
+after the second ECO round ran, and T21 has no sign-off.
+
+What T21 shows, and what is not yet done:
+
+* The stage hubs work as meant: ``u_slice3``'s fill stage is clocked within
+  10.5 ps of its target after the tree, where T20's was 91.6 ps late. Flat
+  timing has not judged it, since no T21 reached the end.
+* With the slew chains off the clock nets, nothing mends a clock net over
+  the limit. The feed of ``u_slice0`` and ``u_slice2`` and the tree's trunk
+  need repeaters where a slice leaves no room, that is a feed along the
+  channels, placed before the tree is balanced; a rule of double width
+  does not serve.
+* The global route stage's hold pass can leave a hold buffer before a
+  fanout of 26 fF on a path that misses setup by 236 ps (T21b), and the
+  second ECO round found ``u_slice2``'s request stage 155 ps late at FF.
+  Neither was traced to its cause.
+* The load split for nets such as ``net3276`` ran in no stage of T21, since
+  no T21 reached the last fixes.
+
+Picture: ``img/wbuf_t21_place.png`` shows T21's placement, which T21a to
+T21c share. The clock port stands at the north edge in the channel between
+the two northern slices, and the hop of ``u_slice0``'s feed runs west along
+the rows above the north-west slice.
+
 Not run
 -------
 
-No ``make signoff`` ran through for this pair, and the top's ``signoff run
---release`` was not run, since its plain run fails. The top was not laid
-out again with either fix, and no release was tagged. CI passed on a clean
+No ``make signoff`` ran through for S12h with T20s or T21, and the top's
+``signoff run --release`` was not run, since its plain run fails on T20s
+and T21 has no final database. No release was tagged. CI passed on a clean
 clone of 18f55da (``.ci/run`` with an empty HOME and ``THREADS=4``, 12 min
-24 s, beside the top's flow).
+24 s, beside the top's flow) and of c404637 (``THREADS=4``, an empty
+environment but PATH and the flow's variables, 8 min 1 s, beside T21a's
+placement and clock tree stages); the commits after c404637 change only
+the top's ECO and tree scripts, which CI does not run.

@@ -11,18 +11,24 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 ![Top T20, with the fill port reset mend](runs/img/wbuf_final.png)
 
 **Status: the fill port reset mend (design review J1) is in the RTL, the
-bench and a new top layout, T20s, which is not yet signed off.** The slice
+bench and the flow, and no top layout with it is signed off.** The slice
 S12h, built on this machine from release 1.1's slice RTL with a new last
 stage for fill input hold, reads SIGNOFF PASS with `--release` (29
 checks; setup +2.9 ps at SS, hold +7.4 ps at FF). T20s, the top with the
 mended ingress on S12h, reads SIGNOFF FAIL on one check, electrical: 6
 pins at SS and 15 at FF over the 320 ps slew limit (up to 335.3 ps), all
 on one net of 79 loads. Every other check passes, setup by 29.5 ps at
-SS and hold by 4.2 ps at FF. Flat timing across both levels has
-positive slack in func and shift at both corners, but the fill inputs of
+SS and hold by 4.2 ps at FF. Flat timing on S12h and T20s has positive
+slack in func and shift at both corners, but the fill inputs of
 `u_slice3` exceed their 400 ps budget by up to 199.9 ps at SS, because a
-slew chain sits on the clock net of that slice's fill stage. Both misses
-are listed in `signoff/pending` and under Known weaknesses
+slew chain sits on the clock net of that slice's fill stage. The flow now
+splits such a net, gives each register stage's gates and ungated flops
+hubs of their own and keeps the slew chains off clock nets, but the top
+laid out with these fixes, T21, did not reach its last stages: its second
+ECO round left hold at -88.1 ps and did not converge in detailed routing,
+and two hops of the slices' clock feed and the tree's trunk stay over the
+slew limit, which nothing in the flow now mends. The misses are listed in
+`signoff/pending` and under Known weaknesses
 (`runs/s12_t20_fill_reset.rst`). Release 1.1 (S11 and T19, tag `v1.1` at
 5a164b0) stays the last signed-off top, and its fill port takes a beat at
 the edge at which the register behind it is reset.
@@ -79,23 +85,40 @@ review or a failing test.
 
 Known weaknesses:
 
-- Flat timing on T20s misses one budget. The fill inputs of `u_slice3` use
-  up to 599.9 ps of their 400 ps at SS (`fill_data[220]`), though they
-  still meet setup by 57.2 ps. The first ECO round's slew chains put seven
-  BUFx4f on the clock net of that slice's fill stage
-  (`stage_clock_fill_3_hub_net`), which clocks the stage 289 ps after the
-  top's mean. The slew chains should leave clock nets to the clock
-  repair; that fix is not written, and the top is not laid out again.
+- No top with the mended RTL is signed off. T21, laid out with the fixes
+  for T20s's two misses below, stopped in its second ECO round: that
+  round's extraction read setup -128.2 ps and hold -88.1 ps at FF
+  (`u_slice2`'s request stage clocked 155 ps after its reference register),
+  its hold repair stopped at -81.3 ps, and its detailed routing still had
+  5,247 violations after four passes. Its global route stage had ended at
+  -236.5 ps, behind a hold buffer that the stage's hold pass put before a
+  26 fF fanout. Neither cause was traced (`runs/s12_t20_fill_reset.rst`).
+- The ECO rounds' slew chains leave clock nets alone, since on T20 they put
+  seven BUFx4f on the clock net of `u_slice3`'s fill stage, which clocked
+  it 289 ps after the top's mean and broke that slice's 400 ps fill budget
+  in flat timing (599.9 ps at `fill_data[220]`). Nothing mends a clock net
+  over the slew limit now. On T21 two hops of the slices' clock feed, 196
+  um across a slice where the feed's repeater was pushed out of the slice
+  to its far edge, read 373 and 363 ps, and the tree's trunk into
+  `wire8079` 336 ps. T20 had the same hops at 32.7 fF against T21's 47.3
+  fF. A feed along the channels, with repeaters placed before the tree is
+  balanced, is the fix that this points to; a rule of double width changed
+  neither the hop's extracted resistance nor its slew.
+- The register stages' clock hubs were moved on T21: each stage's gates
+  and its ungated flops now have hubs of their own, fed alike, and T21's
+  tree clocks `u_slice3`'s fill stage 10.5 ps after its target (T20: 91.6
+  ps). Flat timing has not judged it.
 - T20s misses the slew limit at 6 pins at SS and 15 at FF (up to 335.3
-  ps at FF), all loads of `net3276`, a BUFx10 before 79 loads. The hold
-  and slew stage names the net after its fixes but splits only nets
-  behind a BUFx16f or larger. A split for every such net is not written.
+  ps at FF), all loads of `net3276`, a BUFx10 before 79 loads, which the
+  hold and slew stage then split only behind a BUFx16f or larger. The flow
+  now splits every net over the limit with more than 40 loads and no
+  chain, which no T21 stage reached.
 - T20s is not the product of one `make signoff`. Its stages up to detailed
   routing ran on S12's views and its ECO stages on S12h's (the same LEF),
   its `make signoff` was stopped after `top-final`, and its hold and slew
   stage was run again in a second checkout with the load split
-  (`runs/s12_t20_fill_reset.rst`). Its stamps therefore do not match, and
-  `make signoff` at this commit lays the top out again.
+  (`runs/s12_t20_fill_reset.rst`). The flow has changed since, and `make
+  signoff` at this commit lays the top out again.
 - The top's `rtl` check lists 29 RTL registers under `[[retimed]]` (room
   limit bits that synthesis ties to constants, and the staging buffers'
   read pointers), so 76 of 20,254 compare points rest on 20,000 random
@@ -148,8 +171,9 @@ Known weaknesses:
   within one `make signoff`, found no net over the slew limit and changed
   one cell.
 - Margins are thin. S12h's setup is 2.9 ps at SS and its hold 7.4 ps at
-  FF. T20's hold is 4.2 ps at FF and its port skew 43.6 ps against
-  44.45 ps, and flat timing's worst hold is 0.4 ps, in shift at SS.
+  FF. T20s's hold is 4.2 ps at FF and its port skew 43.6 ps against
+  44.45 ps, and flat timing's worst hold on S12h and T20s is 0.1 ps, in
+  shift at SS.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -160,7 +184,9 @@ Known weaknesses:
   0 violations in 33 minutes. No round of T16, T17 or T18 stopped on
   DRT-1231. Both rounds of T19 stopped once, at the same untouched flop
   pin (`u_ingress.g_feed[3].head_data[80]` D), and routed on the second
-  attempt, so the last fallback has still not run inside a stage. Why the router loses
+  attempt, as did T20's second round and T21c's first (at
+  `u_stage1.out_data[71]` SE), so the last fallback has still not run
+  inside a stage. Why the router loses
   the pin's access is not known (the routing layer range is not the
   cause).
 - T11's setup was met by 1.3 ps at sign-off where the final stage's own
@@ -314,8 +340,9 @@ Independent steps run side by side, each with its log in `build/ci/`, and
 a table of steps with their times closes the run. On clean clones of this
 machine it took 5 minutes 32 seconds at commit 17800a7, with a top flow
 running beside it, 8 minutes 15 seconds at 98c4599, beside two
-sign-off runs of the top, and 5 minutes 0 seconds at 9e782ad, with the
-reset edge bench among its 11 steps, each time with every step passing.
+sign-off runs of the top, 5 minutes 0 seconds at 9e782ad, with the
+reset edge bench among its 11 steps, and 8 minutes 1 second at c404637
+with `THREADS=4` beside a top flow, each time with every step passing.
 
 Other targets:
 
