@@ -124,6 +124,92 @@ trim_delay_chain core_clk
 # A flop tens of um from its leaf broke the clock slew limit at T6
 # (u_ingress.slice_fill_valid[3], 81.6 ps at typical, behind two wire buffers)
 reattach_far_sinks 35.0
+
+# The slice feeds follow the channels between the slices: down the channel
+# between the northern slices, where the port stands, along the channel
+# between the rows of slices, and up or down beside the slice's west
+# edge, where its clock pin is. In T21 the feeds ran west first, and the
+# repeaters that fell on a slice were moved to its far edge: the hops of
+# u_slice0's and u_slice2's feeds ran 196 um along the north edge above
+# the north-west slice and read 373 and 363 ps of slew at the routed
+# extraction. Every feed gets the same number of repeaters, spread evenly
+# along its own path.
+proc channel_path {x0 y0 x1 y1 channel_x channel_y} {
+  if {abs($x1 - $channel_x) < 15.0} {
+    return [list [list $x0 $y0] [list $channel_x $y0] [list $channel_x $y1] [list $x1 $y1]]
+  }
+  return [list [list $x0 $y0] [list $channel_x $y0] [list $channel_x $channel_y] \
+    [list [expr {$x1 - 2.0}] $channel_y] [list [expr {$x1 - 2.0}] $y1] [list $x1 $y1]]
+}
+proc path_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i-1] ax ay
+    lassign [lindex $points $i] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return $length
+}
+proc path_point {points along} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i-1] ax ay
+    lassign [lindex $points $i] bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$along <= $step || $i == [llength $points] - 1} {
+      set f [expr {$step > 0 ? min(1.0, $along / $step) : 0.0}]
+      return [list [expr {$ax + ($bx - $ax) * $f}] [expr {$ay + ($by - $ay) * $f}]]
+    }
+    set along [expr {$along - $step}]
+  }
+}
+proc feed_along_channels {detached step root} {
+  set block [ord::get_db_block]
+  set north {}
+  set south {}
+  set mid [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] / 2.0}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wbuf_slice"} continue
+    set box [$inst getBBox]
+    set b [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    if {[lindex $b 1] > $mid} { lappend north $b } else { lappend south $b }
+  }
+  if {[llength $north] != 2 || [llength $south] != 2} {
+    error "Clock: the feeds along the channels expect two rows of two slices"
+  }
+  set north [lsort -real -index 0 $north]
+  set channel_x [expr {([lindex $north 0 2] + [lindex $north 1 0]) / 2.0}]
+  set channel_y [expr {([tcl::mathfunc::max [lindex $south 0 3] [lindex $south 1 3]] + \
+    [tcl::mathfunc::min [lindex $north 0 1] [lindex $north 1 1]]) / 2.0}]
+  set box [$root getBBox]
+  set root_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set root_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set paths {}
+  set longest 0.0
+  foreach {iterm old} $detached {
+    lassign [pin_center $iterm] x y
+    set points [channel_path $root_x $root_y $x $y $channel_x $channel_y]
+    lappend paths $iterm $points
+    set longest [expr {max($longest, [path_length $points])}]
+  }
+  set count [expr {max(1, int(ceil($longest / $step)))}]
+  set index 0
+  foreach {iterm points} $paths {
+    set length [path_length $points]
+    set net [[$root findITerm Y] getNet]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      lassign [outside_blocks {*}[path_point $points [expr {$length * $stage / $count}]]] bx by
+      set buffer [make_buffer [$root getName]_${index}_${stage} BUFx12_ASAP7_75t_L $bx $by]
+      [$buffer findITerm A] connect $net
+      set net [[$buffer findITerm Y] getNet]
+    }
+    $iterm connect $net
+    puts [format "Clock: %s/%s fed through %d repeaters along %.0f um of channels" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $count $length]
+    incr index
+  }
+}
+
 # The feeds start from one buffer at the port, which takes the four first
 # segments off the port's own driver. A repeater costs more than 90 um of
 # wire: with one every 60 um the longest feed took 356 ps, with one every
@@ -132,7 +218,7 @@ set port_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] get
 set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
   [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMin]] - 2.0}]]
 [$feed_root findITerm A] connect [[[ord::get_db_block] findBTerm core_clk] getNet]
-feed_block_clocks $slice_clocks core_clk 90.0 $feed_root
+feed_along_channels $slice_clocks 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
 
@@ -270,8 +356,8 @@ advance_input_gates core_clk -35.0
 # clkbuf_gate_2, beside the fill port's two gates, hung on
 # clkbuf_delay_0_net and read 515 ps of slew at the routed extraction,
 # where the placement estimate on M5 had them in time. A head of such a
-# feed more than 90 um from the net's driver gets repeaters as a slice feed
-# does, from the same driver.
+# feed more than 90 um from the net's driver gets repeaters along the
+# channels as a slice feed does, from the same driver.
 set far_feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_gate_* [$inst getName]]} continue
@@ -298,7 +384,7 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name pins} $far_feeds {
-  feed_block_clocks $pins core_clk 90.0 [$block findInst $name]
+  feed_along_channels $pins 90.0 [$block findInst $name]
 }
 # Registers that only capture inputs may stand up to 35 ps ahead of the
 # mean (sign-off holds port registers within 44.45 ps of it), so that the
