@@ -158,6 +158,9 @@ T21b   wbuf        global route, repaired    -236.5    -3.50     -41.9       0  
 T21b   wbuf        ECO 1, extraction         -244.4    -4.49     -24.0       0         0                    not kept  not recorded
 T21c   wbuf        ECO 2, extraction         -128.2    -2.88     -88.1       0         0                    not kept  not recorded
 T21c   wbuf        ECO 2, detailed route     not run   not run   not run     0         5,247, stopped       not kept  not recorded
+T21d   wbuf        clock tree                +24.2     0         +9.0        not run   not run              not kept  not recorded
+T21e   wbuf        clock tree                -67.1     -0.071    +8.7        not run   not run              not kept  not recorded
+T21e   wbuf        global route, repaired    -9.0      -0.019    +10.0       0         not run              not kept  not recorded
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``

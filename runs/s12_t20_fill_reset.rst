@@ -328,10 +328,9 @@ What T21 shows, and what is not yet done:
   10.5 ps of its target after the tree, where T20's was 91.6 ps late. Flat
   timing has not judged it, since no T21 reached the end.
 * With the slew chains off the clock nets, nothing mends a clock net over
-  the limit. The feed of ``u_slice0`` and ``u_slice2`` and the tree's trunk
-  need repeaters where a slice leaves no room, that is a feed along the
-  channels, placed before the tree is balanced; a rule of double width
-  does not serve.
+  the limit. The feeds of ``u_slice0`` and ``u_slice2`` need repeaters
+  where a slice leaves no room; a rule of double width does not serve.
+  T21e below tries feeds along the channels; the tree's trunk is left.
 * The global route stage's hold pass can leave a hold buffer before a
   fanout of 26 fF on a path that misses setup by 236 ps (T21b), and the
   second ECO round found ``u_slice2``'s request stage 155 ps late at FF.
@@ -339,8 +338,38 @@ What T21 shows, and what is not yet done:
 * The load split for nets such as ``net3276`` ran in no stage of T21, since
   no T21 reached the last fixes.
 
+T21e: feeds along the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After T21c the slices' clock feeds, and the far feeds of advanced gates,
+follow the channels between the slices (commit dd005ac): down the channel
+between the northern slices, where the port stands, along the channel
+between the rows and beside the slice's west edge, with the same number
+of repeaters on each feed. Its tree and global route stages ran on T21's
+placement in a scratch build folder (``TOP_BUILD`` outside this checkout),
+and nothing after them. T21d is the same with only the slices' feeds along
+the channels.
+
+===============================  ========  ========  =========
+Stage (slow corner)              WNS (ps)  TNS (ns)  Hold (ps)
+===============================  ========  ========  =========
+T21d clock tree                  +24.2     0         +9.0
+T21e clock tree                  -67.1     -0.071    +8.7
+T21e global route, before        -128.0    -0.467    -39.1
+T21e global route, repaired      -9.0      -0.019    +10.0
+===============================  ========  ========  =========
+
+Global routing ended with no overflow (18.38% usage). No hop of the feeds
+is longer than 88 um, where T21's were up to 196 um. T21e's worst path
+after the tree is again ``u_ingress.room[3]`` to ``u_stage1``'s SRAM
+address, behind two hold buffers from the tree stage's hold pass. Clock
+wires longer than 110 um are left in T21e's placement and tree: the trunk
+from ``wire8080`` to ``wire8079`` (189 um), and ungated leaves of the
+register stages whose groups hold one far flop (up to 213 um, from
+``stage_clock_request_1_ungated_leaf_0`` to ``g_request[1].u_copy``).
+
 Picture: ``img/wbuf_t21_place.png`` shows T21's placement, which T21a to
-T21c share. The clock port stands at the north edge in the channel between
+T21e share. The clock port stands at the north edge in the channel between
 the two northern slices, and the hop of ``u_slice0``'s feed runs west along
 the rows above the north-west slice.
 

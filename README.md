@@ -25,9 +25,12 @@ slew chain sits on the clock net of that slice's fill stage. The flow now
 splits such a net, gives each register stage's gates and ungated flops
 hubs of their own and keeps the slew chains off clock nets, but the top
 laid out with these fixes, T21, did not reach its last stages: its second
-ECO round left hold at -88.1 ps and did not converge in detailed routing,
-and two hops of the slices' clock feed and the tree's trunk stay over the
-slew limit, which nothing in the flow now mends. The misses are listed in
+ECO round started from hold -88.1 ps at FF, its hold repair stopped at
+-81.3 ps and its detailed routing did not converge,
+and two hops of the slices' clock feed and the tree's trunk stayed over
+the slew limit, which nothing in the flow mends. The feeds now follow the
+channels between the slices, judged on T21's placement to global routing
+only (T21e: -9.0 ps setup, +10.0 ps hold, no overflow). The misses are listed in
 `signoff/pending` and under Known weaknesses
 (`runs/s12_t20_fill_reset.rst`). Release 1.1 (S11 and T19, tag `v1.1` at
 5a164b0) stays the last signed-off top, and its fill port takes a beat at
@@ -101,9 +104,12 @@ Known weaknesses:
   um across a slice where the feed's repeater was pushed out of the slice
   to its far edge, read 373 and 363 ps, and the tree's trunk into
   `wire8079` 336 ps. T20 had the same hops at 32.7 fF against T21's 47.3
-  fF. A feed along the channels, with repeaters placed before the tree is
-  balanced, is the fix that this points to; a rule of double width changed
-  neither the hop's extracted resistance nor its slew.
+  fF. A rule of double width changed neither the hop's extracted
+  resistance nor its slew. The feeds now follow the channels between the
+  slices (dd005ac), which on T21's placement left no hop over 88 um and
+  read -9.0 ps and +10.0 ps after global route's repair, with no overflow
+  (T21e, not routed in detail); the trunk and the register stages' far
+  ungated flops still hang on wires of 149 to 213 um.
 - The register stages' clock hubs were moved on T21: each stage's gates
   and its ungated flops now have hubs of their own, fed alike, and T21's
   tree clocks `u_slice3`'s fill stage 10.5 ps after its target (T20: 91.6
