@@ -347,8 +347,10 @@ a table of steps with their times closes the run. On clean clones of this
 machine it took 5 minutes 32 seconds at commit 17800a7, with a top flow
 running beside it, 8 minutes 15 seconds at 98c4599, beside two
 sign-off runs of the top, 5 minutes 0 seconds at 9e782ad, with the
-reset edge bench among its 11 steps, and 8 minutes 1 second at c404637
-with `THREADS=4` beside a top flow, each time with every step passing.
+reset edge bench among its 11 steps, 8 minutes 1 second at c404637
+with `THREADS=4` beside a top flow, and 5 minutes 7 seconds at 902e5f5
+with `THREADS=8` and an empty environment but PATH and the flow's
+variables, each time with every step passing.
 
 Other targets:
 
