@@ -210,6 +210,120 @@ proc feed_along_channels {detached step root} {
   }
 }
 
+# Long hops on the clock network
+# The placement estimate times the clock on M5, where a long hop looks
+# cheap, but routed hops ran on lower layers: at T21's second ECO round the
+# trunk hop from wire8080 to wire8079 (189 um, a wire buffer of the tree
+# builder's own repair) read 336 ps of slew, 5,843 ohm and 34 fF. On T21e's
+# tree the same trunk hop was 188 um, and ungated stage leaves reached one
+# far flop each 149 to 212 um away (g_fill[1]'s in_ready, g_request[1]'s
+# reset copy). Every load of a clock net more than limit um from its driver
+# gets repeaters along an L, one every step um at most, moved out of any
+# hardened block or SRAM.
+proc clock_network_nets {clock} {
+  set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set seen {}
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+      set output [[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+# The tree builder's long-wire repair can leave a buffer over a slice or an
+# SRAM, which legalisation then moves to a row far off: T22's first tree
+# measured no hop over 120 um, but after legalisation wire8080 stood by the
+# port, 190 um from wire8079. Such buffers move out over the nearest edge
+# before the hops are measured.
+proc clock_buffers_out_of_blocks {clock} {
+  set moved 0
+  foreach net [clock_network_nets $clock] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [pin_center $iterm] x y
+      if {[inside_block $x $y] eq ""} continue
+      lassign [outside_blocks $x $y] new_x new_y
+      $inst setLocation [ord::microns_to_dbu $new_x] [ord::microns_to_dbu $new_y]
+      puts [format "Clock: %s moved from (%.1f, %.1f) out of a block to (%.1f, %.1f) um" [$inst getName] $x $y $new_x $new_y]
+      incr moved
+    }
+  }
+  puts "Clock: $moved clock buffers moved out of the blocks"
+}
+# Of the two Ls from a driver to a load, the one with less of its length
+# over the slices and SRAMs, x first on a tie. In T22's first tree the L
+# from wire8080, in the channel between the northern slices, ran x first
+# over u_slice2, and its repeaters, moved out over the slice's edges, left
+# a hop of 188 um; y first it runs down that channel and along the one
+# between the rows.
+proc length_over_blocks {points} {
+  set over 0.0
+  set total [path_length $points]
+  for {set along 1.0} {$along < $total} {set along [expr {$along + 2.0}]} {
+    if {[inside_block {*}[path_point $points $along]] ne ""} {
+      set over [expr {$over + 2.0}]
+    }
+  }
+  return $over
+}
+proc hop_path {x0 y0 x1 y1} {
+  set x_first [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  set y_first [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  if {[length_over_blocks $y_first] < [length_over_blocks $x_first]} {
+    return $y_first
+  }
+  return $x_first
+}
+proc split_long_clock_hops {prefix clock limit step} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [clock_network_nets $clock] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_center $driver] x0 y0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [pin_center $iterm] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$length <= $limit} continue
+      set points [hop_path $x0 $y0 $x1 $y1]
+      set repeaters [expr {int(ceil($length / $step)) - 1}]
+      set feed $net
+      for {set stage 1} {$stage <= $repeaters} {incr stage} {
+        lassign [outside_blocks {*}[path_point $points [expr {$length * $stage / ($repeaters + 1)}]]] bx by
+        set buffer [make_buffer ${prefix}_${count}_$stage BUFx12_ASAP7_75t_L $bx $by]
+        [$buffer findITerm A] connect $feed
+        set feed [[$buffer findITerm Y] getNet]
+      }
+      $iterm disconnect
+      $iterm connect $feed
+      puts [format "Clock: %s/%s, %.0f um from %s, fed through %d repeaters" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $length [[$driver getInst] getName] $repeaters]
+      incr count
+    }
+  }
+  puts "Clock: $count loads farther than $limit um from their clock driver got repeaters"
+}
+
 # The feeds start from one buffer at the port, which takes the four first
 # segments off the port's own driver. A repeater costs more than 90 um of
 # wire: with one every 60 um the longest feed took 356 ps, with one every
@@ -218,6 +332,8 @@ set port_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] get
 set feed_root [make_buffer clkbuf_block_root BUFx12_ASAP7_75t_L \
   [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMin]] - 2.0}]]
 [$feed_root findITerm A] connect [[[ord::get_db_block] findBTerm core_clk] getNet]
+clock_buffers_out_of_blocks core_clk
+split_long_clock_hops clkhop_tree core_clk 120.0 90.0
 feed_along_channels $slice_clocks 90.0 $feed_root
 balance_block_feeds $slice_clocks core_clk
 delay_to_blocks $slice_clocks core_clk [block_insertion $::env(SLICE_SLOW_LIB)]
@@ -386,6 +502,9 @@ foreach inst [$block getInsts] {
 dict for {name pins} $far_feeds {
   feed_along_channels $pins 90.0 [$block findInst $name]
 }
+# The stage trees and the advanced gates' feeds may bring long hops of their own
+clock_buffers_out_of_blocks core_clk
+split_long_clock_hops clkhop_stage core_clk 120.0 90.0
 # Registers that only capture inputs may stand up to 35 ps ahead of the
 # mean (sign-off holds port registers within 44.45 ps of it), so that the
 # inputs' 0 ps hold budget needs no buffer chains at the fill pins (T7).
