@@ -10,7 +10,9 @@ set build $::env(TOP_BUILD)
 read_asap7_corners $macro_masters
 read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
-read_db $build/eco_fix.odb
+# The hold pass of each corner alone (hold_corner.tcl) has put delay cells
+# into the last fixes' database, which this stage places and routes
+read_db $build/eco_hold_corners.odb
 set ::clock_tree_built 1
 read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -28,6 +30,7 @@ remove_fillers
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
+  if {[string match hold_corner_* [$inst getName]]} continue
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion

@@ -7,6 +7,7 @@ TOP_SLICE_ABSTRACT ?= $(TOP_DIR)/build/wbuf_slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_fast.lib
+TOP_SLICE_TYPICAL_LIB ?= $(TOP_SLICE_ABSTRACT)/wbuf_slice_typical.lib
 TOP_SLICE_GDS ?= $(TOP_DIR)/build/wbuf_slice/6_final.gds
 TOP_RTL ?= $(sort $(wildcard $(TOP_DIR)/rtl/*.sv))
 TOP_STAGE := $(TOP_DIR)/scripts/stage.sh
@@ -115,13 +116,20 @@ top-eco-fix: top-eco-vt
 
 # Hold and slew repair on the last fixes' database, whose swaps and slew
 # chains speed up some short paths (T18: -3.2 ps at FF into a staging SRAM).
+# Hold at FF and at TT is first judged with each corner alone, as sign-off
+# does, since the budgets' reference register depends on the corners
+# loaded (T22: +7.2 ps at FF in the stage, -18.9 ps at sign-off).
 top-eco-hold: top-eco-fix
-	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/hold_corner.tcl $(TOP_FLOW)/settings.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
 	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
-	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
+	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_TYPICAL_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco_fix.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_hold_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_extract.log && \
+	    HOLD_CORNER=fast HOLD_FROM=eco_fix HOLD_TO=eco_hold_fast \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/hold_corner.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_fast.log && \
+	    HOLD_CORNER=typical HOLD_FROM=eco_hold_fast HOLD_TO=eco_hold_corners \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/hold_corner.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_typical.log && \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold.log'
 
 # The GDS takes the slice's own layout, so the slice is routed first. The
