@@ -10,9 +10,11 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. The hand-off is release 1.1 (its section below), whose
-figures replace those of the tables where they differ. S12h and T20s, the
-next section, carry the fill port reset mend and are not yet signed off. The tables' figures come
+``plan.rst``. The last tagged hand-off is release 1.1 (its section
+below), whose figures replace those of the tables where they differ. S12h
+and T22h, the next section, carry the fill port reset mend and read
+SIGNOFF PASS; their views are the ones that ``make views`` builds at this
+commit. The tables' figures come
 from the earlier final runs of both levels, S8 for
 the slice (``runs/s8_t9_rebuild.rst``) and T11 for the top, which is T9's
 flow with the two staging macros 2.16 um apart and a last ECO stage
@@ -22,41 +24,47 @@ or S8 gave no figure, the older run that did is named.
 The slice reads SIGNOFF PASS on S8 with 28 checks, in a release run from
 a clean checkout, and the top reads SIGNOFF PASS on T11 with 29 checks,
 after the third version of its last ECO stage (setup +1.3 ps, hold +5.6
-ps, IR drop 1.63%). ``runs/signoff.csv`` now holds S11's and T19's. Where
+ps, IR drop 1.63%). ``runs/signoff.csv`` now holds S12h's and T22h's. Where
 a table below gives figures from T11's earlier sign-off runs, after the Vt
 swap or the stage's first version, it says so. They differ from the final
 views by a few ps at most. The open items are listed at the end.
 
-S12h and T20s
+S12h and T22h
 -------------
 
-S12h and T20s (``runs/s12_t20_fill_reset.rst``) carry the fill port reset
-mend. ``fill_tready`` falls at the third ``core_clk`` edge after
-``core_rst_n`` falls and rises at the fourth after it rises, one edge later
-than in release 1.1, with every ``reqN_ready`` (``interface.rst``, Resets).
-The outline, pins and the slice's LEF are release 1.1's. The differences
-in figures are these:
+S12h (``runs/s12_t20_fill_reset.rst``) and T22h (``runs/t22_clock_hops.rst``)
+carry the fill port reset mend. ``fill_tready`` falls at the third
+``core_clk`` edge after ``core_rst_n`` falls and rises at the fourth after
+it rises, one edge later than in release 1.1, with every ``reqN_ready``
+(``interface.rst``, Resets). The outline, pins and the slice's LEF are
+release 1.1's. The differences in figures are these:
 
 * The slice S12h has a buffer at 56 more fill inputs, from the new stage
   ``make slice-eco-hold``, so its Liberty views differ at those inputs. It
   meets setup by 2.9 ps at SS and hold by 7.4 ps at FF, and reads SIGNOFF
   PASS with ``--release`` (29 checks).
-* The top T20s meets setup by 29.5 ps at SS and hold by 4.2 ps
-  at FF, with clock slew 45.4 ps at TT, port skew 43.6 ps at SS
-  and IR drop 1.65%. It misses the slew limit at 6 pins at SS and 15
-  at FF (up to 335.3 ps at FF), all loads of one net, so it reads SIGNOFF
-  FAIL on that check alone.
-* Flat timing has positive slack in func and shift at both corners (worst
-  setup +5.0 ps at SS, worst hold +0.1 ps in shift at SS). The fill inputs
-  of ``u_slice3`` exceed their 400 ps budget by up to 199.9 ps at SS,
-  because the fill stage beside that slice is clocked 289 ps after the
-  top's mean, behind a slew chain on its clock net. They still meet setup
-  by 57.2 ps. Every other budget is met.
-* Each level's Liberty views agree with the full level within 2.0 ps at every port and corner (slice 1.0 ps, top 2.0 ps at ``fill_credit1[7]`` setup, SS), by ``make check-abstract`` on S12h and T20s.
+* The top T22h meets setup by 20.1 ps at SS and hold by 6.3 ps at FF,
+  with no pin over the slew limit (worst 287.1 ps at FF), clock slew 47.9
+  ps at TT and port skew 42.4 ps at SS, and reads SIGNOFF PASS (29
+  checks) once its figures are recorded.
+* The outputs, in mode func: setup +108.2 ps at SS, +231.3 ps at TT and
+  +303.5 ps at FF (``wgt2_data[53]``, from ``u_slice2``); hold +127.7 ps
+  at SS, +88.1 ps at TT and +64.3 ps at FF (``scan_out[2]``).
+* The IR drop is 1.58% on VDD and 1.72% on VSS at the bumps, the power
+  290.7 mW (estimate, with the macros' powers from the specification).
+* Flat timing meets every slice budget in func and shift at both corners.
+  The least margin is 26.0 ps (``u_slice3`` ``fill_ready`` at SS), 75.5
+  ps at FF (``u_slice2`` ``wgt_data[49]``) and 296.4 ps in shift. The fill
+  inputs keep at least 39.8 ps (``u_slice2`` at SS). The worst flat
+  slacks are setup +5.0 ps inside ``u_slice1`` at SS and hold +5.8 ps
+  (func) and +7.2 ps (shift) at the top's own registers at FF.
+* Each level's Liberty views agree with the full level within 2.2 ps at
+  every port and corner (slice 1.0 ps, top 2.2 ps at ``fill_credit3[7]``
+  setup, SS), by ``make check-abstract`` on S12h and T22h.
 
-T21, the top laid out again on S12h with the flow's fixes for those two
-misses, stopped in its second ECO round and has no views; the views of
-``build/views`` at this commit would come from a new layout of the top.
+T20s, an earlier top on S12h, missed the slew limit at the loads of one
+net and, in flat timing, ``u_slice3``'s fill budget; T21 stopped in its
+second ECO round. Neither has views.
 
 Release 1.1
 -----------
@@ -555,25 +563,25 @@ levels' Liberty views.
 Open items
 ----------
 
-Neither level has an open item in its sign-off on release 1.1. On S12h
-and T20s, ``signoff/pending`` lists the two misses of the top: the slew
-limit at the loads of ``net3276`` and the fill budget of ``u_slice3`` in
-flat timing, with what T21 showed of their fixes. The items below lie outside the sign-off command; each is in
-the README's known weaknesses.
+Neither level has an open item in its sign-off on release 1.1, nor on
+S12h and T22h, and ``signoff/pending`` is empty. The items below lie
+outside the sign-off command; each is in the README's known weaknesses.
 
 ==========================  =====================================================
 Item                        State
 ==========================  =====================================================
 thin margins                slice setup +2.9 ps at SS (S12h); top hold
-                            4.2 ps at FF and port skew 43.6 ps of
-                            44.45 ps (T20s); flat timing's hold in shift at SS
-                            +0.1 ps
-T20s layout history         laid out on S12's views to detailed routing and on
-                            S12h's after, with its last stage run again in a
-                            second checkout; ``make signoff`` lays it out anew
+                            6.3 ps at FF and port skew 42.4 ps of
+                            44.45 ps (T22h); flat timing's hold in func at FF
+                            +5.8 ps
+T22h layout history         built incrementally in one checkout over three
+                            ``make`` runs (placement from T21); no clean
+                            clone has built it
+budget reference register   the flow's ECO stages choose the port budgets'
+                            register with both corners and before the SPEF;
+                            only the last stage's hold pass matches sign-off
 clock nets over the slew    the ECO rounds leave clock nets to the clock
-limit                       stages; on T21 two hops of the slices' feed and the
-                            tree's trunk stayed over the limit
+limit                       tree stage, which keeps every hop under 120 um
 rtl check                   29 RTL registers listed under ``[[retimed]]``; 76
                             compare points rest on random cycles
 repeatability               the slice's clock tree stage gives one of several

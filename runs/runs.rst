@@ -161,6 +161,14 @@ T21c   wbuf        ECO 2, detailed route     not run   not run   not run     0  
 T21d   wbuf        clock tree                +24.2     0         +9.0        not run   not run              not kept  not recorded
 T21e   wbuf        clock tree                -67.1     -0.071    +8.7        not run   not run              not kept  not recorded
 T21e   wbuf        global route, repaired    -9.0      -0.019    +10.0       0         not run              not kept  not recorded
+T22    wbuf        clock tree                +12.3     0         +9.2        not run   not run              31,934    not recorded
+T22    wbuf        global route, repaired    +5.2      0         +10.0       0         not run              not kept  not recorded
+T22    wbuf        detailed route            not run   not run   not run     0         0                    not kept  not recorded
+T22    wbuf        ECO round 1, extraction   -35.8     -0.070    -12.3       0         0                    not kept  not recorded
+T22    wbuf        ECO round 2, extraction   -1.0      -0.001    -2.0        0         0                    not kept  not recorded
+T22    wbuf        Vt swap                   +20.1     0         +21.8       0         0                    not kept  not recorded
+T22    wbuf        hold and slew stage       +20.1     0         +7.2        0         0                    not kept  not recorded
+T22    wbuf        sign-off                  +20.1     0         -18.9 (FF)  0         0                    not kept  4,822 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -182,7 +190,8 @@ flops, the routed port balance and the ECO guards, T17 in a scratch build
 and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
 one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
 S12h, T20, T20s and T21, the fill port reset mend, the slice's fill input
-hold stage, the top's load split and its stage clock hubs), ``abstract_derates.rst`` (the
+hold stage, the top's load split and its stage clock hubs), ``t22_clock_hops.rst`` (T22 and T22h,
+the long clock hops and hold at one corner), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T21b's ECO 1 row is its extraction before the first round, which T21c
 shares, and T21c's ECO 2 rows are its second round. T5's and T6's figures after detailed routing are

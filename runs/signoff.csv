@@ -1,19 +1,19 @@
 name,figure,value
 wbuf,bench_fit_rows_per_kcycle,1000
 wbuf,bench_latency_cycles,11
-wbuf,cell_area_um2,4957.03
+wbuf,cell_area_um2,4825.75
 wbuf,core_area_um2,103514
 wbuf,die_area_um2,103760
 wbuf,excepted_endpoints,246
 wbuf,exceptions,18
-wbuf,hold_slack_ns,0.004188
+wbuf,hold_slack_ns,0.006262
 wbuf,max_delays_ns,0.889
 wbuf,period_ns,0.889
-wbuf,power_mw,290.674
-wbuf,setup_slack_ns,0.029546
+wbuf,power_mw,290.671
+wbuf,setup_slack_ns,0.020097
 wbuf,synth_cells,25455
 wbuf,timed_endpoints,28801
-wbuf,wire_length_um,539086
+wbuf,wire_length_um,530396
 wbuf_slice,bench_fit_rows_per_kcycle,1000
 wbuf_slice,bench_latency_cycles,11
 wbuf_slice,cell_area_um2,3345.67

@@ -8,33 +8,29 @@ the south edge reads rows of 32 INT8 weights, decoded from zero-run or
 bit-plane format, one request channel per slice. The slice `wbuf_slice` is
 hardened once and placed four times. The design holds 43 SRAM macros.
 
-![Top T20, with the fill port reset mend](runs/img/wbuf_final.png)
+![Top T22h, with the fill port reset mend](runs/img/wbuf_final.png)
 
 **Status: the fill port reset mend (design review J1) is in the RTL, the
-bench and the flow, and no top layout with it is signed off.** The slice
-S12h, built on this machine from release 1.1's slice RTL with a new last
-stage for fill input hold, reads SIGNOFF PASS with `--release` (29
-checks; setup +2.9 ps at SS, hold +7.4 ps at FF). T20s, the top with the
-mended ingress on S12h, reads SIGNOFF FAIL on one check, electrical: 6
-pins at SS and 15 at FF over the 320 ps slew limit (up to 335.3 ps), all
-on one net of 79 loads. Every other check passes, setup by 29.5 ps at
-SS and hold by 4.2 ps at FF. Flat timing on S12h and T20s has positive
-slack in func and shift at both corners, but the fill inputs of
-`u_slice3` exceed their 400 ps budget by up to 199.9 ps at SS, because a
-slew chain sits on the clock net of that slice's fill stage. The flow now
-splits such a net, gives each register stage's gates and ungated flops
-hubs of their own and keeps the slew chains off clock nets, but the top
-laid out with these fixes, T21, did not reach its last stages: its second
-ECO round started from hold -88.1 ps at FF, its hold repair stopped at
--81.3 ps and its detailed routing did not converge,
-and two hops of the slices' clock feed and the tree's trunk stayed over
-the slew limit, which nothing in the flow mends. The feeds now follow the
-channels between the slices, judged on T21's placement to global routing
-only (T21e: -9.0 ps setup, +10.0 ps hold, no overflow). The misses are listed in
-`signoff/pending` and under Known weaknesses
-(`runs/s12_t20_fill_reset.rst`). Release 1.1 (S11 and T19, tag `v1.1` at
-5a164b0) stays the last signed-off top, and its fill port takes a beat at
-the edge at which the register behind it is reset.
+bench and the flow, and both levels with it read SIGNOFF PASS.** The
+slice S12h, built on this machine from release 1.1's slice RTL with a new
+last stage for fill input hold, reads SIGNOFF PASS with `--release` (29
+checks; setup +2.9 ps at SS, hold +7.4 ps at FF). The top T22h, laid out
+on S12h with the mended ingress, passes every check of `signoff run`
+(29 checks; setup +20.1 ps at SS, hold +6.3 ps at FF, no pin over the
+slew limit, clock slew 47.9 ps at TT, port skew 42.4 ps at SS, IR drop
+1.72%). Its first sign-off failed only on the record check, since its
+cell area lies 2.6% from T20s's recorded figure, and `runs/signoff.csv`
+now holds T22h's figures (`runs/t22_clock_hops.rst`). Flat timing across
+both levels on S12h and T22h passes in func and shift at both corners,
+with every slice budget met (least margin 26.0 ps, `u_slice3`
+`fill_ready` at SS), and both levels' views agree with the full levels
+within 2.2 ps. T22h was built incrementally in this checkout: its
+synthesis, floorplan and placement are T21's, its other stages ran in
+two `make` runs whose stamps match this commit's files, and no clean
+clone has built it (see Known weaknesses). Release 1.1 (S11 and T19, tag
+`v1.1` at 5a164b0) is the last release built by one `make signoff` in a
+clean clone, and its fill port takes a beat at the edge at which the
+register behind it is reset.
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
@@ -54,31 +50,31 @@ views agree with their full level within 2.5 ps at every port and corner.
 |---|---|---|---|
 | Throughput, rows per slice in 1,000 cycles of double-buffered traffic | at least 1,000 | 1,000 | bench `workload` |
 | Latency, request to weights, no contention | at most 12 cycles | 11 (longest row), 9 (fitting row); T11 without the stages 10 and 8 | bench `workload` |
-| Setup, slow corner, 5% OCV, extracted | met | slice +2.9 ps; top +29.5 ps | S12h and T20s sign-off |
-| Hold, every corner and mode, extracted | met | slice +7.4 ps at FF; top +4.2 ps at FF | S12h and T20s sign-off |
-| Global routing overflow | none | slice two congestion entries (usage 16 of 15), top 0 | S12, T20 |
-| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S12h, T20s |
-| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.65% (worst rail) at the bumps | S12h and T20s sign-off |
-| Port register skew | 5% of the period (44.5 ps) | slice 25.5 ps; top 43.6 ps | S12h and T20s sign-off |
+| Setup, slow corner, 5% OCV, extracted | met | slice +2.9 ps; top +20.1 ps | S12h and T22h sign-off |
+| Hold, every corner and mode, extracted | met | slice +7.4 ps at FF; top +6.3 ps at FF | S12h and T22h sign-off |
+| Global routing overflow | none | slice two congestion entries (usage 16 of 15), top 0 | S12, T22 |
+| Detailed routing violations | none | slice 0 after the ECO stages; top 0 after every stage | S12h, T22h |
+| Static IR drop | slice 1%, top 2% | slice 0.70% (worst rail) fed at the top's M6 crossings; top 1.72% (worst rail) at the bumps | S12h and T22h sign-off |
+| Port register skew | 5% of the period (44.5 ps) | slice 25.5 ps; top 42.4 ps | S12h and T22h sign-off |
 | Slice starting utilization | 54% | 53.9% | S6 |
-| Top west column utilization | 52% | 51.8% | T20s, `make check-targets` |
+| Top west column utilization | 52% | 51.8% | T22h, `make check-targets` |
 | Plain channels between slices | at most 12 um | 10.48 um and 11.88 um | T6 |
 | Keep-out, NE corner | 30 x 30 um with 2 um halo | placement and M1 to M7 blockage, 32 x 32 um, empty | T6 |
-| SLVT share | at most 35% of cells | slice 9.4%; top 5.1% after the clock tree, and the ECO stages swapped 166 more cells to SLVT | S12, T20 |
+| SLVT share | at most 35% of cells | slice 9.4%; top 5.0% (1,643 of 32,601 cells, final database) | S12, T22h `make check-targets` |
 | Slice cells | about 24,000 | 23,459 after the clock tree (21,676 synthesized) | S6 |
-| Top cells of its own | about 14,000 | 32,036 after the clock tree (25,455 synthesized), with the register stages | T20 |
+| Top cells of its own | about 14,000 | 31,934 after the clock tree (25,455 synthesized), with the register stages | T22 |
 | Clock insertion, slow corner | | slice registers at 297.0 ps after its pin (mean); top flops at 605.1 ps after the port (mean of 1,049, flat timing) | S8, T11 |
-| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | T20s and S12h sign-off |
-| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | T20s and S12h sign-off |
-| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | T20s and S12h sign-off |
-| Flat timing across both levels | budgets met | **missed**: slack positive in func and shift at SS and FF, but `u_slice3`'s fill inputs use up to 599.9 ps of 400 at SS; every other budget met (least 15.6 ps) | `make flat-timing` on S12h and T20s |
-| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS with `--release`, 29 checks; top **SIGNOFF FAIL**, 28 passed, electrical failed (15 pins over the slew limit at FF) | S12h and T20s |
+| Bench mutants, all modules | 85% of 30 | top 100%, slice 96.7% | T22h and S12h sign-off |
+| Bench mutants, control logic | 70% of 20 | top 95%, slice 100% | T22h and S12h sign-off |
+| Bench coverage, lines and branches | 90% | top 100% and 99.7%, slice 100% and 100% | T22h and S12h sign-off |
+| Flat timing across both levels | budgets met | slack positive in func and shift at SS and FF (least hold +5.8 ps, func at FF); every budget met, least margin 26.0 ps (`u_slice3` `fill_ready` at SS) | `make flat-timing` on S12h and T22h |
+| Full `signoff run` on the routed levels | SIGNOFF PASS | slice SIGNOFF PASS with `--release`, 29 checks; top SIGNOFF PASS, 29 checks, after its figures were recorded | S12h and T22h |
 
-The sign-off figures in the table come from the sign-off runs of S12h and
-T20s (`runs/s12_t20_fill_reset.rst`), whose main figures `signoff run
---record` wrote to `runs/signoff.csv`. The other layout figures come from
-the runs in `runs/runs.rst` and from `make check-targets` on the T20s, T6
-and S4 databases. Figures that rest on the fakeram
+The sign-off figures in the table come from the sign-off runs of S12h
+(`runs/s12_t20_fill_reset.rst`) and T22h (`runs/t22_clock_hops.rst`),
+whose main figures `signoff run --record` wrote to `runs/signoff.csv`.
+The other layout figures come from the runs in `runs/runs.rst` and from
+`make check-targets` on the T22h, T6 and S4 databases. Figures that rest on the fakeram
 macros use their typical-only timing views, and the macro powers are the
 specification's estimates, so those figures are estimates.
 
@@ -88,48 +84,47 @@ review or a failing test.
 
 Known weaknesses:
 
-- No top with the mended RTL is signed off. T21, laid out with the fixes
-  for T20s's two misses below, stopped in its second ECO round: that
-  round's extraction read setup -128.2 ps and hold -88.1 ps at FF
-  (`u_slice2`'s request stage clocked 155 ps after its reference register),
-  its hold repair stopped at -81.3 ps, and its detailed routing still had
-  5,247 violations after four passes. Its global route stage had ended at
-  -236.5 ps, behind a hold buffer that the stage's hold pass put before a
-  26 fF fanout. Neither cause was traced (`runs/s12_t20_fill_reset.rst`).
+- T22h is not the product of one `make signoff` in a clean clone. Its
+  synthesis, floorplan and placement stamps are T21's, from an earlier
+  session in this checkout; its clock tree to last fixes stages ran in
+  one `make signoff` whose checkout gained commit a4c2d56 while it ran (a
+  commit of the same `cts.tcl` that it had read); its hold and slew stage
+  ran in `make top-eco-hold` at a729ff2, and `make signoff` at a729ff2
+  ran the rest. Each stage's stamp matches this commit's files, but the
+  flow does not always repeat (below), so a clean build may end a few ps
+  from these figures (`runs/t22_clock_hops.rst`).
+- The flow's ECO stages load the slow and fast corners in one session and
+  read the SDC before the SPEF, so the register from which the port
+  budgets count (`at_mean_arrival`) is chosen on arrivals without the
+  routed wires and for both corners at once. Sign-off chooses it with its
+  parasitics, one corner a run. On T22 the hold and slew stage read hold
+  +7.2 ps at FF where sign-off read -18.9 ps, at 26 inputs of `u_slice2`'s
+  request stage, which is clocked 83 ps after sign-off's FF reference. The
+  hold and slew stage now first repairs hold at FF and at TT with each
+  corner alone and the SPEF read first (`flow/wbuf/hold_corner.tcl`), which
+  chose sign-off's register and read its -18.9 ps on T22. Setup at SS
+  agreed on T22 (+20.1 ps in both), but the earlier stages still judge
+  the budgets from their own register.
+- The request stages are balanced to the top's mean at SS, and their
+  feeds are mostly wire, whose share of the delay is larger at FF: on T22
+  `u_slice2`'s request stage was clocked 83 ps after the FF reference
+  register, and the hold and slew stage put 37 delay cells before the
+  request stages of `u_slice0` and `u_slice2` for it.
 - The ECO rounds' slew chains leave clock nets alone, since on T20 they put
-  seven BUFx4f on the clock net of `u_slice3`'s fill stage, which clocked
-  it 289 ps after the top's mean and broke that slice's 400 ps fill budget
-  in flat timing (599.9 ps at `fill_data[220]`). Nothing mends a clock net
-  over the slew limit now. On T21 two hops of the slices' clock feed, 196
-  um across a slice where the feed's repeater was pushed out of the slice
-  to its far edge, read 373 and 363 ps, and the tree's trunk into
-  `wire8079` 336 ps. T20 had the same hops at 32.7 fF against T21's 47.3
-  fF. A rule of double width changed neither the hop's extracted
-  resistance nor its slew. The feeds now follow the channels between the
-  slices (dd005ac), which on T21's placement left no hop over 88 um and
-  read -9.0 ps and +10.0 ps after global route's repair, with no overflow
-  (T21e, not routed in detail); the trunk and the register stages' far
-  ungated flops still hang on wires of 149 to 213 um.
-- The register stages' clock hubs were moved on T21: each stage's gates
-  and its ungated flops now have hubs of their own, fed alike, and T21's
-  tree clocks `u_slice3`'s fill stage 10.5 ps after its target (T20: 91.6
-  ps). Flat timing has not judged it.
-- T20s misses the slew limit at 6 pins at SS and 15 at FF (up to 335.3
-  ps at FF), all loads of `net3276`, a BUFx10 before 79 loads, which the
-  hold and slew stage then split only behind a BUFx16f or larger. The flow
-  now splits every net over the limit with more than 40 loads and no
-  chain, which no T21 stage reached.
-- T20s is not the product of one `make signoff`. Its stages up to detailed
-  routing ran on S12's views and its ECO stages on S12h's (the same LEF),
-  its `make signoff` was stopped after `top-final`, and its hold and slew
-  stage was run again in a second checkout with the load split
-  (`runs/s12_t20_fill_reset.rst`). The flow has changed since, and `make
-  signoff` at this commit lays the top out again.
+  seven BUFx4f on the clock net of `u_slice3`'s fill stage, which broke
+  that slice's fill budget in flat timing. Only the clock tree stage keeps
+  clock wires short: the slices' feeds follow the channels, and since
+  a4c2d56 a clock buffer over a slice or SRAM moves out over its edge and
+  any clock load more than 120 um from its driver gets repeaters. No
+  clock net was over the slew limit in any ECO round of T22 or at its
+  sign-off, but a clock net that routing lengthens after the tree stage
+  would stay over the limit.
 - The top's `rtl` check lists 29 RTL registers under `[[retimed]]` (room
   limit bits that synthesis ties to constants, and the staging buffers'
-  read pointers), so 76 of 20,254 compare points rest on 20,000 random
+  read pointers), so 76 of 20,251 compare points (T22h) rest on 20,000 random
   cycles, and 25 registers behind the list never changed in them. T19 had
-  passed without the list; why T20 differs there was not traced.
+  passed without the list; why T20 and later tops differ there was not
+  traced.
 - In test mode the reset pins reset the ready flops and the stages behind
   them at the same edge, so a transfer offered at that edge is dropped
   (design review J2). The interface forbids transfers across a core reset
@@ -177,9 +172,9 @@ Known weaknesses:
   within one `make signoff`, found no net over the slew limit and changed
   one cell.
 - Margins are thin. S12h's setup is 2.9 ps at SS and its hold 7.4 ps at
-  FF. T20s's hold is 4.2 ps at FF and its port skew 43.6 ps against
-  44.45 ps, and flat timing's worst hold on S12h and T20s is 0.1 ps, in
-  shift at SS.
+  FF. T22h's hold is 6.3 ps at FF and its port skew 42.4 ps against
+  44.45 ps, and flat timing's worst hold on S12h and T22h is 5.8 ps, in
+  func at FF.
 - The ECO rounds' detailed routing can stop with DRT-1231 on an untouched
   cell beside the changed ones (S8, T8, T9, T11, T15). The rounds then
   route in a child session again on a wider neighbourhood, which served
@@ -190,8 +185,9 @@ Known weaknesses:
   0 violations in 33 minutes. No round of T16, T17 or T18 stopped on
   DRT-1231. Both rounds of T19 stopped once, at the same untouched flop
   pin (`u_ingress.g_feed[3].head_data[80]` D), and routed on the second
-  attempt, as did T20's second round and T21c's first (at
-  `u_stage1.out_data[71]` SE), so the last fallback has still not run
+  attempt, as did T20's second round, T21c's first (at
+  `u_stage1.out_data[71]` SE) and T22's first (at
+  `u_ingress.g_feed[0].spare_data[48]` SE), so the last fallback has still not run
   inside a stage. Why the router loses
   the pin's access is not known (the routing layer range is not the
   cause).
@@ -200,6 +196,9 @@ Known weaknesses:
   their port delay from different reference registers (12 ps apart). On
   T16 the two agreed (-27.9 ps in both), on T18 the last stage's
   +21.5 ps became +27.2 ps at sign-off, and on T19 both read +17.3 ps.
+  T22 showed why the registers differ: the flow chooses its register
+  with both corners loaded and before the SPEF is read (the item on the
+  ECO stages' budgets above).
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
