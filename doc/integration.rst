@@ -10,11 +10,10 @@ the top's own logic and SRAMs fill a column along the west edge.
 
 These notes are for the engineer who places the block. What the ports do
 is in ``interface.rst``, and how the sizes and budgets were derived is in
-``plan.rst``. The last tagged hand-off is release 1.1 (its section
-below), whose figures replace those of the tables where they differ. S12h
-and T22h, the next section, carry the fill port reset mend and read
-SIGNOFF PASS; their views are the ones that ``make views`` builds at this
-commit. The tables' figures come
+``plan.rst``. The hand-off is release 1.2, S12h and T22h (the next
+section), which carry the fill port reset mend and whose figures replace
+those of release 1.1 and of the tables where they differ; their views are
+the ones that ``make views`` builds at this commit. The tables' figures come
 from the earlier final runs of both levels, S8 for
 the slice (``runs/s8_t9_rebuild.rst``) and T11 for the top, which is T9's
 flow with the two staging macros 2.16 um apart and a last ECO stage
@@ -29,11 +28,12 @@ a table below gives figures from T11's earlier sign-off runs, after the Vt
 swap or the stage's first version, it says so. They differ from the final
 views by a few ps at most. The open items are listed at the end.
 
-S12h and T22h
--------------
+Release 1.2: S12h and T22h
+--------------------------
 
-S12h (``runs/s12_t20_fill_reset.rst``) and T22h (``runs/t22_clock_hops.rst``)
-carry the fill port reset mend. ``fill_tready`` falls at the third
+Release 1.2 (tag ``v1.2``) hands off S12h (``runs/s12_t20_fill_reset.rst``)
+and T22h (``runs/t22_clock_hops.rst``), which carry the fill port reset
+mend. ``fill_tready`` falls at the third
 ``core_clk`` edge after ``core_rst_n`` falls and rises at the fourth after
 it rises, one edge later than in release 1.1, with every ``reqN_ready``
 (``interface.rst``, Resets). The outline, pins and the slice's LEF are
@@ -45,8 +45,8 @@ release 1.1's. The differences in figures are these:
   PASS with ``--release`` (29 checks).
 * The top T22h meets setup by 20.1 ps at SS and hold by 6.3 ps at FF,
   with no pin over the slew limit (worst 287.1 ps at FF), clock slew 47.9
-  ps at TT and port skew 42.4 ps at SS, and reads SIGNOFF PASS (29
-  checks) once its figures are recorded.
+  ps at TT and port skew 42.4 ps at SS, and reads SIGNOFF PASS with
+  ``--release`` (30 checks).
 * The outputs, in mode func: setup +108.2 ps at SS, +231.3 ps at TT and
   +303.5 ps at FF (``wgt2_data[53]``, from ``u_slice2``); hold +127.7 ps
   at SS, +88.1 ps at TT and +64.3 ps at FF (``scan_out[2]``).
@@ -64,7 +64,9 @@ release 1.1's. The differences in figures are these:
 
 T20s, an earlier top on S12h, missed the slew limit at the loads of one
 net and, in flat timing, ``u_slice3``'s fill budget; T21 stopped in its
-second ECO round. Neither has views.
+second ECO round. Neither has views. T22h was not built in a clean clone:
+its placement is T21's, and its later stages ran in several ``make`` runs
+of one checkout whose stamps match the tagged files.
 
 Release 1.1
 -----------

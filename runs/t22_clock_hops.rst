@@ -173,3 +173,24 @@ the full top at every port and corner (setup output, SS), the slice's
 within 1.0 ps. ``make scan-sim``, ``make four-state``, ``make
 check-targets`` and ``make reset-edge`` passed, as did the slice's
 sign-off.
+
+Record and release runs
+-----------------------
+
+``signoff run signoff/wbuf.toml --record`` on T22h wrote its figures to
+``runs/signoff.csv`` and read SIGNOFF PASS (29 checks; record not
+compared). ``make signoff`` at 1e33793, with those figures committed,
+found every stage up to date, ran every step and passed: the slice's
+sign-off read SIGNOFF PASS with 29 checks and the top's with 30, record
+included. ``signoff run --release`` then read SIGNOFF PASS on both
+levels (slice 29 checks, top 30). S12h and T22h are release 1.2.
+
+Not run
+-------
+
+No clean clone has built T22h: its synthesis, floorplan and placement
+stamps are T21's from an earlier session of this checkout. TT hold was
+repaired by the one-corner pass only where it found a pin under 5 ps, and
+found none on T22h. The earlier ECO stages still choose the budgets'
+register with both corners loaded and before the SPEF; that was not
+changed.
