@@ -285,6 +285,8 @@ stage, views and checks in `make signoff` at a729ff2 and again at
 files. The runs are S12h (`runs/s12_t20_fill_reset.rst`) and T22h
 (`runs/t22_clock_hops.rst`). The flow does not repeat exactly, so a
 clean `make signoff` at this commit can end a few ps from these figures.
+`.ci/run` passed on a clean clone of the tag, with an empty HOME and
+THREADS=8, in 4 minutes 59 seconds (11 steps).
 
 ## Release 1.1
 
