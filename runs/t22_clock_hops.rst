@@ -189,7 +189,7 @@ Not run
 -------
 
 No clean clone has built T22h: its synthesis, floorplan and placement
-stamps are T21's from an earlier session of this checkout. TT hold was
+stamps are T21's, from an earlier run in this checkout. TT hold was
 repaired by the one-corner pass only where it found a pin under 5 ps, and
 found none on T22h. The earlier ECO stages still choose the budgets'
 register with both corners loaded and before the SPEF; that was not

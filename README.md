@@ -278,7 +278,7 @@ Unlike release 1.1, release 1.2 was not built by one `make signoff` in a
 clean clone. Its build folder was made up in this checkout over several
 runs, each stage redone only where its inputs' content had changed: the
 slice S12h and the top's synthesis, floorplan and placement in earlier
-sessions, the top's clock tree to last fixes in one `make signoff`, its
+runs, the top's clock tree to last fixes in one `make signoff`, its
 hold and slew stage in `make top-eco-hold` at a729ff2, and its final
 stage, views and checks in `make signoff` at a729ff2 and again at
 1e33793, which ran every step and passed. Every stamp matches the tagged
