@@ -584,8 +584,6 @@ budget reference register   the flow's ECO stages choose the port budgets'
                             only the last stage's hold pass matches sign-off
 clock nets over the slew    the ECO rounds leave clock nets to the clock
 limit                       tree stage, which keeps every hop under 120 um
-rtl check                   29 RTL registers listed under ``[[retimed]]``; 76
-                            compare points rest on random cycles
 repeatability               the slice's clock tree stage gives one of several
                             results from the same inputs (``optimize_mirroring``
                             inside the session); a new ``make signoff`` can end

@@ -194,3 +194,38 @@ repaired by the one-corner pass only where it found a pin under 5 ps, and
 found none on T22h. The earlier ECO stages still choose the budgets'
 register with both corners loaded and before the SPEF; that was not
 changed.
+
+The rtl check without ``[[retimed]]``
+-------------------------------------
+
+Since T20, ``signoff/wbuf.toml`` had listed ``u_ingress.check_room_limit*``,
+``u_ingress.check_payload_beats*``, ``stage_head_room_limit*`` and
+``u_stage*.descriptor_read*`` under ``[[retimed]]``, with the reason that
+synthesis ties room limit bits to constants. The RTL contradicts that
+reason: ``check_room_limit`` is 512 less a charge of 0 to 31 beats, so
+some of its bits are equal to each other (a merge) but none is constant,
+and ``descriptor_read`` is a counter. ``signoff run --only rtl`` without
+the entry, on the databases of two layouts that share one synthesized
+netlist (``1_2_yosys.v`` byte for byte):
+
+=====================================  ======================================================
+Database                               ``rtl`` without ``[[retimed]]``
+=====================================  ======================================================
+T22h final (``6_final.odb``)           pass, 6 items, every compare point proved
+T22h floorplan and placement (T21's)   pass
+T20s final                             fail: 3,625 of 5,800 registers and 16 macro inputs
+                                       differ; 21 RTL registers and 8 netlist registers
+                                       (``u_stage0`` and ``u_stage1`` ``descriptor_read``)
+                                       have no partner
+T20 tree, routing, ECO rounds 1 and 2  fail, as T20s final
+T20 placement (``placed.odb``)         fail: 17 RTL registers and ``u_stage0.descriptor_read``
+                                       have no partner
+T20 floorplan                          pass
+=====================================  ======================================================
+
+So the mismatch entered in T20's placement stage, not in synthesis, and
+T21's placement, run again because the slice's views had changed from
+S12's to S12h's, does not have it. The flow files of the placement stage
+were the same for both. What in T20's placement changed the logic around
+those registers was not traced. The entry is taken out, and the top's
+sign-off on T22h with ``--release`` was run again without it.

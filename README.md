@@ -117,12 +117,14 @@ Known weaknesses:
   clock net was over the slew limit in any ECO round of T22 or at its
   sign-off, but a clock net that routing lengthens after the tree stage
   would stay over the limit.
-- The top's `rtl` check lists 29 RTL registers under `[[retimed]]` (room
-  limit bits that synthesis ties to constants, and the staging buffers'
-  read pointers), so 76 of 20,251 compare points (T22h) rest on 20,000 random
-  cycles, and 25 registers behind the list never changed in them. T19 had
-  passed without the list; why T20 and later tops differ there was not
-  traced.
+- The top's placement stage once gave a netlist that the `rtl` check
+  could not match to the RTL: T20's placement database fails that check
+  (the staging buffers' `descriptor_read` registers and what they feed),
+  while its floorplan from the same synthesized netlist passes, and
+  T21's placement, which T22h uses, passes. What in that stage changed
+  those registers was not traced (`runs/t22_clock_hops.rst`). The check
+  now runs without any `[[retimed]]` entry and proves every compare point
+  on T22h.
 - In test mode the reset pins reset the ready flops and the stages behind
   them at the same edge, so a transfer offered at that edge is dropped
   (design review J2). The interface forbids transfers across a core reset
@@ -286,7 +288,10 @@ files. The runs are S12h (`runs/s12_t20_fill_reset.rst`) and T22h
 (`runs/t22_clock_hops.rst`). The flow does not repeat exactly, so a
 clean `make signoff` at this commit can end a few ps from these figures.
 `.ci/run` passed on a clean clone of the tag, with an empty HOME and
-THREADS=8, in 4 minutes 59 seconds (11 steps).
+THREADS=8, in 4 minutes 59 seconds (11 steps). After the tag, the top's
+sign-off configuration lost its `[[retimed]]` entry, and `signoff run
+--release` on T22h read SIGNOFF PASS again without it (30 checks; the
+`rtl` check proves every compare point).
 
 ## Release 1.1
 
