@@ -291,7 +291,8 @@ clean `make signoff` at this commit can end a few ps from these figures.
 THREADS=8, in 4 minutes 59 seconds (11 steps). After the tag, the top's
 sign-off configuration lost its `[[retimed]]` entry, and `signoff run
 --release` on T22h read SIGNOFF PASS again without it (30 checks; the
-`rtl` check proves every compare point).
+`rtl` check proves every compare point), and `.ci/run` passed on a clean
+clone of 2c4e67c in 4 minutes 58 seconds.
 
 ## Release 1.1
 
