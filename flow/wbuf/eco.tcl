@@ -1,5 +1,6 @@
 # Top ECO on the routed database: timing repair on extracted parasitics
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
@@ -20,15 +21,14 @@ set eco_from [expr {[info exists ::env(TOP_ECO_FROM)] ? $::env(TOP_ECO_FROM) : "
 set eco_to [expr {$eco_from eq "route" ? "eco" : "${eco_from}2"}]
 read_db $build/$eco_from.odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
+# Extracted parasitics, from a session of their own, ahead of the budgets
+read_spef -corner slow $build/${eco_to}_before.spef
+read_spef -corner fast $build/${eco_to}_before.spef
+read_budgets
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
-
-# Extracted parasitics, from a session of their own
-read_spef -corner slow $build/${eco_to}_before.spef
-read_spef -corner fast $build/${eco_to}_before.spef
 report_stage_timing $build/${eco_to}_before_timing.rpt
 
 # Repair

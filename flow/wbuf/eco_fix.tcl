@@ -1,5 +1,6 @@
 # Top: last fixes on the Vt-swapped database
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
@@ -12,11 +13,11 @@ read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
 read_db $build/eco_vt.odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 read_spef -corner slow $build/eco_fix_before.spef
 read_spef -corner fast $build/eco_fix_before.spef
+read_budgets
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 report_stage_timing $build/eco_fix_before_timing.rpt
 
 remove_fillers
@@ -28,9 +29,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental -allow_congestion
 
 # Setup margin
-# T11's sign-off read -10.0 ps from scan_in[7] into u_slice1 where the Vt
-# swap's own view read +2.1 ps, because the two take their port delays
-# from other reference registers. The swap here goes on to 15 ps.
+# This stage loads SS and FF together, so its port budgets may count from
+# another register than sign-off's (budgets.tcl). The swap here goes on
+# to 15 ps.
 set swapped 0
 for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 15e-12} {incr round} {
   set changed 0

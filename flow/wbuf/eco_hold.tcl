@@ -1,5 +1,6 @@
 # Top: hold and slew repair on the last fixes' database
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
@@ -14,11 +15,11 @@ read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.
 # into the last fixes' database, which this stage places and routes
 read_db $build/eco_hold_corners.odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 read_spef -corner slow $build/eco_hold_before.spef
 read_spef -corner fast $build/eco_hold_before.spef
+read_budgets
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M3-$max_routing_layer
 report_stage_timing $build/eco_hold_before_timing.rpt
 
 # Hold

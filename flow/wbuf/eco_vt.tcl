@@ -1,5 +1,6 @@
 # Top Vt swaps on the routed database of the second ECO round
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
@@ -9,8 +10,8 @@ read_asap7_liberty slow $macro_masters
 read_liberty $::env(SLICE_SLOW_LIB)
 read_db $build/eco2.odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 read_spef $build/eco_vt_before.spef
+read_budgets
 
 # Each ECO round's routing lengthens some of the paths that its repair
 # met (T9: -28.5 ps on 2 endpoints after the second round, through slew

@@ -1,5 +1,6 @@
 # Top extraction, reports and views
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/clock.tcl
@@ -11,7 +12,6 @@ read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
 read_db $::env(TOP_BUILD)/$::env(TOP_FINAL_FROM).odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Checks
@@ -34,6 +34,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $::env(TOP_BUILD)/6_final.spef
 read_spef -corner slow $::env(TOP_BUILD)/6_final.spef
 read_spef -corner fast $::env(TOP_BUILD)/6_final.spef
+read_budgets
 
 # Reports
 report_clock_tree $::env(TOP_BUILD)/6_final_clock.rpt {slow fast}

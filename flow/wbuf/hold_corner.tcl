@@ -1,23 +1,16 @@
 # Top: hold at one corner, with that corner alone in the session
 #
-# The input and output budgets count from the register nearest the mean
-# clock arrival (at_mean_arrival in wbuf.sdc), chosen when the SDC is
-# read. With the slow and fast corners in one session that register is the
-# one nearest the mean at both at once, and with the SDC read before the
-# SPEF it is chosen on arrivals without the routed wires. Sign-off times
-# one corner a run, and chooses it with the SPEF read. On T22 the hold and
-# slew stage read hold +7.2 ps at FF, and sign-off -18.9 ps at FF and -4.9
-# ps at TT, from req2_row[1] to g_request[2].u_stage.out_data[1] (26
-# endpoints at FF, all inputs of u_slice2's request stage, which is clocked
-# 83 ps after sign-off's FF reference register). FF alone with the SDC
-# read first read -7.8 ps from free_beats[18] (344.7 ps); FF alone with the
-# SPEF read first chose u_stage1.descriptor_charge[11] (333.6 ps), as
-# sign-off did, and read its -18.9 ps. Here the corner is loaded alone,
-# the SPEF first, and each register or macro pin under the margin gets a
-# delay cell in front of it, again while any is under the margin. The hold
-# and slew stage after this places and routes the new cells with its own
-# changes, and judges setup at SS.
+# Sign-off judges hold at FF and at TT, each corner alone and with the
+# extracted wires read before the SDC, so its port budgets count from the
+# register nearest that corner's mean (budgets.tcl). The ECO stages load SS
+# and FF together, and their register can stand some picoseconds off, which
+# at a 0 ps hold budget decides whether an input path passes. Here the
+# corner is loaded alone, the SPEF first, and each register or macro pin
+# under the margin gets a delay cell in front of it, again while any is
+# under the margin. The hold and slew stage after this places and routes
+# the new cells with its own changes, and judges setup at SS.
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/slew_chains.tcl
@@ -32,12 +25,7 @@ read_db $build/$::env(HOLD_FROM).odb
 set ::clock_tree_built 1
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_spef $build/eco_hold_before.spef
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
-foreach {label clock} {core core_clk reg reg_clk} {
-  foreach name [array names ::clock_arrival::chosen $clock,*] {
-    puts "Hold: $corner budgets of $clock count from [lindex [split $name ,] 1]"
-  }
-}
+read_budgets
 
 set count 0
 for {set round 0} {$round < 4} {incr round} {

@@ -67,7 +67,7 @@ top-cts: top-place
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log'
 
 top-route: top-cts
-	$(TOP_STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log'
 
@@ -77,7 +77,7 @@ top-droute: top-route
 	  bash -o pipefail -c '$(TOP_OPENROAD) $(TOP_FLOW)/droute.tcl 2>&1 | tee $(TOP_BUILD)/droute.log'
 
 top-eco: top-droute
-	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_before.spef \
@@ -87,7 +87,7 @@ top-eco: top-droute
 # A second round on the first round's database, whose routing lengthened
 # paths that its repair had met (T9: -30.5 ps on 8 endpoints)
 top-eco2: top-eco
-	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco2.stamp $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco.tcl $(TOP_DIR)/flow/common/eco_clock.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_CTS_COMMON) $(TOP_DIR)/flow/common/extract.tcl $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco.odb EXTRACT_SPEF=$(TOP_BUILD)/eco2_before.spef \
@@ -96,7 +96,7 @@ top-eco2: top-eco
 
 # Vt swaps on the second round's routed database, which need no routing
 top-eco-vt: top-eco2
-	$(TOP_STAGE) $(TOP_BUILD)/eco_vt.stamp $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco_vt.stamp $(TOP_BUILD)/eco2.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl $(TOP_SLICE_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco2.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_vt_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_vt_extract.log && \
@@ -106,7 +106,7 @@ top-eco-vt: top-eco2
 # Vt swap's database. Only new and resized cells are rerouted (T11: -10.0
 # ps on 3 scan endpoints and one net over the slew limit at sign-off).
 top-eco-fix: top-eco-vt
-	$(TOP_STAGE) $(TOP_BUILD)/eco_fix.stamp $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco_fix.stamp $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
 	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
@@ -116,17 +116,21 @@ top-eco-fix: top-eco-vt
 
 # Hold and slew repair on the last fixes' database, whose swaps and slew
 # chains speed up some short paths (T18: -3.2 ps at FF into a staging SRAM).
-# Hold at FF and at TT is first judged with each corner alone, as sign-off
-# does, since the budgets' reference register depends on the corners
-# loaded (T22: +7.2 ps at FF in the stage, -18.9 ps at sign-off).
+# Setup at SS, then hold at FF and at TT, are first judged with each corner
+# alone, as sign-off judges them, since the budgets' register depends on
+# the corners loaded (budgets.tcl). The setup pass only swaps flavours,
+# which needs no routing; the hold passes add delay cells, which the stage
+# then places and routes.
 top-eco-hold: top-eco-fix
-	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/hold_corner.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/setup_corner.tcl $(TOP_FLOW)/hold_corner.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
 	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_TYPICAL_LIB) -- \
 	  bash -o pipefail -c 'EXTRACT_DB=$(TOP_BUILD)/eco_fix.odb EXTRACT_SPEF=$(TOP_BUILD)/eco_hold_before.spef \
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_extract.log && \
-	    HOLD_CORNER=fast HOLD_FROM=eco_fix HOLD_TO=eco_hold_fast \
+	    SETUP_FROM=eco_fix SETUP_TO=eco_setup_slow \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/setup_corner.tcl 2>&1 | tee $(TOP_BUILD)/eco_setup_slow.log && \
+	    HOLD_CORNER=fast HOLD_FROM=eco_setup_slow HOLD_TO=eco_hold_fast \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/hold_corner.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_fast.log && \
 	    HOLD_CORNER=typical HOLD_FROM=eco_hold_fast HOLD_TO=eco_hold_corners \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/hold_corner.tcl 2>&1 | tee $(TOP_BUILD)/eco_hold_typical.log && \
@@ -142,7 +146,7 @@ TOP_FINAL_FROM ?= eco_hold
 TOP_FINAL_STAGE := $(if $(filter eco_hold,$(TOP_FINAL_FROM)),top-eco-hold,$(if $(filter eco_fix,$(TOP_FINAL_FROM)),top-eco-fix,$(if $(filter eco_vt,$(TOP_FINAL_FROM)),top-eco-vt,$(if $(filter eco2,$(TOP_FINAL_FROM)),top-eco2,$(if $(filter eco,$(TOP_FINAL_FROM)),top-eco,top-droute)))))
 top-final: $(TOP_FINAL_STAGE)
 	test -f $(TOP_SLICE_GDS)
-	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_FINAL_COMMON) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_GDS) -- \
 	  bash -o pipefail -c 'TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/final.log && \
 	  $(TOP_DIR)/flow/common/gds.sh wbuf $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds \

@@ -1,5 +1,6 @@
 # Top routing
 source $::env(TOP_DIR)/flow/wbuf/settings.tcl
+source $::env(TOP_DIR)/flow/wbuf/budgets.tcl
 source $::env(TOP_DIR)/flow/common/libraries.tcl
 source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
@@ -9,9 +10,12 @@ read_liberty -corner slow $::env(SLICE_SLOW_LIB)
 read_liberty -corner fast [file dirname $::env(SLICE_SLOW_LIB)]/wbuf_slice_fast.lib
 read_db $::env(TOP_BUILD)/cts.odb
 set ::clock_tree_built 1
-read_sdc_checked $::env(TOP_DIR)/flow/wbuf/wbuf.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+# The budgets are chosen on placement wires, since global routing needs the
+# clocks defined
+estimate_parasitics -placement
+read_budgets
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
