@@ -579,9 +579,18 @@ thin margins                slice setup +2.9 ps at SS (S12h); top hold
 T22h layout history         built incrementally in one checkout over three
                             ``make`` runs (placement from T21); no clean
                             clone has built it
-budget reference register   the flow's ECO stages choose the port budgets'
-                            register with both corners and before the SPEF;
-                            only the last stage's hold pass matches sign-off
+budget reference register   the flow's ECO stages read the SPEF before the
+                            SDC but load both corners; only the last stage's
+                            setup pass at SS and hold passes at FF and TT
+                            choose sign-off's register
+rtl check after placement   ``rtl`` finds no partner for registers that
+                            synthesis merged in T23's databases after
+                            placement (``tool:`` row in ``signoff/pending``);
+                            ``equiv`` proves the final netlist equal to the
+                            synthesized one
+slice reset budget          flat timing on S13 and T23: ``u_slice1``
+                            ``core_rst_n`` 2.4 ps over its 444 ps budget at
+                            SS, with positive slack
 clock nets over the slew    the ECO rounds leave clock nets to the clock
 limit                       tree stage, which keeps every hop under 120 um
 repeatability               the slice's clock tree stage gives one of several

@@ -169,6 +169,13 @@ T22    wbuf        ECO round 2, extraction   -1.0      -0.001    -2.0        0  
 T22    wbuf        Vt swap                   +20.1     0         +21.8       0         0                    not kept  not recorded
 T22    wbuf        hold and slew stage       +20.1     0         +7.2        0         0                    not kept  not recorded
 T22    wbuf        sign-off                  +20.1     0         -18.9 (FF)  0         0                    not kept  4,822 um2
+S13    wbuf_slice  sign-off                  +4.4      0         +6.4 (FF)   not read  0                    not kept  3,357 um2
+T23    wbuf        clock tree                +13.9     0         +9.0        not run   not run              31,946    not recorded
+T23    wbuf        global route, repaired    +3.1      0         +10.0       0         not run              not kept  not recorded
+T23    wbuf        ECO round 1, extraction   -20.0     -0.027    -1.2        0         0                    not kept  not recorded
+T23    wbuf        ECO round 2, extraction   -12.6     -0.013    +0.6        0         0                    not kept  not recorded
+T23    wbuf        hold and slew stage       +32.9     0         +7.4        0         0                    not kept  not recorded
+T23    wbuf        sign-off, rtl fails       +32.9     0         +7.4 (FF)   0         0                    not kept  4,827 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -191,7 +198,8 @@ and S10 and T18 in a clean clone), ``s11_t19_release.rst`` (S11 and T19,
 one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
 S12h, T20, T20s and T21, the fill port reset mend, the slice's fill input
 hold stage, the top's load split and its stage clock hubs), ``t22_clock_hops.rst`` (T22 and T22h,
-the long clock hops and hold at one corner), ``abstract_derates.rst`` (the
+the long clock hops and hold at one corner), ``s13_t23_clean_budgets.rst`` (S13 and T23, one
+``make signoff`` with the port budgets read as sign-off reads them), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T21b's ECO 1 row is its extraction before the first round, which T21c
 shares, and T21c's ECO 2 rows are its second round. T5's and T6's figures after detailed routing are

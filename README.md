@@ -30,6 +30,24 @@ every step and passed (see Release 1.2 and Known weaknesses). Release
 one `make signoff` in a clean clone, and its fill port takes a beat at
 the edge at which the register behind it is reset.
 
+**Since release 1.2** every top stage after the tree reads its wires
+before the SDC, so that the port budgets count from the register that
+sign-off chooses, and the hold and slew stage begins with a setup pass at
+SS alone (d3ba8c1, `flow/wbuf/budgets.tcl`, `flow/wbuf/setup_corner.tcl`).
+A clean `make signoff` at 4c95ad5 had missed setup at SS by 55.3 ps at
+the enable of the ingress's main clock gate. One `make signoff` with an
+empty `build/` at d3ba8c1's flow files (`runs/s13_t23_clean_budgets.rst`)
+built S13 and T23: S13 reads SIGNOFF PASS (29 checks, setup +4.4 ps,
+hold +6.4 ps); T23 passes 29 checks, among them slack (setup +32.9 ps at
+SS, hold +7.4 ps at FF) and record, and fails `rtl`, which pairs no
+partner for registers that synthesis merged once the placement stage has
+worked on the netlist (a `tool:` row in `signoff/pending`; `equiv` proves
+the final netlist equal to the synthesized one, and `rtl` passes on the
+floorplan). Flat timing on S13 and T23 has positive slack everywhere but
+misses one slice budget by 2.4 ps (`u_slice1` `core_rst_n` at SS), listed
+in `signoff/pending`. `make signoff` therefore ends with `failed steps:
+flat-timing signoff-top`. T23 is not a release.
+
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
 --release` read SIGNOFF PASS on each (slice 28 checks, top 29). T19 meets
@@ -91,18 +109,14 @@ Known weaknesses:
   ran the rest. Each stage's stamp matches this commit's files, but the
   flow does not always repeat (below), so a clean build may end a few ps
   from these figures (`runs/t22_clock_hops.rst`).
-- The flow's ECO stages load the slow and fast corners in one session and
-  read the SDC before the SPEF, so the register from which the port
-  budgets count (`at_mean_arrival`) is chosen on arrivals without the
-  routed wires and for both corners at once. Sign-off chooses it with its
-  parasitics, one corner a run. On T22 the hold and slew stage read hold
-  +7.2 ps at FF where sign-off read -18.9 ps, at 26 inputs of `u_slice2`'s
-  request stage, which is clocked 83 ps after sign-off's FF reference. The
-  hold and slew stage now first repairs hold at FF and at TT with each
-  corner alone and the SPEF read first (`flow/wbuf/hold_corner.tcl`), which
-  chose sign-off's register and read its -18.9 ps on T22. Setup at SS
-  agreed on T22 (+20.1 ps in both), but the earlier stages still judge
-  the budgets from their own register.
+- The top's ECO stages before the hold and slew stage load SS and FF in
+  one session, so their port budgets count from the register nearest the
+  mean at both corners at once (`flow/wbuf/budgets.tcl`); every stage now
+  reads its wires before the SDC, as sign-off does. Only the setup pass at
+  SS alone and the hold passes at FF and TT alone see exactly sign-off's
+  budgets, and the setup pass can only swap flavours: a miss that swaps
+  cannot mend is left to sign-off. The slice's flow still reads its SDC
+  before its SPEF (item below).
 - The request stages are balanced to the top's mean at SS, and their
   feeds are mostly wire, whose share of the delay is larger at FF: on T22
   `u_slice2`'s request stage was clocked 83 ps after the FF reference
@@ -117,14 +131,22 @@ Known weaknesses:
   clock net was over the slew limit in any ECO round of T22 or at its
   sign-off, but a clock net that routing lengthens after the tree stage
   would stay over the limit.
-- The top's placement stage once gave a netlist that the `rtl` check
-  could not match to the RTL: T20's placement database fails that check
-  (the staging buffers' `descriptor_read` registers and what they feed),
-  while its floorplan from the same synthesized netlist passes, and
-  T21's placement, which T22h uses, passes. What in that stage changed
-  those registers was not traced (`runs/t22_clock_hops.rst`). The check
-  now runs without any `[[retimed]]` entry and proves every compare point
-  on T22h.
+- The `rtl` check fails on T23, as on T20 and T20s: it finds no partner
+  for 21 RTL registers that synthesis merged (`stage_head_room_limit`,
+  `u_stage1.descriptor_read` and more) in any database after the top's
+  placement stage, and then finds 3,624 registers different. On T23's own
+  databases `rtl` passes on the floorplan, `equiv` proves the floorplan
+  and the final netlist equal to the synthesized netlist, and `gatesim`
+  and `bench` pass on the final netlist; T21's placement, which T22h used,
+  passed `rtl`. What in the placement stage changes the pairing was not
+  traced. The item stands in `signoff/pending` as a `tool:` row, and the
+  stand-in is `equiv` on the final netlist together with `rtl` and `equiv`
+  on the floorplan (`runs/s13_t23_clean_budgets.rst`).
+- Flat timing on S13 and T23 misses the reset budget of `u_slice1` by
+  2.4 ps at SS (446.4 of 444 ps), with +9.2 ps of setup slack through the
+  pin: the top's reset copy for that slice is clocked 25.4 ps after the
+  slice's flops, and the top's flow times the slice by its view, not by
+  the budget.
 - In test mode the reset pins reset the ready flops and the stages behind
   them at the same edge, so a transfer offered at that edge is dropped
   (design review J2). The interface forbids transfers across a core reset
@@ -196,9 +218,9 @@ Known weaknesses:
   their port delay from different reference registers (12 ps apart). On
   T16 the two agreed (-27.9 ps in both), on T18 the last stage's
   +21.5 ps became +27.2 ps at sign-off, and on T19 both read +17.3 ps.
-  T22 showed why the registers differ: the flow chooses its register
-  with both corners loaded and before the SPEF is read (the item on the
-  ECO stages' budgets above).
+  T22 showed why the registers differ: the flow chose its register with
+  both corners loaded and before the SPEF was read; since d3ba8c1 it reads
+  the SPEF first (the item on the ECO stages' budgets above).
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
   earns no clock reconvergence credit, so the 5% derates on 590 ps of
