@@ -4,11 +4,11 @@ S13 and T23: the port budgets read as sign-off reads them
 S13 and T23 are the slice and the top of one ``make signoff`` in this
 checkout with an empty ``build/``, at the flow's fixed thread counts (six
 for the slice, eight for the top). The run started at 4c95ad5 at 21:49.
-Commit d3ba8c1, which changes only the top's flow files, landed at 21:53,
+Commit 4378b22, which changes only the top's flow files, landed at 21:54,
 before any top stage had started; the top's step runs its own ``make``,
-which read d3ba8c1's ``flow/wbuf/level.mk`` when it started at 23:44. The
+which read 4378b22's ``flow/wbuf/level.mk`` when it started at 23:44. The
 slice's flow files are the same at both commits, and every stage's stamp
-matches d3ba8c1.
+matches 4378b22.
 
 =====================  ========  ========  ====================================
 Step                   Started   Ended     Result
@@ -46,7 +46,7 @@ ingress's clock gates have the least room of the input paths, since the
 gates are clocked about 220 ps before the flops (T23, SS:
 ``u_skid_gate`` at 386.1 ps against 612.5 ps at a flop of the ingress).
 
-Since d3ba8c1 every top stage after the tree reads its SPEF (at global
+Since 4378b22 every top stage after the tree reads its SPEF (at global
 routing, the placement estimate) before the SDC, through ``read_budgets``
 in ``flow/wbuf/budgets.tcl``, which also logs the register that it chose.
 The hold and slew stage begins with a pass at SS alone with the SPEF

@@ -33,10 +33,10 @@ the edge at which the register behind it is reset.
 **Since release 1.2** every top stage after the tree reads its wires
 before the SDC, so that the port budgets count from the register that
 sign-off chooses, and the hold and slew stage begins with a setup pass at
-SS alone (d3ba8c1, `flow/wbuf/budgets.tcl`, `flow/wbuf/setup_corner.tcl`).
+SS alone (4378b22, `flow/wbuf/budgets.tcl`, `flow/wbuf/setup_corner.tcl`).
 A clean `make signoff` at 4c95ad5 had missed setup at SS by 55.3 ps at
 the enable of the ingress's main clock gate. One `make signoff` with an
-empty `build/` at d3ba8c1's flow files (`runs/s13_t23_clean_budgets.rst`)
+empty `build/` at 4378b22's flow files (`runs/s13_t23_clean_budgets.rst`)
 built S13 and T23: S13 reads SIGNOFF PASS (29 checks, setup +4.4 ps,
 hold +6.4 ps); T23 passes 29 checks, among them slack (setup +32.9 ps at
 SS, hold +7.4 ps at FF) and record, and fails `rtl`, which pairs no
@@ -219,7 +219,7 @@ Known weaknesses:
   T16 the two agreed (-27.9 ps in both), on T18 the last stage's
   +21.5 ps became +27.2 ps at sign-off, and on T19 both read +17.3 ps.
   T22 showed why the registers differ: the flow chose its register with
-  both corners loaded and before the SPEF was read; since d3ba8c1 it reads
+  both corners loaded and before the SPEF was read; since 4378b22 it reads
   the SPEF first (the item on the ECO stages' budgets above).
 - The top's fill inputs need about 30 ps of hold delay each: their budget
   is 0 ps from the reference register, and the input delay's reference pin
