@@ -46,7 +46,9 @@ the final netlist equal to the synthesized one, and `rtl` passes on the
 floorplan). Flat timing on S13 and T23 has positive slack everywhere but
 misses one slice budget by 2.4 ps (`u_slice1` `core_rst_n` at SS), listed
 in `signoff/pending`. `make signoff` therefore ends with `failed steps:
-flat-timing signoff-top`. T23 is not a release.
+flat-timing signoff-top`. T23 is not a release. `.ci/run` passed on a
+clean clone of 36f1132 with an empty HOME and THREADS=8, in 6 minutes 43
+seconds (11 steps).
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
