@@ -167,6 +167,25 @@ slice by its view, whose constraint at that pin the path meets; nothing
 in the flow yet judges the budget itself. The miss stands in
 ``signoff/pending`` under ``flat_timing``.
 
+The top's own view of the same pin, in an ``openroad`` session on T23's
+final database with SS alone and the SPEF read before the SDC, reads
++43.1 ps. Its path ends in a BUFx16f (``wire7023``) before 36.4 fF,
+whose wire takes 74.6 ps and reaches the slice pin at 224.6 ps of slew::
+
+    625.7  g_reset_copy[1].u_copy/rst_out_n$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    712.3  .../QN, 720.3 u_copy/_1_/Y (INVx3), 760.0 _29304_/Y (AO21x1_R)
+    787.3  place3942/Y (BUFx6f), 816.3 place3941/Y (BUFx6f)
+    927.9  wire7023/Y (BUFx16f_ASAP7_75t_L)
+   1002.5  u_slice1/core_rst_n, slew 224.6 ps
+   1045.6  required (slice view's setup 57.2 ps)          slack +43.1 ps
+
+The slice's view takes the slew at its pin into its setup figure; the
+budget in flat timing counts the arrival at the slice's first register.
+The long wire and its slew, which the view does not carry inside the
+slice, are the likely share of the difference (README, known weaknesses:
+a view's input constraint assumes an ideal edge). Not yet tried: a
+repeater on that wire, or a budget check at the top's pins in the flow.
+
 Layout
 ------
 
