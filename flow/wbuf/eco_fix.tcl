@@ -60,7 +60,7 @@ puts "ECO: $swapped cells swapped to SLVT"
 # Slice inputs over 100 ps at SS behind a driver more than 40 um away get a
 # repeater halfway (slice_inputs.tcl). The hold and slew stage after this
 # one judges the new paths at each corner alone.
-slice_input_repeaters {u_slice0 u_slice1 u_slice2 u_slice3} 100.0 40.0 20.0 BUFx6f_ASAP7_75t_L
+slice_input_repeaters {u_slice0 u_slice1 u_slice2 u_slice3} 100.0 40.0 BUFx6f_ASAP7_75t_L
 
 # Slew
 # The swaps raise the load on some nets. On T11 a BUFx10 before 73 loads

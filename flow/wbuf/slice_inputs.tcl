@@ -5,21 +5,23 @@
 # slice's SDC without its driving cells (flow/wbuf_slice/abstract.tcl). A
 # pin that is reached at a slow slew takes longer inside the slice than its
 # view says, and neither the top's stages nor its sign-off see that; flat
-# timing does. On T23, u_slice1/core_rst_n was reached at 226.6 ps of slew at SS,
-# behind 74.6 ps of wire from a BUFx16f 178 um away; the view read +43.1
-# ps of setup there, flat timing +9.2 ps, and the pin missed its 444 ps
-# reset budget by 2.4 ps (runs/s13_t23_clean_budgets.rst). 184 slice inputs
-# were over 100 ps of slew there, fill_data bits up to 268.5 ps.
+# timing does. On T23, u_slice1/core_rst_n was reached at 226.6 ps of slew
+# at SS, behind 74.6 ps of wire from a BUFx16f 178 um away; the view read
+# +43.1 ps of setup there, flat timing +9.2 ps, and the pin missed its
+# 444 ps reset budget by 2.4 ps (runs/s13_t23_clean_budgets.rst). 184
+# slice inputs were over 100 ps of slew there, fill_data bits up to 268.5
+# ps, most of them behind a driver within 40 um of the pin.
 #
 # Each slice input over max_slew_ps, whose driver stands more than
-# min_distance_um away, gets a repeater halfway along the driver's path
-# to it, which then drives the pin and every other load of the net within
-# radius_um of it. Half the wire has a quarter of its delay, and the
-# repeater's own delay is less than the delay saved, so the pin is reached
-# earlier and at a slew nearer to the view's. The repeater stands on one
-# of the two L shapes from the driver to the pin, at the point nearest
-# halfway that lies outside every macro and slice.
-# Nets into the clock pins and nets of the clock tree are left alone.
+# min_distance_um away, gets a repeater halfway along the driver's path to
+# it. The repeater drives the pin and every other load of the net that
+# stands nearer to it than to the driver, so that the driver's wire ends at
+# the repeater. Half the wire has a quarter of its delay, so the pin is
+# reached at a slew nearer to the view's, and where the wire's delay is
+# large, earlier. The repeater stands on one of the two L shapes from the
+# driver to the pin, at the point nearest halfway that lies outside every
+# macro and slice. Nets into the clock pins and nets of the clock tree are
+# left alone.
 
 proc slice_input_blocks {} {
   set boxes {}
@@ -116,7 +118,7 @@ proc slice_input_plan {instances max_slew_ps min_distance_um} {
   return $rows
 }
 
-proc slice_input_repeaters {instances max_slew_ps min_distance_um radius_um buffer_cell} {
+proc slice_input_repeaters {instances max_slew_ps min_distance_um buffer_cell} {
   set count 0
   foreach row [slice_input_plan $instances $max_slew_ps $min_distance_um] {
     lassign $row pin slew driver far location
@@ -126,12 +128,15 @@ proc slice_input_repeaters {instances max_slew_ps min_distance_um radius_um buff
         $name $slew [get_full_name $driver] $far]
       continue
     }
-    # The net can have lost loads to an earlier repeater on it
+    # The repeater takes every load that stands nearer to it than to the
+    # driver, so that the driver's wire ends at the repeater. The net can
+    # have lost loads to an earlier repeater on it.
     set net [get_nets -of_objects $pin]
-    set to [pin_xy $pin]
+    set from [pin_xy $driver]
     set loads {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      if {[distance [pin_xy $load] $to] <= $radius_um} {
+      set xy [pin_xy $load]
+      if {[distance $xy $location] < [distance $xy $from]} {
         lappend loads $load
       }
     }
