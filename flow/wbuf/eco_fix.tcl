@@ -6,7 +6,6 @@ source $::env(TOP_DIR)/flow/common/checks.tcl
 source $::env(TOP_DIR)/flow/common/reports.tcl
 source $::env(TOP_DIR)/flow/common/eco_route.tcl
 source $::env(TOP_DIR)/flow/wbuf/slew_repair.tcl
-source $::env(TOP_DIR)/flow/wbuf/slice_inputs.tcl
 set build $::env(TOP_BUILD)
 
 read_asap7_corners $macro_masters
@@ -56,11 +55,6 @@ for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] < 15e-12} {incr rou
   if {$changed == 0} break
 }
 puts "ECO: $swapped cells swapped to SLVT"
-
-# Slice inputs over 100 ps at SS behind a driver more than 40 um away get a
-# repeater halfway (slice_inputs.tcl). The hold and slew stage after this
-# one judges the new paths at each corner alone.
-slice_input_repeaters {u_slice0 u_slice1 u_slice2 u_slice3} 100.0 40.0 BUFx6f_ASAP7_75t_L
 
 # Slew
 # The swaps raise the load on some nets. On T11 a BUFx10 before 73 loads

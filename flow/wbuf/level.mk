@@ -102,12 +102,11 @@ top-eco-vt: top-eco2
 	    $(TOP_OPENROAD) $(TOP_DIR)/flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/eco_vt_extract.log && \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/eco_vt.log'
 
-# Swaps to a setup margin of 15 ps, repeaters on long nets into the slices'
-# inputs, and slew repair at both corners, on the Vt swap's database. Only
-# new and resized cells are rerouted (T11: -10.0 ps on 3 scan endpoints and
-# one net over the slew limit at sign-off).
+# Swaps to a setup margin of 15 ps, and slew repair at both corners, on the
+# Vt swap's database. Only new and resized cells are rerouted (T11: -10.0
+# ps on 3 scan endpoints and one net over the slew limit at sign-off).
 top-eco-fix: top-eco-vt
-	$(TOP_STAGE) $(TOP_BUILD)/eco_fix.stamp $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/slice_inputs.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
+	$(TOP_STAGE) $(TOP_BUILD)/eco_fix.stamp $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/eco_fix.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
 	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) -- \
@@ -119,11 +118,13 @@ top-eco-fix: top-eco-vt
 # chains speed up some short paths (T18: -3.2 ps at FF into a staging SRAM).
 # Setup at SS, then hold at FF and at TT, are first judged with each corner
 # alone, as sign-off judges them, since the budgets' register depends on
-# the corners loaded (budgets.tcl). The setup pass only swaps flavours,
-# which needs no routing; the hold passes add delay cells, which the stage
-# then places and routes.
+# the corners loaded (budgets.tcl). The setup pass also holds each slice
+# input to its budget less 30 ps (slice_budgets.tcl). It only swaps
+# flavours, which needs no routing; the hold passes add delay cells, which
+# the stage then places and routes.
 top-eco-hold: top-eco-fix
 	$(TOP_STAGE) $(TOP_BUILD)/eco_hold.stamp $(TOP_BUILD)/eco_fix.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/setup_corner.tcl $(TOP_FLOW)/hold_corner.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/budgets.tcl \
+	  $(TOP_FLOW)/slice_budgets.tcl $(TOP_DIR)/flow/wbuf_slice/wbuf_slice.sdc $(basename $(TOP_SLICE_LIB)).insertion \
 	  $(TOP_FLOW)/wbuf.sdc $(TOP_COMMON) $(TOP_DIR)/flow/common/reports.tcl $(TOP_DIR)/flow/common/extract.tcl \
 	  $(TOP_DIR)/flow/common/eco_route.tcl $(TOP_DIR)/flow/common/eco_droute.tcl $(TOP_DIR)/flow/common/slew_chains.tcl $(TOP_FLOW)/slew_repair.tcl \
 	  $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_TYPICAL_LIB) -- \
