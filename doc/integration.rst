@@ -566,8 +566,10 @@ Open items
 ----------
 
 Neither level has an open item in its sign-off on release 1.1, nor on
-S12h and T22h, and ``signoff/pending`` is empty. The items below lie
-outside the sign-off command; each is in the README's known weaknesses.
+S12h and T22h. On S13 and T24, the top's sign-off holds one open item,
+``rtl``, under the only row of ``signoff/pending``, whose reason starts
+with ``tool:``. The other items below lie outside the sign-off command;
+each is in the README's known weaknesses.
 
 ==========================  =====================================================
 Item                        State
@@ -584,13 +586,17 @@ budget reference register   the flow's ECO stages read the SPEF before the
                             setup pass at SS and hold passes at FF and TT
                             choose sign-off's register
 rtl check after placement   ``rtl`` finds no partner for registers that
-                            synthesis merged in T23's databases after
-                            placement (``tool:`` row in ``signoff/pending``);
+                            synthesis merged in T23's and T24's databases
+                            after placement (``tool:`` row in
+                            ``signoff/pending``, so the top reads SIGNOFF
+                            OPEN);
                             ``equiv`` proves the final netlist equal to the
                             synthesized one
-slice reset budget          flat timing on S13 and T23: ``u_slice1``
-                            ``core_rst_n`` 2.4 ps over its 444 ps budget at
-                            SS, with positive slack
+slice input budgets         the top's flow judges them by an estimate at
+                            the slice pin in its setup pass at SS, 9 to 28 ps
+                            under flat timing's figure on T23; flat timing on
+                            S13 and T24 meets every budget (least margin
+                            25.3 ps)
 clock nets over the slew    the ECO rounds leave clock nets to the clock
 limit                       tree stage, which keeps every hop under 120 um
 repeatability               the slice's clock tree stage gives one of several

@@ -176,6 +176,8 @@ T23    wbuf        ECO round 1, extraction   -20.0     -0.027    -1.2        0  
 T23    wbuf        ECO round 2, extraction   -12.6     -0.013    +0.6        0         0                    not kept  not recorded
 T23    wbuf        hold and slew stage       +32.9     0         +7.4        0         0                    not kept  not recorded
 T23    wbuf        sign-off, rtl fails       +32.9     0         +7.4 (FF)   0         0                    not kept  4,827 um2
+T24    wbuf        hold and slew stage       +32.9     0         +7.4        0         0                    not kept  not recorded
+T24    wbuf        sign-off, rtl open        +32.9     0         +7.4 (FF)   0         0                    not kept  4,827 um2
 =====  ==========  ========================  ========  ========  ==========  ========  ===================  ========  ============
 
 Records: ``s1_t1_first_placement.rst`` (S1 and T1), ``s2_t2_top_rtl_timing.rst``
@@ -199,7 +201,8 @@ one ``make signoff`` at one commit), ``s12_t20_fill_reset.rst`` (S12,
 S12h, T20, T20s and T21, the fill port reset mend, the slice's fill input
 hold stage, the top's load split and its stage clock hubs), ``t22_clock_hops.rst`` (T22 and T22h,
 the long clock hops and hold at one corner), ``s13_t23_clean_budgets.rst`` (S13 and T23, one
-``make signoff`` with the port budgets read as sign-off reads them), ``abstract_derates.rst`` (the
+``make signoff`` with the port budgets read as sign-off reads them), ``s13_t24_slice_budgets.rst`` (S13 and
+T24, the slices' input budgets in the top's setup pass), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T21b's ECO 1 row is its extraction before the first round, which T21c
 shares, and T21c's ECO 2 rows are its second round. T5's and T6's figures after detailed routing are

@@ -34,21 +34,25 @@ the edge at which the register behind it is reset.
 before the SDC, so that the port budgets count from the register that
 sign-off chooses, and the hold and slew stage begins with a setup pass at
 SS alone (4378b22, `flow/wbuf/budgets.tcl`, `flow/wbuf/setup_corner.tcl`).
-A clean `make signoff` at 4c95ad5 had missed setup at SS by 55.3 ps at
-the enable of the ingress's main clock gate. One `make signoff` with an
-empty `build/` at 4378b22's flow files (`runs/s13_t23_clean_budgets.rst`)
-built S13 and T23: S13 reads SIGNOFF PASS (29 checks, setup +4.4 ps,
-hold +6.4 ps); T23 passes 29 checks, among them slack (setup +32.9 ps at
-SS, hold +7.4 ps at FF) and record, and fails `rtl`, which pairs no
-partner for registers that synthesis merged once the placement stage has
-worked on the netlist (a `tool:` row in `signoff/pending`; `equiv` proves
-the final netlist equal to the synthesized one, and `rtl` passes on the
-floorplan). Flat timing on S13 and T23 has positive slack everywhere but
-misses one slice budget by 2.4 ps (`u_slice1` `core_rst_n` at SS), listed
-in `signoff/pending`. `make signoff` therefore ends with `failed steps:
-flat-timing signoff-top`. T23 is not a release. `.ci/run` passed on a
-clean clone of 36f1132 with an empty HOME and THREADS=8, in 6 minutes 43
-seconds (11 steps).
+That pass also holds each slice input to its budget less 30 ps, as
+estimated at the slice pin, by swapping the logic cells of its worst path
+to SLVT (19957db, `flow/wbuf/slice_budgets.tcl`). One `make signoff` at
+19957db on the build of S13 and T23 (`runs/s13_t24_slice_budgets.rst`)
+ended with `failed steps: none`: S13 reads SIGNOFF PASS (29 checks, setup
++4.4 ps, hold +6.4 ps); T24 passes 29 checks, among them slack (setup
++32.9 ps at SS, hold +7.4 ps at FF) and record, and reads SIGNOFF OPEN,
+not PASS, since `rtl` fails under a `tool:` row of `signoff/pending`: it
+pairs no partner for registers that synthesis merged once the placement
+stage has worked on the netlist, while `equiv` proves the final netlist
+equal to the synthesized one and `rtl` passes on the floorplan. Flat
+timing on S13 and T24 passes in func and shift at both corners with
+every slice budget met (least margin 25.3 ps, `u_slice3` `fill_ready` at
+SS; `u_slice1` `core_rst_n` 32.3 ps, which T23 missed by 2.4 ps). T24's
+top stages up to the Vt swap are T23's, from one `make signoff` with an
+empty `build/` (`runs/s13_t23_clean_budgets.rst`); no clean build has
+run at 19957db. T23 and T24 are not releases. `.ci/run` passed on a
+clean clone of 38d347f with an empty HOME and THREADS=6, beside a top
+flow, in 12 minutes 10 seconds (11 steps).
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
@@ -133,7 +137,7 @@ Known weaknesses:
   clock net was over the slew limit in any ECO round of T22 or at its
   sign-off, but a clock net that routing lengthens after the tree stage
   would stay over the limit.
-- The `rtl` check fails on T23, as on T20 and T20s: it finds no partner
+- The `rtl` check fails on T23 and T24, as on T20 and T20s: it finds no partner
   for 21 RTL registers that synthesis merged (`stage_head_room_limit`,
   `u_stage1.descriptor_read` and more) in any database after the top's
   placement stage, and then finds 3,624 registers different. On T23's own
@@ -143,12 +147,19 @@ Known weaknesses:
   passed `rtl`. What in the placement stage changes the pairing was not
   traced. The item stands in `signoff/pending` as a `tool:` row, and the
   stand-in is `equiv` on the final netlist together with `rtl` and `equiv`
-  on the floorplan (`runs/s13_t23_clean_budgets.rst`).
-- Flat timing on S13 and T23 misses the reset budget of `u_slice1` by
-  2.4 ps at SS (446.4 of 444 ps), with +9.2 ps of setup slack through the
-  pin: the top's reset copy for that slice is clocked 25.4 ps after the
-  slice's flops, and the top's flow times the slice by its view, not by
-  the budget.
+  on the floorplan (`runs/s13_t23_clean_budgets.rst`). `signoff` 1.6d
+  reads the same on T23 and on T24, so the top reads SIGNOFF OPEN.
+- `signoff` 1.6d reads `signoff/` as a locked folder without a pending
+  list, so `signoff/pending` may hold only `tool:` rows. A miss of the
+  project's own checks is listed here, not there.
+- The top's flow judges the slices' input budgets only by an estimate at
+  the slice pin, in the setup pass at SS (`flow/wbuf/slice_budgets.tcl`):
+  the arrival less the clock's arrival at the slice's clock pin and the
+  view's mean insertion. On T23 it read 9 to 13 ps under flat timing's
+  figure at the reset and request pins and 23 to 28 ps under it at the
+  fill pins; the pass holds 30 ps, and only swaps flavours. Output
+  budgets and mode shift are judged only by flat timing, and FF not at
+  all by the pass (`runs/s13_t24_slice_budgets.rst`).
 - In test mode the reset pins reset the ready flops and the stages behind
   them at the same edge, so a transfer offered at that edge is dropped
   (design review J2). The interface forbids transfers across a core reset
@@ -241,7 +252,13 @@ Known weaknesses:
   S4 (`runs/flat_timing_abstract.rst`) found the slice's abstract
   optimistic at the far slices' inputs by up to 206 ps at the slow corner,
   because the top delivers slews up to 266 ps there. The abstract check
-  drives the ports with ideal edges and does not see this.
+  drives the ports with ideal edges and does not see this. On T24, 184
+  slice inputs are reached at over 100 ps of slew at SS, `fill_data` bits
+  up to 268.5 ps behind BUFx2 drivers; flat timing's slack through them
+  stays positive. Repeaters halfway along the long ones (stopped run T24b)
+  sped 37 of 40 `fill_data` pins of `u_slice2` by up to 36.5 ps but
+  delayed the strong drivers' nets into `core_rst_n` by 17 to 30 ps, and
+  are not in the flow.
 - Two drawn mutants survive, the top's 98 and the slice's 29. The slice's
   29 shows only with `scan_mode` high, where the outputs have no specified
   meaning (a copy of the RTL with it built in by hand gave outputs equal to
