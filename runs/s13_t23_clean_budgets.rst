@@ -164,8 +164,10 @@ The top's reset copy for ``u_slice1`` is clocked 25.4 ps after the
 slice's flops (588.3 ps against 562.9 ps), and the path through the pin
 keeps +9.2 ps of setup slack in flat timing. The top's flow times the
 slice by its view, whose constraint at that pin the path meets; nothing
-in the flow yet judges the budget itself. The miss stands in
-``signoff/pending`` under ``flat_timing``.
+in the flow judged the budget itself at T23's commit. The miss was
+listed in ``signoff/pending`` under ``flat_timing``; signoff 1.6d takes
+only ``tool:`` rows there, and T24 meets the budget
+(``runs/s13_t24_slice_budgets.rst``).
 
 The top's own view of the same pin, in an ``openroad`` session on T23's
 final database with SS alone and the SPEF read before the SDC, reads
@@ -183,8 +185,9 @@ The slice's view takes the slew at its pin into its setup figure; the
 budget in flat timing counts the arrival at the slice's first register.
 The long wire and its slew, which the view does not carry inside the
 slice, are the likely share of the difference (README, known weaknesses:
-a view's input constraint assumes an ideal edge). Not yet tried: a
-repeater on that wire, or a budget check at the top's pins in the flow.
+a view's input constraint assumes an ideal edge). A repeater on that
+wire and a budget check at the top's pins were tried after this run
+(``runs/s13_t24_slice_budgets.rst``).
 
 Layout
 ------

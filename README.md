@@ -51,8 +51,8 @@ SS; `u_slice1` `core_rst_n` 32.3 ps, which T23 missed by 2.4 ps). T24's
 top stages up to the Vt swap are T23's, from one `make signoff` with an
 empty `build/` (`runs/s13_t23_clean_budgets.rst`); no clean build has
 run at 19957db. T23 and T24 are not releases. `.ci/run` passed on a
-clean clone of 38d347f with an empty HOME and THREADS=6, beside a top
-flow, in 12 minutes 10 seconds (11 steps).
+clean clone of 6dc1a82 with an empty HOME and THREADS=8, in 5 minutes
+16 seconds (11 steps).
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
