@@ -579,8 +579,8 @@ thin margins                slice setup +2.9 ps at SS (S12h); top hold
                             44.45 ps (T22h); flat timing's hold in func at FF
                             +5.8 ps
 T22h layout history         built incrementally in one checkout over three
-                            ``make`` runs (placement from T21); no clean
-                            clone has built it
+                            ``make`` runs (placement from T21); release
+                            1.2 is not signed off (README, Release 1.2)
 budget reference register   the flow's ECO stages read the SPEF before the
                             SDC but load both corners; only the last stage's
                             setup pass at SS and hold passes at FF and TT

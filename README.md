@@ -10,25 +10,23 @@ hardened once and placed four times. The design holds 43 SRAM macros.
 
 ![Top T22h, with the fill port reset mend](runs/img/wbuf_final.png)
 
-**Status: release 1.2 (tag `v1.2`) hands off the slice S12h and the top
-T22h, both with the fill port reset mend (design review J1), and both read
-SIGNOFF PASS with `signoff run --release`.** S12h, built on this machine
-from release 1.1's slice RTL with a new last stage for fill input hold,
-passes 29 checks (setup +2.9 ps at SS, hold +7.4 ps at FF). T22h, laid
-out on S12h with the mended ingress, passes 30 checks (setup +20.1 ps at
-SS, hold +6.3 ps at FF, no pin over the slew limit, clock slew 47.9 ps at
-TT, port skew 42.4 ps at SS, IR drop 1.72%). Flat timing across both
+**Status: release 1.2 (tag `v1.2`) is not signed off: a `make signoff`
+in a clean clone of its files missed the top's setup (see Release 1.2).**
+It hands off the slice S12h and the top T22h, both with the fill port
+reset mend (design review J1), built step by step in this checkout, and
+both read SIGNOFF PASS with `signoff run --release`. S12h, built on this
+machine from release 1.1's slice RTL with a new last stage for fill input
+hold, passes 29 checks (setup +2.9 ps at SS, hold +7.4 ps at FF). T22h,
+laid out on S12h with the mended ingress, passes 30 checks (setup +20.1 ps
+at SS, hold +6.3 ps at FF, no pin over the slew limit, clock slew 47.9 ps
+at TT, port skew 42.4 ps at SS, IR drop 1.72%). Flat timing across both
 levels passes in func and shift at both corners, with every slice budget
 met (least margin 26.0 ps, `u_slice3` `fill_ready` at SS), and both
 levels' views agree with the full levels within 2.2 ps
-(`runs/t22_clock_hops.rst`). T22h was built incrementally in this
-checkout, not in a clean clone: its synthesis, floorplan and placement
-are T21's, and its later stages ran in several `make` runs; every
-stage's stamp matches the tagged files, and `make signoff` at 1e33793 ran
-every step and passed (see Release 1.2 and Known weaknesses). Release
-1.1 (S11 and T19, tag `v1.1` at 5a164b0) is the last release built by
-one `make signoff` in a clean clone, and its fill port takes a beat at
-the edge at which the register behind it is reset.
+(`runs/t22_clock_hops.rst`). Release 1.1 (S11 and T19, tag `v1.1` at
+5a164b0) is the last release built by one `make signoff` in a clean
+clone, and its fill port takes a beat at the edge at which the register
+behind it is reset.
 
 **Since release 1.2** every top stage after the tree reads its wires
 before the SDC, so that the port budgets count from the register that
@@ -112,9 +110,9 @@ Known weaknesses:
   one `make signoff` whose checkout gained commit a4c2d56 while it ran (a
   commit of the same `cts.tcl` that it had read); its hold and slew stage
   ran in `make top-eco-hold` at a729ff2, and `make signoff` at a729ff2
-  ran the rest. Each stage's stamp matches this commit's files, but the
-  flow does not always repeat (below), so a clean build may end a few ps
-  from these figures (`runs/t22_clock_hops.rst`).
+  ran the rest. Each stage's stamp matches this commit's files, but a
+  clean build of the same files failed the top's setup, so release 1.2
+  is not signed off (see Release 1.2).
 - The top's ECO stages before the hold and slew stage load SS and FF in
   one session, so their port budgets count from the register nearest the
   mean at both corners at once (`flow/wbuf/budgets.tcl`); every stage now
@@ -326,8 +324,10 @@ hold and slew stage in `make top-eco-hold` at a729ff2, and its final
 stage, views and checks in `make signoff` at a729ff2 and again at
 1e33793, which ran every step and passed. Every stamp matches the tagged
 files. The runs are S12h (`runs/s12_t20_fill_reset.rst`) and T22h
-(`runs/t22_clock_hops.rst`). The flow does not repeat exactly, so a
-clean `make signoff` at this commit can end a few ps from these figures.
+(`runs/t22_clock_hops.rst`). A `make signoff` in a clean clone of the same files missed the top's
+setup at SS by 55.3 ps (`fill_tvalid` into
+`u_ingress.u_main_gate.u_icg/ENA`) and then the record check, so release
+1.2 is not signed off.
 `.ci/run` passed on a clean clone of the tag, with an empty HOME and
 THREADS=8, in 4 minutes 59 seconds (11 steps). After the tag, the top's
 sign-off configuration lost its `[[retimed]]` entry, and `signoff run
