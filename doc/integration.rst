@@ -585,13 +585,13 @@ budget reference register   the flow's ECO stages read the SPEF before the
                             SDC but load both corners; only the last stage's
                             setup pass at SS and hold passes at FF and TT
                             choose sign-off's register
-rtl check after placement   ``rtl`` finds no partner for registers that
-                            synthesis merged in T23's and T24's databases
-                            after placement (``tool:`` row in
-                            ``signoff/pending``, so the top reads SIGNOFF
-                            OPEN);
-                            ``equiv`` proves the final netlist equal to the
-                            synthesized one
+rtl check after placement   ``rtl`` finds no partner for 21 RTL registers
+                            in T23's and T24's databases once the scan
+                            chains are stitched, and passes on T24 with
+                            eight SI pins cut, which ``scan_en`` at 0 holds
+                            off (``tool:`` row in ``signoff/pending``, so
+                            the top reads SIGNOFF OPEN); ``equiv`` proves
+                            the final netlist equal to the synthesized one
 slice input budgets         the top's flow judges them by an estimate at
                             the slice pin in its setup pass at SS, 9 to 28 ps
                             under flat timing's figure on T23; flat timing on

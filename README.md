@@ -40,9 +40,11 @@ ended with `failed steps: none`: S13 reads SIGNOFF PASS (29 checks, setup
 +4.4 ps, hold +6.4 ps); T24 passes 29 checks, among them slack (setup
 +32.9 ps at SS, hold +7.4 ps at FF) and record, and reads SIGNOFF OPEN,
 not PASS, since `rtl` fails under a `tool:` row of `signoff/pending`: it
-pairs no partner for registers that synthesis merged once the placement
-stage has worked on the netlist, while `equiv` proves the final netlist
-equal to the synthesized one and `rtl` passes on the floorplan. Flat
+pairs no partner for 21 RTL registers once the placement stage has
+stitched the scan chains, and passes when the SI pins of eight of them
+are cut, which cannot act while `scan_en` is held at 0
+(`runs/t24_rtl_scan_inputs.rst`); `equiv` proves the final netlist equal
+to the synthesized one. Flat
 timing on S13 and T24 passes in func and shift at both corners with
 every slice budget met (least margin 25.3 ps, `u_slice3` `fill_ready` at
 SS; `u_slice1` `core_rst_n` 32.3 ps, which T23 missed by 2.4 ps). T24's
@@ -136,17 +138,20 @@ Known weaknesses:
   sign-off, but a clock net that routing lengthens after the tree stage
   would stay over the limit.
 - The `rtl` check fails on T23 and T24, as on T20 and T20s: it finds no partner
-  for 21 RTL registers that synthesis merged (`stage_head_room_limit`,
-  `u_stage1.descriptor_read` and more) in any database after the top's
-  placement stage, and then finds 3,624 registers different. On T23's own
-  databases `rtl` passes on the floorplan, `equiv` proves the floorplan
-  and the final netlist equal to the synthesized netlist, and `gatesim`
-  and `bench` pass on the final netlist; T21's placement, which T22h used,
-  passed `rtl`. What in the placement stage changes the pairing was not
-  traced. The item stands in `signoff/pending` as a `tool:` row, and the
-  stand-in is `equiv` on the final netlist together with `rtl` and `equiv`
-  on the floorplan (`runs/s13_t23_clean_budgets.rst`). `signoff` 1.6d
-  reads the same on T23 and on T24, so the top reads SIGNOFF OPEN.
+  for 21 RTL registers (the staging buffers' `descriptor_read` bits and
+  13 bits that synthesis merged, such as `stage_head_room_limit`) in any
+  database after the top's placement stage, and then finds 3,624
+  registers different. The cause lies in the scan chains' SI pins, which
+  cannot act while `scan_en` is held at 0 as `[[inserted]]` holds it: on
+  T24's final database with only the SI pins of the eight
+  `descriptor_read` flops disconnected, `rtl` passes all six items
+  (`runs/t24_rtl_scan_inputs.rst`). The chains are stitched by location
+  in the placement stage, which is why `rtl` passes on every floorplan,
+  passed on T21's placement and fails on others. The item stands in
+  `signoff/pending` as a `tool:` row, so the top reads SIGNOFF OPEN; the
+  stand-in is `equiv` on the final netlist, with `gatesim` and `bench` on
+  it, and `rtl` on the floorplan (`runs/s13_t23_clean_budgets.rst`). The
+  flow and the chains are not changed to suit the check.
 - `signoff` 1.6d reads `signoff/` as a locked folder without a pending
   list, so `signoff/pending` may hold only `tool:` rows. A miss of the
   project's own checks is listed here, not there.
