@@ -566,9 +566,10 @@ Open items
 ----------
 
 Neither level has an open item in its sign-off on release 1.1, nor on
-S12h and T22h. On S13 and T24, the top's sign-off holds one open item,
-``rtl``, under the only row of ``signoff/pending``, whose reason starts
-with ``tool:``. The other items below lie outside the sign-off command;
+S12h and T22h, nor on S14 and T25 (``runs/s14_t25_clean.rst``), which
+read SIGNOFF PASS from a clean build; ``signoff/pending`` holds no row.
+On S13 and T24 the top's ``rtl`` check failed, under a ``tool:`` row
+since removed. The other items below lie outside the sign-off command;
 each is in the README's known weaknesses.
 
 ==========================  =====================================================
@@ -585,13 +586,12 @@ budget reference register   the flow's ECO stages read the SPEF before the
                             SDC but load both corners; only the last stage's
                             setup pass at SS and hold passes at FF and TT
                             choose sign-off's register
-rtl check after placement   ``rtl`` finds no partner for 21 RTL registers
-                            in T23's and T24's databases once the scan
-                            chains are stitched, and passes on T24 with
-                            eight SI pins cut, which ``scan_en`` at 0 holds
-                            off (``tool:`` row in ``signoff/pending``, so
-                            the top reads SIGNOFF OPEN); ``equiv`` proves
-                            the final netlist equal to the synthesized one
+rtl check after placement   ``rtl`` passes on T25 and fails on T24, where
+                            it finds no partner for 21 RTL registers and
+                            passes with eight SI pins cut, which
+                            ``scan_en`` at 0 holds off; its result follows
+                            the scan chains' order (README, known
+                            weaknesses)
 slice input budgets         the top's flow judges them by an estimate at
                             the slice pin in its setup pass at SS, 9 to 28 ps
                             under flat timing's figure on T23; flat timing on

@@ -202,7 +202,7 @@ S12h, T20, T20s and T21, the fill port reset mend, the slice's fill input
 hold stage, the top's load split and its stage clock hubs), ``t22_clock_hops.rst`` (T22 and T22h,
 the long clock hops and hold at one corner), ``s13_t23_clean_budgets.rst`` (S13 and T23, one
 ``make signoff`` with the port budgets read as sign-off reads them), ``s13_t24_slice_budgets.rst`` (S13 and
-T24, the slices' input budgets in the top's setup pass), ``t24_rtl_scan_inputs.rst`` (the ``rtl`` check on T24 with scan inputs cut), ``abstract_derates.rst`` (the
+T24, the slices' input budgets in the top's setup pass), ``t24_rtl_scan_inputs.rst`` (the ``rtl`` check on T24 with scan inputs cut), ``s14_t25_clean.rst`` (S14 and T25, one ``make signoff`` in a clean clone at 19957db's flow files), ``abstract_derates.rst`` (the
 derates carried into both levels' Liberty views, checked on T11 and S8). S6a to
 S6c count congestion entries of the report, not overflow. T21b's ECO 1 row is its extraction before the first round, which T21c
 shares, and T21c's ECO 2 rows are its second round. T5's and T6's figures after detailed routing are

@@ -34,25 +34,20 @@ sign-off chooses, and the hold and slew stage begins with a setup pass at
 SS alone (4378b22, `flow/wbuf/budgets.tcl`, `flow/wbuf/setup_corner.tcl`).
 That pass also holds each slice input to its budget less 30 ps, as
 estimated at the slice pin, by swapping the logic cells of its worst path
-to SLVT (19957db, `flow/wbuf/slice_budgets.tcl`). One `make signoff` at
-19957db on the build of S13 and T23 (`runs/s13_t24_slice_budgets.rst`)
-ended with `failed steps: none`: S13 reads SIGNOFF PASS (29 checks, setup
-+4.4 ps, hold +6.4 ps); T24 passes 29 checks, among them slack (setup
-+32.9 ps at SS, hold +7.4 ps at FF) and record, and reads SIGNOFF OPEN,
-not PASS, since `rtl` fails under a `tool:` row of `signoff/pending`: it
-pairs no partner for 21 RTL registers once the placement stage has
-stitched the scan chains, and passes when the SI pins of eight of them
-are cut, which cannot act while `scan_en` is held at 0
-(`runs/t24_rtl_scan_inputs.rst`); `equiv` proves the final netlist equal
-to the synthesized one. Flat
-timing on S13 and T24 passes in func and shift at both corners with
-every slice budget met (least margin 25.3 ps, `u_slice3` `fill_ready` at
-SS; `u_slice1` `core_rst_n` 32.3 ps, which T23 missed by 2.4 ps). T24's
-top stages up to the Vt swap are T23's, from one `make signoff` with an
-empty `build/` (`runs/s13_t23_clean_budgets.rst`); no clean build has
-run at 19957db. T23 and T24 are not releases. `.ci/run` passed on a
-clean clone of 6dc1a82 with an empty HOME and THREADS=8, in 5 minutes
-16 seconds (11 steps).
+to SLVT (19957db, `flow/wbuf/slice_budgets.tcl`). One `make signoff` in a clean
+clone of 0f53c25, whose flow files are 19957db's, with an empty `build/`
+(`runs/s14_t25_clean.rst`), ended with `failed steps: none`, and both
+levels read SIGNOFF PASS: the slice S14 (28 checks; setup +2.9 ps at SS,
+hold +7.4 ps at FF) and the top T25 (29 checks; setup +20.2 ps at SS,
+hold +5.5 ps at FF, IR drop 1.76%, `rtl` among them). Flat timing on S14
+and T25 passes in func and shift at both corners with every slice budget
+met. Lock read N/A in that clone, which has no locked folder beside it;
+`signoff lock` in this checkout reads LOCK PASS. `signoff run --release`
+was not run on S14 and T25, and they are not a release. The earlier
+T24, on the build of S13 and T23, passed 29 checks and read SIGNOFF OPEN
+on `rtl` (`runs/s13_t24_slice_budgets.rst`, known weaknesses).
+`.ci/run` passed on a clean clone of 689a465 with an empty HOME and
+THREADS=8, in 6 minutes 39 seconds (11 steps), beside that build.
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
@@ -137,21 +132,19 @@ Known weaknesses:
   clock net was over the slew limit in any ECO round of T22 or at its
   sign-off, but a clock net that routing lengthens after the tree stage
   would stay over the limit.
-- The `rtl` check fails on T23 and T24, as on T20 and T20s: it finds no partner
-  for 21 RTL registers (the staging buffers' `descriptor_read` bits and
-  13 bits that synthesis merged, such as `stage_head_room_limit`) in any
-  database after the top's placement stage, and then finds 3,624
-  registers different. The cause lies in the scan chains' SI pins, which
-  cannot act while `scan_en` is held at 0 as `[[inserted]]` holds it: on
-  T24's final database with only the SI pins of the eight
-  `descriptor_read` flops disconnected, `rtl` passes all six items
-  (`runs/t24_rtl_scan_inputs.rst`). The chains are stitched by location
-  in the placement stage, which is why `rtl` passes on every floorplan,
-  passed on T21's placement and fails on others. The item stands in
-  `signoff/pending` as a `tool:` row, so the top reads SIGNOFF OPEN; the
-  stand-in is `equiv` on the final netlist, with `gatesim` and `bench` on
-  it, and `rtl` on the floorplan (`runs/s13_t23_clean_budgets.rst`). The
-  flow and the chains are not changed to suit the check.
+- The `rtl` check's result depends on the scan chains' order, which the
+  placement stage sets by location: it passes on T25 and on T21's
+  placement, and fails on T20, T23 and T24, where it finds no partner for
+  21 RTL registers (the staging buffers' `descriptor_read` bits and 13
+  bits that synthesis merged, such as `stage_head_room_limit`) and then
+  3,624 registers different. On T24's final database with only the SI
+  pins of the eight `descriptor_read` flops disconnected, which cannot
+  act while `scan_en` is held at 0 as `[[inserted]]` holds it, `rtl`
+  passes all six items (`runs/t24_rtl_scan_inputs.rst`). A new build can
+  therefore read SIGNOFF OPEN or FAIL on `rtl` alone; `equiv` on the
+  final netlist is then the stand-in. `signoff/pending` holds no row,
+  since nothing fails under it on T25. The flow and the chains are not
+  changed to suit the check.
 - `signoff` 1.6d reads `signoff/` as a locked folder without a pending
   list, so `signoff/pending` may hold only `tool:` rows. A miss of the
   project's own checks is listed here, not there.
