@@ -46,8 +46,8 @@ met. Lock read N/A in that clone, which has no locked folder beside it;
 was not run on S14 and T25, and they are not a release. The earlier
 T24, on the build of S13 and T23, passed 29 checks and read SIGNOFF OPEN
 on `rtl` (`runs/s13_t24_slice_budgets.rst`, known weaknesses).
-`.ci/run` passed on a clean clone of 689a465 with an empty HOME and
-THREADS=8, in 6 minutes 39 seconds (11 steps), beside that build.
+`.ci/run` passed on a clean clone of 20b2421 with an empty HOME and
+THREADS=8, in 6 minutes 13 seconds (11 steps).
 
 Release 1.1's results follow. One `make signoff` in a clean clone at
 commit 2e07254 built both levels, S11 and T19, and `signoff run
